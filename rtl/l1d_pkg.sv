@@ -49,4 +49,22 @@ package l1d_pkg;
   localparam int TAG_PARITY_BIT = 52;
   localparam int TAG_PTR_LSB    = 53;
 
+  // queue, buffer and table sizes
+  localparam int QUEUE_ENTRIES  = 4;
+  localparam int BUFFER_ENTRIES = 4;
+  localparam int GATHER_ENTRIES = 8;
+  localparam int RELOADS        = 2;
+  localparam int LINE_BITS      = 57;
+  localparam int QW_ADDR_BITS   = 46;
+  localparam int LINE_ADDR_BITS = 43;
+  localparam int WALK_LIMIT     = 64;
+
+  // why a cancelled request waits in the request queue
+  localparam logic [2:0] WAIT_OLDER   = 3'd0;
+  localparam logic [2:0] WAIT_WALK    = 3'd1;
+  localparam logic [2:0] WAIT_RELOAD  = 3'd2;
+  localparam logic [2:0] WAIT_LINE    = 3'd3;
+  localparam logic [2:0] WAIT_GATHER  = 3'd4;
+  localparam logic [2:0] WAIT_BUFFER  = 3'd5;
+
 endpackage
