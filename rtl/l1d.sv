@@ -59,6 +59,7 @@ module l1d
   logic                       tc_ptr;
   logic [3:0]                 tc_id;
   logic [63:0]                tc_addr;
+  logic [VPN_BITS-1:0]        ac_page;
   logic                       older_waiting;
   logic                       older_waiting_line;
   logic                       tc_cancel;
@@ -220,11 +221,13 @@ module l1d
     .accept_be          (lsu_req_be),
     .tail               (queue_tail),
     .room               (queue_room),
+    .tc_valid           (tc_valid),
     .tc_index           (tc_index),
     .tc_op              (tc_op),
     .tc_ptr             (tc_ptr),
     .tc_id              (tc_id),
     .tc_addr            (tc_addr),
+    .ac_page            (ac_page),
     .older_waiting      (older_waiting),
     .older_waiting_line (older_waiting_line),
     .tc_cancel          (tc_cancel),
@@ -370,6 +373,9 @@ module l1d
     .read_request       (reload_request),
     .read_addr          (reload_addr),
     .read_sent          (reload_sent),
+    .incoming           (l2_ret_valid && !l2_ret_id[1]),
+    .incoming_entry     (l2_ret_id[0]),
+    .incoming_qw        (l2_ret_qw),
     .beat_valid         (beat_valid),
     .beat_entry         (beat_entry),
     .beat_qw            (beat_qw),
@@ -395,7 +401,7 @@ module l1d
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
-    .vpn           (tc_addr[63:12]),
+    .vpn           (ac_page),
     .hit           (tlb_hit),
     .rpn           (tlb_rpn),
     .writable      (tlb_writable),

@@ -60,9 +60,13 @@ module l1d_array_control
     end
   end
 
-  // one drain a cycle, never beside a beat write or the walk
-  assign drained[0] = drain_valid[0] && !bank_read[0] && !beat_write && !walking;
-  assign drained[1] = drain_valid[1] && !bank_read[1] && !beat_write && !walking && !drained[0];
+  // One drain a cycle, never beside a beat write or the walk. Bank 1 is picked when bank 0 has nothing to drain
+  // or is read, a short function of the port so that the tag write it selects settles early.
+  logic drain_pick;
+
+  assign drain_pick = !drain_valid[0] || bank_read[0];
+  assign drained[0] = drain_valid[0] && !drain_pick && !beat_write && !walking;
+  assign drained[1] = drain_valid[1] && drain_pick && !bank_read[1] && !beat_write && !walking;
 
   // data macros
   always_comb begin
@@ -79,23 +83,28 @@ module l1d_array_control
       data_wdata[b] = beat_write ? beat_data : drain_data[b];
       for (int w = 0; w < WAYS; w++) begin
         data_write[w][b]  = (bank_beat[b] && beat_way == 2'(w)) || (drained[b] && drain_way[b] == 2'(w));
-        data_enable[w][b] = bank_read[b] || data_write[w][b];
+        data_enable[w][b] = bank_read[b] || (bank_beat[b] && beat_way == 2'(w)) || (drain_valid[b] && drain_way[b] == 2'(w));
       end
     end
   end
 
-  // tag macros
-  logic       drain_bank;
-  logic [2:0] drain_qw;
+  // tag macros, with each bank's drain write prepared ahead and only the choice between them left to the port
+  logic [5:0] drain_set  [2];
+  logic [63:0] drain_bits [2];
+  logic [63:0] drain_mask [2];
 
   assign tag_read     = (ready && port_valid) || reissue;
   assign tag_read_set = ready ? port_addr[12:7] : reissue_row[8:3];
-  assign drain_bank   = drained[1];
-  assign drain_qw     = drain_row[drain_bank][2:0];
 
   always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      drain_set[b]  = drain_row[b][8:3];
+      drain_mask[b] = 64'(1) << (TAG_PTR_LSB + int'(drain_row[b][2:0]));
+      drain_bits[b] = drain_ptr[b] ? drain_mask[b] : '0;
+    end
     for (int w = 0; w < WAYS; w++) begin
-      tag_write[w] = walking || (complete && beat_way == 2'(w)) || (|drained && drain_way[drain_bank] == 2'(w));
+      tag_write[w] = walking || (complete && beat_way == 2'(w))
+                     || (drained[0] && drain_way[0] == 2'(w)) || (drained[1] && drain_way[1] == 2'(w));
     end
     if (walking) begin
       tag_write_set  = walk_set;
@@ -106,9 +115,9 @@ module l1d_array_control
       tag_write_row  = complete_row;
       tag_write_mask = '1;
     end else begin
-      tag_write_set  = drain_row[drain_bank][8:3];
-      tag_write_row  = 64'(drain_ptr[drain_bank]) << (TAG_PTR_LSB + int'(drain_qw));
-      tag_write_mask = 64'(1) << (TAG_PTR_LSB + int'(drain_qw));
+      tag_write_set  = drain_set[drain_pick];
+      tag_write_row  = drain_bits[drain_pick];
+      tag_write_mask = drain_mask[drain_pick];
     end
   end
 

@@ -1,4 +1,4 @@
-// One way and bank of data: a 256x128 single-port RAM
+// One way and bank of data, a 256x128 single-port RAM
 module l1d_data_array (
   input  logic         clk,
   input  logic         enable,

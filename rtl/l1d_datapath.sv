@@ -111,7 +111,7 @@ module l1d_datapath
     end
   end
 
-  // load rotate: response byte i is quadword byte offset + i
+  // load rotate, response byte i from quadword byte offset + i
   logic [127:0] rotated;
   logic         rsp_clk;
 

@@ -46,22 +46,21 @@ module l1d_gather_queue
 
   assign unsent = valid & ~sent;
 
-  // merge target: youngest unsent entry of the quadword, never the next one to be sent
+  // merge target, the youngest unsent entry of the quadword but never the next one to be sent
+  logic [GATHER_ENTRIES-1:0] latest;
+  logic [GATHER_ENTRIES-1:0] same;
   logic [GATHER_ENTRIES-1:0] merge_into;
   logic                      merge;
 
   always_comb begin
-    merge_into = '0;
-    for (int step = 0; step < GATHER_ENTRIES; step++) begin
-      if (unsent[3'(head + step)] && 3'(head + step) != next_send && addr[3'(head + step)] == write_addr) begin
-        merge_into = '0;
-        merge_into[3'(head + step)] = 1'b1;
-      end
+    for (int i = 0; i < GATHER_ENTRIES; i++) begin
+      same[i] = valid[i] && addr[i] == write_addr;
     end
   end
 
-  assign merge     = gather && |merge_into;
-  assign allocated = (write && !merge) ? GATHER_ENTRIES'(1) << tail : '0;
+  assign merge_into = same & latest & unsent & ~(GATHER_ENTRIES'(1) << next_send);
+  assign merge      = gather && |merge_into;
+  assign allocated  = (write && !merge) ? GATHER_ENTRIES'(1) << tail : '0;
 
   for (genvar i = 0; i < GATHER_ENTRIES; i++) begin : entry
     logic entry_clk;
@@ -109,6 +108,7 @@ module l1d_gather_queue
     if (!rst_n) begin
       valid     <= '0;
       sent      <= '0;
+      latest    <= '0;
       head      <= '0;
       next_send <= '0;
       tail      <= '0;
@@ -116,6 +116,7 @@ module l1d_gather_queue
     end else begin
       valid     <= (valid & ~(accepted ? GATHER_ENTRIES'(1) << head : '0)) | allocated;
       sent      <= (sent & ~(accepted ? GATHER_ENTRIES'(1) << head : '0)) | (send ? GATHER_ENTRIES'(1) << next_send : '0);
+      latest    <= (latest & ~(|allocated ? same : '0)) | allocated;
       head      <= head + {2'b0, accepted};
       next_send <= next_send + {2'b0, send};
       tail      <= tail + {2'b0, |allocated};

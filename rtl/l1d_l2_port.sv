@@ -49,7 +49,7 @@ module l1d_l2_port
   output logic                    walker_beat
 );
 
-  // request register
+  // request register, its payload chosen by the requests alone so that l2_req_ready only gates the load
   logic transfer;
   logic load;
 
@@ -72,8 +72,8 @@ module l1d_l2_port
     end else begin
       l2_req_valid <= load || (l2_req_valid && !transfer);
       if (load) begin
-        l2_req_cmd <= walker_sent ? CMD_READ_QW : gather_send ? CMD_WRITE_QW : CMD_READ_LINE;
-        l2_req_id  <= walker_sent ? L2ID_WALKER : gather_send ? L2ID_STORE : {1'b0, reload_sent[1]};
+        l2_req_cmd <= walker_request ? CMD_READ_QW : |reload_request ? CMD_READ_LINE : CMD_WRITE_QW;
+        l2_req_id  <= walker_request ? L2ID_WALKER : |reload_request ? {1'b0, !reload_request[0]} : L2ID_STORE;
       end
     end
   end
@@ -96,7 +96,7 @@ module l1d_l2_port
   );
 
   always_ff @(posedge addr_clk) begin
-    l2_req_addr <= walker_sent ? walker_addr : gather_send ? {gather_addr, 4'b0} : reload_addr[reload_sent[1]];
+    l2_req_addr <= walker_request ? walker_addr : |reload_request ? reload_addr[!reload_request[0]] : {gather_addr, 4'b0};
   end
 
   always_ff @(posedge write_clk) begin

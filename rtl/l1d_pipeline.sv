@@ -256,7 +256,7 @@ module l1d_pipeline
   assign alloc_real_line = real_qw[QW_ADDR_BITS-1:3];
   assign beat_capture    = critical_capture || (tc_valid && |reload_hit_way && reload_beat_now);
 
-  // FM registers; FM holds in a critical-beat cycle, in which TC is always empty
+  // FM registers, held in a critical-beat cycle (TC is always empty then)
   logic       fm_valid;
   logic [1:0] fm_op;
   logic       fm_respond;
@@ -337,7 +337,7 @@ module l1d_pipeline
   assign rsp_valid_next = critical || fm_answer || config_done;
 
   assign response_gate   = rsp_valid_next || lsu_rsp_valid || !rst_n;
-  assign response_data   = critical || fm_data;
+  assign response_data   = rst_n && (critical || fm_data);
   assign response_offset = critical ? critical_offset : fm_addr[3:0];
   assign response_tag    = critical ? critical_tag : fm_data && fm_ptr_load && quadword_ptr;
 
@@ -366,7 +366,7 @@ module l1d_pipeline
                               + {2'b0, accept && lsu_req_op == OP_STORE
                                        && !(tc_store && lsu_req_row == tc_addr[12:4])}) >= 3'(BUFFER_ENTRIES);
 
-  // ready: low behind a configuration write, while a request waits, in a beat's write cycle and in the tag walk
+  // ready, low behind a configuration write, while a request waits, in a beat's write cycle and in the tag walk
   logic config_pending;
   logic config_pending_next;
 

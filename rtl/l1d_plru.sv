@@ -1,6 +1,4 @@
 // Tree pseudo-LRU, three bits a set
-// Bit 0 points at the less recently used pair of ways, bits 1 and 2 at the less recently used way of each pair.
-// The tag walk clears every set.
 module l1d_plru
   import l1d_pkg::*;
 (
@@ -21,7 +19,7 @@ module l1d_plru
 
   logic [2:0] bits [SETS];
 
-  // victim, never the way of the other reload in the set
+  // bit 0 picks the older pair and bits 1 and 2 the older way of each, never the other reload's way
   logic [2:0] read_bits;
   logic [1:0] oldest;
 

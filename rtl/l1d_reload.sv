@@ -1,8 +1,8 @@
 // Reload entries
-// Each of the two entries tracks one missing line from the decision that allocates it to the write of its last
-// beat. The victim way is masked out of the tag compare while the entry is active, and a request to the line hits
-// through the entry once its quadword's beat has been written. The first beat to arrive is the critical one, which
-// answers the load that allocated the entry. The last beat writes the tag row with the eight pointer-tag bits.
+// Each entry tracks one missing line from the decision that allocates it to the write of its last beat, which
+// also writes the tag row. The victim way is masked out of the tag compare meanwhile, and a request to the line
+// hits through the entry once its quadword's beat has been written. The first beat to arrive is the critical one
+// and answers the load that allocated the entry.
 module l1d_reload
   import l1d_pkg::*;
 (
@@ -37,6 +37,9 @@ module l1d_reload
   input  logic [RELOADS-1:0]         read_sent,
 
   // beats, one cycle after they enter
+  input  logic                       incoming,
+  input  logic                       incoming_entry,
+  input  logic [2:0]                 incoming_qw,
   input  logic                       beat_valid,
   input  logic                       beat_entry,
   input  logic [2:0]                 beat_qw,
@@ -97,7 +100,7 @@ module l1d_reload
     end
   end
 
-  // allocation takes entry 0 when it is free; a busy entry in the same set keeps its way
+  // allocation takes entry 0 when it is free, and a busy entry in the same set keeps its way
   assign free       = !(&active);
   assign alloc_slot = active[0];
   assign other_busy = same_set[!alloc_slot];
@@ -139,9 +142,9 @@ module l1d_reload
     assign ptr_load[e]  = ptr_load_q;
     assign way[e]       = way_q;
 
-    assign victim_set[e]        = line[e][5:0];
-    assign victim_way[e]        = way[e];
-    assign beat_map[8*e +: 8]   = beats[e];
+    assign victim_set[e]   = line[e][5:0];
+    assign victim_way[e]   = way[e];
+    assign beat_map[8*e +: 8] = beats[e];
     assign read_request[e] = active[e] && !requested[e] && (older_stores[e] & gather_unsent) == '0;
     assign read_addr[e]    = {real_line[e], first_qw[e], 4'b0};
   end
@@ -149,10 +152,24 @@ module l1d_reload
   // beats
   logic [7:0] beats_after;
 
-  assign beat_way     = way[beat_entry];
-  assign beat_set     = line[beat_entry][5:0];
-  assign beats_after  = beats[beat_entry] | (8'b1 << beat_qw);
-  assign complete     = beat_valid && &beats_after;
+  assign beat_way    = way[beat_entry];
+  assign beat_set    = line[beat_entry][5:0];
+  assign beats_after = beats[beat_entry] | (8'b1 << beat_qw);
+
+  // The last beat is found as it enters, because the tag row write that it starts reaches all four tag macros
+  // through one mask net and has no time for the beat decode in the write cycle.
+  logic [7:0] beats_then;
+
+  assign beats_then = beats[incoming_entry] | (8'b1 << incoming_qw)
+                      | ((beat_valid && beat_entry == incoming_entry) ? 8'b1 << beat_qw : 8'b0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      complete <= 1'b0;
+    end else begin
+      complete <= incoming && &beats_then;
+    end
+  end
 
   logic [7:0] ptr_after;
   logic [50:0] tag;

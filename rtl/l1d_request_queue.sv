@@ -22,11 +22,13 @@ module l1d_request_queue
   output logic         room,
 
   // TC stage
+  input  logic         tc_valid,
   input  logic [1:0]   tc_index,
   output logic [1:0]   tc_op,
   output logic         tc_ptr,
   output logic [3:0]   tc_id,
   output logic [63:0]  tc_addr,
+  output logic [VPN_BITS-1:0] ac_page,
   output logic         older_waiting,
   output logic         older_waiting_line,
   input  logic         tc_cancel,
@@ -110,11 +112,28 @@ module l1d_request_queue
     assign be[i]    = be_q;
   end
 
-  // stage reads
-  assign tc_op    = op[tc_index];
-  assign tc_ptr   = ptr[tc_index];
-  assign tc_id    = id[tc_index];
-  assign tc_addr  = addr[tc_index];
+  // TC request register, from the port or from the reissued entry, since a read through tc_index would cost
+  // the tag compare and the translation lookup most of their cycle
+  logic tc_clk;
+
+  l1d_clock_gate u_tc_gate (
+    .clk       (clk),
+    .enable    (accept || reissue),
+    .scan_en   (scan_en),
+    .gated_clk (tc_clk)
+  );
+
+  always_ff @(posedge tc_clk) begin
+    tc_op   <= reissue ? op[reissue_index] : accept_op;
+    tc_ptr  <= reissue ? ptr[reissue_index] : accept_ptr;
+    tc_id   <= reissue ? id[reissue_index] : accept_id;
+    tc_addr <= reissue ? addr[reissue_index] : accept_addr;
+  end
+
+  // page of the request in AC, for the translation lookup
+  assign ac_page = reissue ? addr[reissue_index][63:12] : accept_addr[63:12];
+
+  // FM reads
   assign fm_ptr   = ptr[fm_index];
   assign fm_id    = id[fm_index];
   assign fm_addr  = addr[fm_index][12:0];
@@ -215,8 +234,9 @@ module l1d_request_queue
     end
   end
 
+  // the reason is written for every TC request, since only a waiting entry reads it
   always_ff @(posedge clk) begin
-    if (tc_cancel) begin
+    if (tc_valid) begin
       cause[tc_index]        <= tc_cause;
       cause_reload[tc_index] <= tc_cause_reload;
     end

@@ -1,4 +1,4 @@
-// One way of tags: a 64x64 two-port regfile
+// One way of tags, a 64x64 two-port regfile
 module l1d_tag_array (
   input  logic        clk,
   input  logic        read_enable,

@@ -1,5 +1,4 @@
 // Tag compare with parity, all four ways
-// A row with bad parity counts as a miss, and a victim way of an active reload never hits.
 module l1d_tag_compare
   import l1d_pkg::*;
 (

@@ -1,7 +1,8 @@
 // Translation buffer and walk outcome
 // A fully associative buffer of page translations, filled by the walker with round-robin replacement. A walk that
 // ends in a fault leaves its page number in the outcome register, so that the request that started it completes
-// with a fault instead of walking again.
+// with a fault instead of walking again. The lookup is made in AC on the address that enters the pipeline and
+// registered for TC, which keeps the compare out of the decision's cycle.
 module l1d_translation
   import l1d_pkg::*;
 #(
@@ -11,7 +12,7 @@ module l1d_translation
   input  logic                rst_n,
   input  logic                scan_en,
 
-  // lookup in TC
+  // lookup of the AC address, results in TC
   input  logic [VPN_BITS-1:0] vpn,
   output logic                hit,
   output logic [RPN_BITS-1:0] rpn,
@@ -39,18 +40,18 @@ module l1d_translation
 
   // lookup
   logic [TLB_ENTRIES-1:0] match;
+  logic [RPN_BITS-1:0]    found_rpn;
+  logic                   found_writable;
 
   always_comb begin
-    rpn      = '0;
-    writable = 1'b0;
+    found_rpn      = '0;
+    found_writable = 1'b0;
     for (int i = 0; i < TLB_ENTRIES; i++) begin
-      match[i] = valid[i] && entry_vpn[i] == vpn;
-      rpn      = rpn | ({RPN_BITS{match[i]}} & entry_rpn[i]);
-      writable = writable | (match[i] && entry_writable[i]);
+      match[i]       = valid[i] && entry_vpn[i] == vpn;
+      found_rpn      = found_rpn | ({RPN_BITS{match[i]}} & entry_rpn[i]);
+      found_writable = found_writable | (match[i] && entry_writable[i]);
     end
   end
-
-  assign hit = |match;
 
   // entries
   for (genvar i = 0; i < TLB_ENTRIES; i++) begin : entry
@@ -94,7 +95,14 @@ module l1d_translation
   logic                fault_valid;
   logic [VPN_BITS-1:0] fault_vpn;
 
-  assign fault = fault_valid && fault_vpn == vpn;
+  // Results are registered every cycle, so TC sees the lookup of the request it holds. An install or a fault in
+  // the same cycle is missed by that request, which then walks again and finds the same translation.
+  always_ff @(posedge clk) begin
+    hit      <= |match;
+    rpn      <= found_rpn;
+    writable <= found_writable;
+    fault    <= fault_valid && fault_vpn == vpn;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -73,9 +73,18 @@ module l1d_walker
 
   always_comb begin
     case (state)
-      BASE:    begin sum_a = table_base; sum_b = QW_ADDR_BITS'(hash_mask);        end
-      ANCHOR:  begin sum_a = table_base; sum_b = QW_ADDR_BITS'(hash & hash_mask); end
-      default: begin sum_a = entry_base; sum_b = QW_ADDR_BITS'(page);             end
+      BASE: begin
+        sum_a = table_base;
+        sum_b = QW_ADDR_BITS'(hash_mask);
+      end
+      ANCHOR: begin
+        sum_a = table_base;
+        sum_b = QW_ADDR_BITS'(hash & hash_mask);
+      end
+      default: begin
+        sum_a = entry_base;
+        sum_b = QW_ADDR_BITS'(page);
+      end
     endcase
   end
 

@@ -60,7 +60,7 @@ module l1d_write_buffer
   assign free_one = free_count != 3'd0;
   assign free_two = free_count > 3'd1;
 
-  // write target: the entry of that row and way, else the first free one
+  // write target, the entry of that row and way or else the first free one
   logic [BUFFER_ENTRIES-1:0] same;
   logic [BUFFER_ENTRIES-1:0] first_free;
   logic                      found_free;

@@ -1,0 +1,79 @@
+{
+  "top": "l1d",
+  "files": [
+    "rtl/l1d_pkg.sv",
+    "rtl/l1d_array_control.sv",
+    "rtl/l1d_clock_gate.sv",
+    "rtl/l1d_config.sv",
+    "rtl/l1d_data_array.sv",
+    "rtl/l1d_datapath.sv",
+    "rtl/l1d_gather_queue.sv",
+    "rtl/l1d_l2_port.sv",
+    "rtl/l1d_pipeline.sv",
+    "rtl/l1d_plru.sv",
+    "rtl/l1d_reload.sv",
+    "rtl/l1d_request_queue.sv",
+    "rtl/l1d_tag_array.sv",
+    "rtl/l1d_tag_compare.sv",
+    "rtl/l1d_translation.sv",
+    "rtl/l1d_walker.sv",
+    "rtl/l1d_write_buffer.sv",
+    "rtl/l1d.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "l1d_tb",
+    "files": [
+      "tb/l1d_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=streams",
+      "+test=pipeline",
+      "+test=translate",
+      "+test=reset",
+      "+test=random +seed=1",
+      "+test=random +seed=2 +gather=0",
+      "+test=random +seed=3 +translate=1"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/l1d_ref.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/l1d.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_load_hits_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "the store-through data cache's commit history"
+    ]
+  }
+}

@@ -1,0 +1,34 @@
+# Sign-off configuration of l1d, the only level
+include = "signoff/l1d.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/l1d/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/l1d/base/6_final.odb"
+gds = "build/flow/results/asap7/l1d/base/6_final.gds"
+
+# data and tag macros, with the project's own simulation models
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["flow/l1d.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/l1d.sdc"]
+
+# scan is stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and stitched into 8 chains after placement"

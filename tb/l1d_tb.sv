@@ -1,0 +1,2914 @@
+// Self-checking testbench of the L1 data cache
+`timescale 1ns/1ps
+
+module l1d_tb;
+
+  import l1d_pkg::*;
+
+  localparam int     HIT_LATENCY       = 3;
+  localparam int     HIT_LIMIT         = 4;
+  localparam int     CRITICAL_LIMIT    = 3;
+  localparam int     WALK_CYCLES       = 64;
+  localparam int     WALK_STEPS        = 64;
+  localparam int     SMALLEST_TLB      = 12;
+  localparam longint REQUEST_AGE_LIMIT = 6000;
+  localparam int     ERROR_LIMIT       = 20;
+
+  // real address of the page tables, far above every data page
+  localparam logic [49:0] TABLE_A = 50'h2_0000_0000_0000;
+  localparam logic [49:0] TABLE_B = 50'h2_4000_0000_0000;
+  localparam logic [49:0] TABLE_C = 50'h2_8000_0000_0000;
+
+  // a table at the top of the real space, whose entries wrap around to address 0
+  localparam logic [49:0] TABLE_TOP = 50'h3_ffff_ffff_f000;
+
+  typedef logic [45:0]  qaddr_t;
+  typedef logic [128:0] qword_t;
+
+  typedef struct {
+    logic [1:0]   op;
+    logic         ptr;
+    logic [63:0]  addr;
+    logic [127:0] wdata;
+    logic [15:0]  be;
+    int           gap;
+    bit           measure;
+  } request_t;
+
+  typedef struct {
+    longint       serial;
+    longint       accept_cycle;
+    logic [1:0]   op;
+    logic         ptr;
+    logic [63:0]  addr;
+    logic [1:0]   status;
+    logic [127:0] data;
+    logic         tag;
+    bit           either;
+    bit           translated;
+    logic [49:0]  real_addr;
+    bit           exempt;
+    bit           displaced;
+    bit           beat_present;
+    bit           remap;
+    longint       deadline;
+  } flight_t;
+
+  typedef struct {
+    logic [1:0]          cmd;
+    logic [1:0]          id;
+    logic [49:0]         addr;
+    logic [7:0][128:0]   line;
+    longint              ready_cycle;
+  } l2_read_t;
+
+  typedef struct packed {
+    logic        fault;
+    logic        writable;
+    logic [37:0] rpn;
+    logic [6:0]  reads;
+  } walk_t;
+
+  typedef struct {
+    logic [1:0]  status;
+    bit          either;
+    bit          translated;
+    logic [49:0] real_addr;
+  } translation_t;
+
+  // run settings
+  string       test_name;
+  int unsigned seed;
+  real         period_ns;
+  longint      cycle_limit;
+  bit          trace;
+
+  // bench state
+  longint  cycle;
+  int      errors;
+  string   pending_message [$];
+  longint  serial_count;
+  flight_t flight [16];
+  bit      busy   [16];
+  longint  store_latency_limit;
+  bit      store_latency_exact;
+  longint  last_beat_cycle;
+  bit      config_in_flight;
+  longint  critical_beat_cycle;
+
+  // ports
+  logic         clk;
+  logic         rst_n;
+  logic         lsu_req_valid;
+  logic         lsu_req_ready;
+  logic [1:0]   lsu_req_op;
+  logic         lsu_req_ptr;
+  logic [3:0]   lsu_req_id;
+  logic [63:0]  lsu_req_addr;
+  logic [127:0] lsu_req_wdata;
+  logic [15:0]  lsu_req_be;
+  logic         lsu_rsp_valid;
+  logic [3:0]   lsu_rsp_id;
+  logic [1:0]   lsu_rsp_status;
+  logic [127:0] lsu_rsp_data;
+  logic         lsu_rsp_tag;
+  logic         l2_req_valid;
+  logic         l2_req_ready;
+  logic [1:0]   l2_req_cmd;
+  logic [1:0]   l2_req_id;
+  logic [49:0]  l2_req_addr;
+  logic [127:0] l2_req_data;
+  logic [15:0]  l2_req_be;
+  logic         l2_req_tag;
+  logic         l2_ret_valid;
+  logic [1:0]   l2_ret_id;
+  logic [2:0]   l2_ret_qw;
+  logic [127:0] l2_ret_data;
+  logic         l2_ret_tag;
+  logic         l2_ret_credit;
+  logic         scan_en;
+  logic [7:0]   scan_in;
+  logic [7:0]   scan_out;
+
+  // input values chosen by the bench; the always block below puts them on the ports,
+  // because Verilator does not pass a write made inside a class method on to the design
+  logic         rst_n_drive;
+  logic         lsu_req_valid_drive;
+  logic [1:0]   lsu_req_op_drive;
+  logic         lsu_req_ptr_drive;
+  logic [3:0]   lsu_req_id_drive;
+  logic [63:0]  lsu_req_addr_drive;
+  logic [127:0] lsu_req_wdata_drive;
+  logic [15:0]  lsu_req_be_drive;
+  logic         l2_req_ready_drive;
+  logic         l2_ret_valid_drive;
+  logic [1:0]   l2_ret_id_drive;
+  logic [2:0]   l2_ret_qw_drive;
+  logic [127:0] l2_ret_data_drive;
+  logic         l2_ret_tag_drive;
+  logic         scan_en_drive;
+  logic [7:0]   scan_in_drive;
+
+  l1d dut (.*);
+
+  // random numbers, repeatable from +seed
+  longint unsigned random_state;
+
+  // L2 contents and the reference (program order) contents
+  qword_t l2_memory        [qaddr_t];
+  qword_t reference_memory [qaddr_t];
+  qword_t history          [qaddr_t][$];
+  longint history_store    [qaddr_t][$];
+  bit     history_gather   [qaddr_t][$];
+  int     history_position [qaddr_t];
+  longint store_sequence;
+  longint last_first_store;
+
+  // reference configuration and translation
+  logic [49:0] table_base;
+  logic [19:0] hash_mask;
+  logic [2:0]  enable;
+
+  // Pages surely or possibly held by the translation buffer since the last flush;
+  // only used to predict a miss with walking off.
+  bit tlb_sure  [logic [51:0]];
+  bit tlb_maybe [logic [51:0]];
+
+  // scoreboard counts and throughput measurement
+  longint accepted_count;
+  longint load_count;
+  longint store_count;
+  longint other_count;
+  longint response_count;
+  longint fault_count;
+  longint hit_checked_count;
+  longint exempt_count;
+  longint critical_count;
+  longint latency_histogram [0:8];
+
+  longint measure_first;
+  longint measure_last;
+  longint measure_count;
+
+  // L2 model
+  l2_read_t l2_reads [$];
+  int       beat_index;
+  int       l2_credits;
+  bit       reload_busy [2];
+  logic [42:0] reload_line [2];
+  longint   reload_beat_cycle [2][8];
+  bit       walker_busy;
+  int       l2_ready_percent;
+  int       l2_ready_now;
+  bit       l2_ready_bursts;
+  bit       l2_ready_alternate;
+  int       l2_latency_min;
+  int       l2_latency_max;
+  int       l2_beat_gap_percent;
+  int       l2_beat_spacing;
+  longint   l2_line_reads;
+  longint   l2_quadword_reads;
+  longint   l2_writes;
+  longint   l2_beats;
+
+  // LSU driver
+  request_t    pending [$];
+  request_t    offered;
+  bit          offering;
+  bit          gap_loaded;
+  int          gap_left;
+  logic [3:0]  offered_id;
+
+  // reset and the previous cycle's L2 request
+  int     reset_cycles_left;
+  logic   sampled_rst_n;
+  longint reset_end_cycle;
+  longint reset_count;
+  bit     armed;
+
+  logic         last_l2_valid;
+  logic         last_l2_ready;
+  logic [1:0]   last_l2_cmd;
+  logic [1:0]   last_l2_id;
+  logic [49:0]  last_l2_addr;
+  logic [127:0] last_l2_data;
+  logic [15:0]  last_l2_be;
+  logic         last_l2_tag;
+
+  // page tables being built
+  logic [49:0] build_base;
+  logic [19:0] build_mask;
+  bit          rpn_high;
+  bit          rpn_used [logic [37:0]];
+
+  // the bench's pseudo-LRU tree of one set
+  bit tree_root;
+  bit tree_left;
+  bit tree_right;
+  int tree_way_of [6];
+  int tree_line_in [4];
+
+  // Upper 14 address bits shared by every line of a run, so that the identity
+  // mapping with translation off never makes two virtual lines share a real one.
+  logic [13:0] upper_bits;
+  longint      tag_counter;
+  bit          tag_used [logic [50:0]];
+
+  // clock
+  initial begin
+    period_ns = 1.176;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // Every procedure sits in a class, whose methods Verilator compiles as calls instead of
+  // copying them into each caller; the bench builds in a fraction of the time.
+  class bench;
+
+    // random numbers
+    static function longint unsigned random64();
+      random_state = random_state ^ (random_state << 13);
+      random_state = random_state ^ (random_state >> 7);
+      random_state = random_state ^ (random_state << 17);
+      return random_state;
+    endfunction
+
+    static function int random_below(int limit);
+      return int'(random64() % longint'(limit));
+    endfunction
+
+    static function bit chance(int percent);
+      return random_below(100) < percent;
+    endfunction
+
+    static function logic [127:0] random128();
+      return {random64(), random64()};
+    endfunction
+
+    // ---------------------------------------------------------------------------
+    // error reporting
+
+    // functions cannot call the reporting task, so they leave a message here
+    static function void report_error_now(string text);
+      pending_message.push_back(text);
+    endfunction
+
+    static task report_error(string text);
+      errors++;
+      if (errors <= ERROR_LIMIT) begin
+        $display("ERROR cycle %0d: %s", cycle, text);
+      end
+      if (errors == ERROR_LIMIT) begin
+        print_summary();
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // memories
+
+    static function longint unsigned mix64(longint unsigned value);
+      longint unsigned z;
+      z = value + 64'h9e37_79b9_7f4a_7c15;
+      z = (z ^ (z >> 30)) * 64'hbf58_476d_1ce4_e5b9;
+      z = (z ^ (z >> 27)) * 64'h94d0_49bb_1331_11eb;
+      return z ^ (z >> 31);
+    endfunction
+
+    // Unwritten memory reads as a hash of its address, so that every quadword differs.
+    static function qword_t initial_qword(qaddr_t q);
+      longint unsigned low;
+      longint unsigned high;
+      low  = mix64({18'b0, q} ^ 64'h5a5a_0000_0000_0000);
+      high = mix64({18'b0, q} ^ 64'h0000_0000_a5a5_a5a5);
+      return {low[40] ^ high[23], high, low};
+    endfunction
+
+    static function qword_t l2_read(qaddr_t q);
+      if (l2_memory.exists(q)) begin
+        return l2_memory[q];
+      end
+      return initial_qword(q);
+    endfunction
+
+    static function qword_t reference_read(qaddr_t q);
+      if (reference_memory.exists(q)) begin
+        return reference_memory[q];
+      end
+      return initial_qword(q);
+    endfunction
+
+    // Only used where no store to the quadword is still on its way to L2.
+    static function void backdoor_write(qaddr_t q, qword_t value);
+      l2_memory[q] = value;
+      reference_memory[q] = value;
+      if (history.exists(q)) begin
+        history_restart(q, value);
+      end
+    endfunction
+
+    static function qword_t merge_bytes(qword_t old_value, logic [127:0] data, logic [15:0] be, logic tag);
+      qword_t merged;
+      merged = old_value;
+      for (int i = 0; i < 16; i++) begin
+        if (be[i]) begin
+          merged[8*i +: 8] = data[8*i +: 8];
+        end
+      end
+      merged[128] = tag;
+      return merged;
+    endfunction
+
+    static function logic [127:0] rotate_quadword(logic [127:0] value, logic [3:0] offset);
+      logic [255:0] doubled;
+      doubled = {value, value};
+      return doubled[{1'b0, offset, 3'b000} +: 128];
+    endfunction
+
+    // ---------------------------------------------------------------------------
+    // reference translation
+
+    static function logic [19:0] page_hash(logic [51:0] vpn);
+      return vpn[19:0] ^ vpn[39:20] ^ {8'b0, vpn[51:40]};
+    endfunction
+
+    static function qaddr_t anchor_qaddr(logic [49:0] base, logic [19:0] index);
+      logic [49:0] address;
+      address = base + {26'b0, index, 4'b0000};
+      return address[49:4];
+    endfunction
+
+    static function qaddr_t entry_qaddr(logic [49:0] base, logic [19:0] mask, logic [37:0] n);
+      logic [49:0] address;
+      address = base + (({30'b0, mask} + 50'd1 + {12'b0, n}) << 4);
+      return address[49:4];
+    endfunction
+
+    static function walk_t table_walk(logic [51:0] vpn);
+      walk_t  result;
+      qword_t anchor;
+      qword_t entry;
+      logic [37:0] n;
+      result = '{fault: 1'b1, writable: 1'b0, rpn: '0, reads: 7'd1};
+      anchor = reference_read(anchor_qaddr(table_base, page_hash(vpn) & hash_mask));
+      if (!anchor[63]) begin
+        return result;
+      end
+      n = anchor[37:0];
+      for (int step = 1; step <= WALK_STEPS; step++) begin
+        result.reads = 7'(step + 1);
+        entry = reference_read(entry_qaddr(table_base, hash_mask, n));
+        if (entry[63] && entry[51:0] == vpn) begin
+          result.fault = 1'b0;
+          result.writable = entry[52];
+          result.rpn = n;
+          return result;
+        end
+        if (!entry[127]) begin
+          return result;
+        end
+        n = entry[101:64];
+      end
+      return result;
+    endfunction
+
+    static function void tlb_flush();
+      tlb_sure.delete();
+      tlb_maybe.delete();
+    endfunction
+
+    static function void tlb_note(logic [51:0] vpn, bit sure);
+      if (sure) begin
+        tlb_sure[vpn] = 1'b1;
+        if (tlb_maybe.exists(vpn)) begin
+          tlb_maybe.delete(vpn);
+        end
+      end else if (!tlb_sure.exists(vpn)) begin
+        tlb_maybe[vpn] = 1'b1;
+      end
+      if (tlb_sure.size() + tlb_maybe.size() > SMALLEST_TLB) begin
+        foreach (tlb_sure[page]) begin
+          tlb_maybe[page] = 1'b1;
+        end
+        tlb_sure.delete();
+      end
+    endfunction
+
+    static function translation_t translate(logic [63:0] va, bit is_store);
+      translation_t result;
+      walk_t        walk;
+      logic [51:0]  vpn;
+      result = '{status: STATUS_OK, either: 1'b0, translated: 1'b1, real_addr: va[49:0]};
+      if (!enable[EN_TRANSLATE]) begin
+        return result;
+      end
+      vpn = va[63:12];
+      walk = table_walk(vpn);
+      result.real_addr = {walk.rpn, va[11:0]};
+      if (enable[EN_WALK]) begin
+        if (walk.fault) begin
+          result.status = STATUS_XLATE;
+          result.translated = 1'b0;
+          return result;
+        end
+        tlb_note(vpn, is_store);
+      end else if (!tlb_sure.exists(vpn)) begin
+        if (tlb_maybe.exists(vpn) && !is_store) begin
+          result.either = 1'b1;
+        end else begin
+          if (tlb_maybe.exists(vpn)) begin
+            report_error_now("bench: store with walking off to a page that may or may not be buffered");
+          end
+          result.status = STATUS_XLATE;
+          result.translated = walk.fault ? 1'b0 : 1'b1;
+          return result;
+        end
+      end
+      if (is_store && !walk.writable) begin
+        result.status = STATUS_PROTECT;
+      end
+      return result;
+    endfunction
+
+    // ---------------------------------------------------------------------------
+    // scoreboard
+
+    static function bit same_line(logic [63:0] a, logic [63:0] b);
+      return a[63:7] == b[63:7];
+    endfunction
+
+    static function void history_append(qaddr_t q, qword_t old_value, qword_t new_value);
+      if (!history.exists(q)) begin
+        history_restart(q, old_value);
+      end
+      store_sequence++;
+      history[q].push_back(new_value);
+      history_store[q].push_back(store_sequence);
+      history_gather[q].push_back(enable[EN_GATHER]);
+    endfunction
+
+    static function void history_restart(qaddr_t q, qword_t value);
+      history[q] = {};
+      history_store[q] = {};
+      history_gather[q] = {};
+      history[q].push_back(value);
+      history_store[q].push_back(0);
+      history_gather[q].push_back(1'b0);
+      history_position[q] = 0;
+    endfunction
+
+    static function void flush_translation();
+      tlb_flush();
+    endfunction
+
+    static function void accept_request(request_t request, logic [3:0] id);
+      flight_t      entry;
+      translation_t translation;
+      qword_t       old_value;
+      qword_t       new_value;
+      qaddr_t       q;
+
+      serial_count++;
+      accepted_count++;
+      if (trace) begin
+        $display("trace %0d: accept id %0d op %0d ptr %0d addr %h be %h wdata %h",
+                 cycle, id, request.op, request.ptr, request.addr, request.be, request.wdata);
+      end
+      entry = '{serial: serial_count, accept_cycle: cycle, op: request.op, ptr: request.ptr,
+                addr: request.addr, status: STATUS_OK, data: '0, tag: 1'b0, either: 1'b0,
+                translated: 1'b0, real_addr: '0, exempt: 1'b0,
+                displaced: critical_beat_cycle == cycle, beat_present: 1'b0, remap: 1'b0, deadline: 0};
+
+      if (request.measure) begin
+        if (measure_count == 0) begin
+          measure_first = cycle;
+        end
+        measure_last = cycle;
+        measure_count++;
+      end
+
+      if (config_in_flight) begin
+        report_error_now("request accepted behind a configuration write that has not completed");
+      end
+
+      case (request.op)
+        OP_LOAD: begin
+          load_count++;
+          translation = translate(request.addr, 1'b0);
+          entry.status = translation.status;
+          entry.either = translation.either;
+          entry.translated = translation.translated;
+          entry.real_addr = translation.real_addr;
+          entry.beat_present = beat_arrived(translation.real_addr[49:4]);
+          if (translation.status == STATUS_OK) begin
+            old_value = reference_read(translation.real_addr[49:4]);
+            entry.data = rotate_quadword(old_value[127:0], request.addr[3:0]);
+            entry.tag = request.ptr ? old_value[128] : 1'b0;
+          end
+        end
+        OP_STORE: begin
+          store_count++;
+          translation = translate(request.addr, 1'b1);
+          entry.status = translation.status;
+          entry.translated = translation.translated;
+          entry.real_addr = translation.real_addr;
+          if (translation.status == STATUS_OK) begin
+            q = translation.real_addr[49:4];
+            old_value = reference_read(q);
+            new_value = merge_bytes(old_value, request.wdata, request.be, request.ptr);
+            reference_memory[q] = new_value;
+            history_append(q, old_value, new_value);
+          end
+        end
+        OP_CONFIG: begin
+          other_count++;
+          config_in_flight = 1'b1;
+          case (request.addr[7:0])
+            CFG_TABLE_BASE: begin
+              table_base = {request.wdata[49:4], 4'b0000};
+              flush_translation();
+              entry.remap = 1'b1;
+            end
+            CFG_HASH_MASK: begin
+              hash_mask = request.wdata[19:0];
+              flush_translation();
+              entry.remap = 1'b1;
+            end
+            CFG_ENABLE: begin
+              if (request.wdata[EN_TRANSLATE] != enable[EN_TRANSLATE]) begin
+                flush_translation();
+                entry.remap = 1'b1;
+              end
+              enable = request.wdata[2:0];
+            end
+            default: begin
+              entry.status = STATUS_ILLEGAL;
+            end
+          endcase
+        end
+        default: begin
+          other_count++;
+          entry.status = STATUS_ILLEGAL;
+        end
+      endcase
+
+      if (entry.status != STATUS_OK && !entry.either) begin
+        fault_count++;
+      end
+      flight[id] = entry;
+      busy[id] = 1'b1;
+    endfunction
+
+    // A load answered later than the hit time must have missed, found its line reloading
+    // before its own beat had entered, or waited behind an older request to its line that
+    // took longer than a hit; each leaves a trace at the ports, which marks it exempt.
+    static function void mark_exemptions();
+      for (int i = 0; i < 16; i++) begin
+        if (busy[i] && flight[i].op == OP_LOAD && !flight[i].exempt) begin
+          for (int j = 0; j < 16; j++) begin
+            if (busy[j] && flight[j].serial < flight[i].serial
+                && (flight[j].op == OP_LOAD || flight[j].op == OP_STORE)
+                && same_line(flight[j].addr, flight[i].addr)
+                && cycle - flight[j].accept_cycle > HIT_LIMIT) begin
+              flight[i].exempt = 1'b1;
+            end
+          end
+          if (flight[i].translated && !flight[i].beat_present && reload_active(flight[i].real_addr[49:7])) begin
+            flight[i].exempt = 1'b1;
+          end
+        end
+      end
+    endfunction
+
+    static task check_response();
+      flight_t entry;
+      longint  latency;
+      bit      match;
+      logic [3:0] id;
+
+      id = lsu_rsp_id;
+      if (trace) begin
+        $display("trace %0d: response id %0d status %0d tag %0d data %h", cycle, id, lsu_rsp_status, lsu_rsp_tag, lsu_rsp_data);
+      end
+      if (!busy[id]) begin
+        report_error($sformatf("response with id %0d, which has no request in flight", id));
+        return;
+      end
+      entry = flight[id];
+      latency = cycle - entry.accept_cycle;
+      response_count++;
+
+      match = lsu_rsp_status == entry.status && lsu_rsp_data == entry.data && lsu_rsp_tag == entry.tag;
+      if (entry.either) begin
+        match = match || (lsu_rsp_status == STATUS_XLATE && lsu_rsp_data == '0 && lsu_rsp_tag == 1'b0);
+      end
+      if (!match) begin
+        report_error($sformatf("id %0d op %0d addr %h: expected status %0d data %h tag %0d, seen status %0d data %h tag %0d",
+                               id, entry.op, entry.addr, entry.status, entry.data, entry.tag,
+                               lsu_rsp_status, lsu_rsp_data, lsu_rsp_tag));
+      end
+
+      if (entry.op == OP_LOAD && lsu_rsp_status == STATUS_OK) begin
+        latency_histogram[latency > 8 ? 8 : latency]++;
+        if (entry.exempt) begin
+          exempt_count++;
+        end else begin
+          hit_checked_count++;
+          if (latency != HIT_LATENCY + entry.displaced) begin
+            report_error($sformatf("load id %0d addr %h answered %0d cycles after it entered, expected %0d (limit %0d) with no miss or older request to its line",
+                                   id, entry.addr, latency, HIT_LATENCY + entry.displaced, HIT_LIMIT));
+          end
+        end
+      end
+      if (entry.op == OP_STORE && store_latency_exact && latency != HIT_LATENCY + entry.displaced) begin
+        report_error($sformatf("store id %0d addr %h answered %0d cycles after it entered in a stream of hits, expected %0d",
+                               id, entry.addr, latency, HIT_LATENCY + entry.displaced));
+      end
+      if (entry.op == OP_STORE && store_latency_limit > 0 && latency > store_latency_limit) begin
+        report_error($sformatf("store id %0d addr %h answered %0d cycles after it entered, above %0d while hits stream behind it",
+                               id, entry.addr, latency, store_latency_limit));
+      end
+      if (entry.op == OP_CONFIG) begin
+        config_in_flight = 1'b0;
+        if (entry.remap && latency < WALK_CYCLES + HIT_LATENCY) begin
+          report_error($sformatf("remapping configuration write answered %0d cycles after it entered, before a %0d-cycle tag walk could end",
+                                 latency, WALK_CYCLES));
+        end
+      end
+      if (entry.deadline != 0) begin
+        critical_count++;
+      end
+      busy[id] = 1'b0;
+    endtask
+
+    static task check_deadlines();
+      for (int i = 0; i < 16; i++) begin
+        if (busy[i] && flight[i].deadline != 0 && cycle >= flight[i].deadline) begin
+          report_error($sformatf("load id %0d addr %h not answered %0d cycles after its critical quadword entered",
+                                 i, flight[i].addr, CRITICAL_LIMIT));
+          flight[i].deadline = 0;
+        end
+        if (busy[i] && cycle - flight[i].accept_cycle > REQUEST_AGE_LIMIT) begin
+          report_error($sformatf("request id %0d op %0d addr %h never answered", i, flight[i].op, flight[i].addr));
+          busy[i] = 1'b0;
+        end
+      end
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // L2 model: in order, snapshot at acceptance, bounded random latency, beat credits
+
+    // The beat of this quadword has entered, on or before this cycle, for a line still reloading.
+    static function bit beat_arrived(qaddr_t q);
+      for (int r = 0; r < 2; r++) begin
+        if (reload_busy[r] && reload_line[r] == q[45:3] && reload_beat_cycle[r][q[2:0]] >= 0) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    static function bit reload_active(logic [42:0] line);
+      for (int r = 0; r < 2; r++) begin
+        if (reload_busy[r] && reload_line[r] == line) begin
+          return 1'b1;
+        end
+      end
+      if (l2_req_valid && l2_req_cmd == CMD_READ_LINE && l2_req_addr[49:7] == line) begin
+        return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    static function void l2_reset();
+      l2_reads.delete();
+      beat_index = 0;
+      l2_credits = 0;
+      reload_busy[0] = 1'b0;
+      reload_busy[1] = 1'b0;
+      walker_busy = 1'b0;
+    endfunction
+
+    static task l2_accept();
+      l2_read_t read;
+      qword_t   old_value;
+      qword_t   new_value;
+      qaddr_t   q;
+      int       found;
+
+      if (l2_req_addr[3:0] != 4'b0000) begin
+        report_error($sformatf("L2 request address %h is not quadword aligned", l2_req_addr));
+      end
+      if (trace) begin
+        $display("trace %0d: L2 request cmd %0d id %0d addr %h be %h tag %0d data %h",
+                 cycle, l2_req_cmd, l2_req_id, l2_req_addr, l2_req_be, l2_req_tag, l2_req_data);
+      end
+      read.cmd = l2_req_cmd;
+      read.id = l2_req_id;
+      read.addr = l2_req_addr;
+      read.ready_cycle = cycle + l2_latency_min + random_below(l2_latency_max - l2_latency_min + 1);
+
+      case (l2_req_cmd)
+        CMD_READ_LINE: begin
+          l2_line_reads++;
+          if (l2_req_id > L2ID_RELOAD1) begin
+            report_error($sformatf("line read with id %0d", l2_req_id));
+          end else if (reload_busy[l2_req_id[0]]) begin
+            report_error($sformatf("line read with id %0d while that reload is still returning", l2_req_id));
+          end
+          if (reload_active_in_l2(l2_req_addr[49:7])) begin
+            report_error($sformatf("second line read of real line %h while the first is outstanding", l2_req_addr[49:7]));
+          end
+          for (int i = 0; i < 8; i++) begin
+            read.line[i] = l2_read({l2_req_addr[49:7], i[2:0]});
+          end
+          reload_busy[l2_req_id[0]] = 1'b1;
+          reload_line[l2_req_id[0]] = l2_req_addr[49:7];
+          for (int i = 0; i < 8; i++) begin
+            reload_beat_cycle[l2_req_id[0]][i] = -1;
+          end
+          l2_reads.push_back(read);
+        end
+        CMD_READ_QW: begin
+          l2_quadword_reads++;
+          if (l2_req_id != L2ID_WALKER) begin
+            report_error($sformatf("quadword read with id %0d", l2_req_id));
+          end
+          if (walker_busy) begin
+            report_error("second walker read while the first is outstanding");
+          end
+          read.line[l2_req_addr[6:4]] = l2_read(l2_req_addr[49:4]);
+          walker_busy = 1'b1;
+          l2_reads.push_back(read);
+        end
+        CMD_WRITE_QW: begin
+          l2_writes++;
+          if (l2_req_id != L2ID_STORE) begin
+            report_error($sformatf("quadword write with id %0d", l2_req_id));
+          end
+          q = l2_req_addr[49:4];
+          old_value = l2_read(q);
+          new_value = merge_bytes(old_value, l2_req_data, l2_req_be, l2_req_tag);
+          l2_memory[q] = new_value;
+          if (!history.exists(q)) begin
+            report_error($sformatf("L2 write to real quadword %h, which no accepted store touched", q));
+          end else begin
+            check_l2_write(q, new_value);
+          end
+        end
+        default: begin
+          report_error($sformatf("L2 request with command %0d", l2_req_cmd));
+        end
+      endcase
+    endtask
+
+    // Each L2 write carries the next stores to its quadword, the later ones merged into the
+    // first only with gathering on, and the first stores of successive writes keep their order.
+    static task check_l2_write(qaddr_t q, qword_t new_value);
+      int     found;
+      int     first;
+      longint first_store;
+
+      first = history_position[q] + 1;
+      found = -1;
+      for (int i = first; i < history[q].size(); i++) begin
+        if (found < 0 && history[q][i] === new_value) begin
+          found = i;
+        end
+      end
+      if (found < 0) begin
+        report_error($sformatf("L2 write leaves real quadword %h as %h, which no further store gives", q, new_value));
+        return;
+      end
+      for (int i = first + 1; i <= found; i++) begin
+        if (!history_gather[q][i]) begin
+          report_error($sformatf("L2 write to real quadword %h merges a store made with gathering off", q));
+        end
+      end
+      first_store = history_store[q][first];
+      if (first_store < last_first_store) begin
+        report_error($sformatf("L2 write to real quadword %h carries store %0d after a write that began with store %0d",
+                               q, first_store, last_first_store));
+      end
+      last_first_store = first_store;
+      history_position[q] = found;
+    endtask
+
+    static function bit reload_active_in_l2(logic [42:0] line);
+      for (int r = 0; r < 2; r++) begin
+        if (reload_busy[r] && reload_line[r] == line) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    // The oldest load waiting for the critical quadword must be answered within the limit.
+    static task mark_critical(logic [49:0] addr);
+      int oldest;
+      oldest = -1;
+      for (int i = 0; i < 16; i++) begin
+        if (busy[i] && flight[i].op == OP_LOAD && flight[i].translated
+            && flight[i].real_addr[49:4] == addr[49:4]
+            && (oldest < 0 || flight[i].serial < flight[oldest].serial)) begin
+          oldest = i;
+        end
+      end
+      if (oldest < 0) begin
+        report_error($sformatf("critical quadword %h returned with no load waiting for it", addr));
+      end else begin
+        flight[oldest].deadline = cycle + CRITICAL_LIMIT;
+      end
+    endtask
+
+    static task l2_step();
+      l2_read_t head;
+      int       beats;
+      int       qw;
+
+      // return beat
+      l2_ret_valid_drive = 1'b0;
+      l2_ret_id_drive = 2'(random64());
+      l2_ret_qw_drive = 3'(random64());
+      l2_ret_data_drive = random128();
+      l2_ret_tag_drive = 1'(random64());
+      if (l2_reads.size() > 0 && l2_credits > 0
+          && (beat_index > 0 ? cycle >= last_beat_cycle + l2_beat_spacing && !chance(l2_beat_gap_percent)
+                             : l2_reads[0].ready_cycle <= cycle)) begin
+        head = l2_reads[0];
+        beats = head.cmd == CMD_READ_LINE ? 8 : 1;
+        qw = (int'(head.addr[6:4]) + beat_index) % 8;
+        if (trace) begin
+          $display("trace %0d: L2 beat id %0d qw %0d tag %0d data %h", cycle, head.id, qw, head.line[qw][128], head.line[qw][127:0]);
+        end
+        l2_ret_valid_drive = 1'b1;
+        l2_ret_id_drive = head.id;
+        l2_ret_qw_drive = qw[2:0];
+        l2_ret_data_drive = head.line[qw][127:0];
+        l2_ret_tag_drive = head.line[qw][128];
+        l2_credits--;
+        l2_beats++;
+        last_beat_cycle = cycle;
+        if (head.cmd == CMD_READ_LINE) begin
+          reload_beat_cycle[head.id[0]][qw] = cycle;
+        end
+        if (head.cmd == CMD_READ_LINE && beat_index == 0) begin
+          mark_critical(head.addr);
+          critical_beat_cycle = cycle;
+        end
+        beat_index++;
+        if (beat_index == beats) begin
+          beat_index = 0;
+          void'(l2_reads.pop_front());
+          if (head.cmd == CMD_READ_LINE) begin
+            reload_busy[head.id[0]] = 1'b0;
+          end else begin
+            walker_busy = 1'b0;
+          end
+        end
+      end
+
+      // credit returned in this cycle, usable from the next
+      if (l2_ret_credit) begin
+        l2_credits++;
+        if (l2_credits > L2_CREDITS) begin
+          report_error($sformatf("L2 holds %0d credits, more than the block has", l2_credits));
+        end
+      end
+
+      // request
+      if (l2_ready_bursts && chance(4)) begin
+        case (random_below(4))
+          0: l2_ready_now = 0;
+          1: l2_ready_now = 25;
+          2: l2_ready_now = 100;
+          default: l2_ready_now = l2_ready_percent;
+        endcase
+      end else if (!l2_ready_bursts) begin
+        l2_ready_now = l2_ready_percent;
+      end
+      if (l2_ready_alternate) begin
+        l2_req_ready_drive = cycle[0];
+      end else begin
+        l2_req_ready_drive = chance(l2_ready_now);
+      end
+      if (l2_req_valid && l2_req_ready_drive) begin
+        l2_accept();
+      end
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // LSU driver
+
+    static task drive_lsu();
+      int free_ids [$];
+
+      if (!offering && pending.size() > 0) begin
+        if (!gap_loaded) begin
+          gap_left = pending[0].gap;
+          gap_loaded = 1'b1;
+        end
+        if (gap_left > 0) begin
+          gap_left--;
+        end else begin
+          for (int i = 0; i < 16; i++) begin
+            if (!busy[i]) begin
+              free_ids.push_back(i);
+            end
+          end
+          if (free_ids.size() > 0) begin
+            offered = pending.pop_front();
+            offered_id = 4'(free_ids[random_below(free_ids.size())]);
+            offering = 1'b1;
+            gap_loaded = 1'b0;
+          end
+        end
+      end
+
+      if (offering) begin
+        lsu_req_valid_drive = 1'b1;
+        lsu_req_op_drive = offered.op;
+        lsu_req_ptr_drive = offered.ptr;
+        lsu_req_id_drive = offered_id;
+        lsu_req_addr_drive = offered.addr;
+        lsu_req_wdata_drive = offered.wdata;
+        lsu_req_be_drive = offered.be;
+      end else begin
+        lsu_req_valid_drive = 1'b0;
+        lsu_req_op_drive = 2'(random64());
+        lsu_req_ptr_drive = 1'(random64());
+        lsu_req_id_drive = 4'(random64());
+        lsu_req_addr_drive = random64();
+        lsu_req_wdata_drive = random128();
+        lsu_req_be_drive = 16'(random64());
+      end
+
+      if (rst_n_drive && lsu_req_valid_drive && lsu_req_ready) begin
+        if (busy[offered_id]) begin
+          report_error("bench: offered id is in flight");
+        end
+        accept_request(offered, offered_id);
+        offering = 1'b0;
+      end
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // reset, port rules and the cycle step
+
+    static function void reset_reference();
+      for (int i = 0; i < 16; i++) begin
+        busy[i] = 1'b0;
+      end
+      config_in_flight = 1'b0;
+      reference_memory = l2_memory;
+      foreach (history[q]) begin
+        history_restart(q, l2_read(q));
+      end
+      table_base = '0;
+      hash_mask = '0;
+      enable = '0;
+      tlb_flush();
+    endfunction
+
+    static task check_port_rules();
+      if (!armed) begin
+        return;
+      end
+
+      // the edge that began this cycle sampled rst_n low
+      if (!sampled_rst_n) begin
+        if (lsu_req_ready || lsu_rsp_valid || l2_req_valid || l2_ret_credit) begin
+          report_error($sformatf("ready %0d, response valid %0d, L2 valid %0d or credit %0d high in the cycle after a reset edge",
+                                 lsu_req_ready, lsu_rsp_valid, l2_req_valid, l2_ret_credit));
+        end
+      end
+
+      // tag walk after reset
+      if (lsu_req_ready && cycle < reset_end_cycle + WALK_CYCLES) begin
+        report_error($sformatf("request ready %0d cycles after reset ended, before the %0d-cycle tag walk can end",
+                               cycle - reset_end_cycle, WALK_CYCLES));
+      end
+
+      // beat write cycle
+      if (lsu_req_ready && last_beat_cycle == cycle - 1 && sampled_rst_n) begin
+        report_error("request ready in the cycle after a beat entered, its write cycle");
+      end
+
+      // credits granted after reset
+      if (cycle == reset_end_cycle + 5 && l2_credits != L2_CREDITS) begin
+        report_error($sformatf("L2 holds %0d credits 5 cycles after reset ended, expected %0d", l2_credits, L2_CREDITS));
+      end
+
+      // idle response port
+      if (!lsu_rsp_valid && (lsu_rsp_id != '0 || lsu_rsp_status != '0 || lsu_rsp_data != '0 || lsu_rsp_tag != 1'b0)) begin
+        report_error("response outputs not zero in a cycle without a response");
+      end
+
+      // L2 request held until taken
+      if (sampled_rst_n && last_l2_valid && !last_l2_ready) begin
+        if (!l2_req_valid) begin
+          report_error("L2 request withdrawn before it was taken");
+        end else if (l2_req_cmd != last_l2_cmd || l2_req_id != last_l2_id || l2_req_addr != last_l2_addr
+                     || (l2_req_cmd == CMD_WRITE_QW
+                         && (l2_req_data != last_l2_data || l2_req_be != last_l2_be || l2_req_tag != last_l2_tag))) begin
+          report_error("L2 request payload changed while valid and not ready");
+        end
+      end
+    endtask
+
+    static task step();
+      cycle++;
+      if (cycle > cycle_limit) begin
+        report_error("watchdog: cycle limit reached");
+        print_summary();
+        $display("BENCH FAIL");
+        $finish;
+      end
+
+      // reset for this cycle
+      rst_n_drive = reset_cycles_left > 0 ? 1'b0 : 1'b1;
+      if (reset_cycles_left > 0) begin
+        reset_cycles_left--;
+      end
+
+      check_port_rules();
+      if (trace && (lsu_req_ready || lsu_rsp_valid || l2_req_valid || l2_ret_credit)) begin
+        $display("trace %0d: rst_n %0d ready %0d response %0d L2 valid %0d credit %0d",
+                 cycle, rst_n_drive, lsu_req_ready, lsu_rsp_valid, l2_req_valid, l2_ret_credit);
+      end
+
+      if (rst_n_drive) begin
+        if (!sampled_rst_n && armed) begin
+          reset_end_cycle = cycle;
+        end
+        mark_exemptions();
+        if (lsu_rsp_valid) begin
+          check_response();
+        end
+        check_deadlines();
+      end
+
+      if (rst_n_drive) begin
+        l2_step();
+      end else begin
+        // no transfer counts at a reset edge, so the L2 side shows anything
+        l2_reset();
+        l2_req_ready_drive = 1'(random64());
+        l2_ret_valid_drive = 1'(random64());
+        l2_ret_id_drive = 2'(random64());
+        l2_ret_qw_drive = 3'(random64());
+        l2_ret_data_drive = random128();
+        l2_ret_tag_drive = 1'(random64());
+      end
+
+      drive_lsu();
+
+      if (!rst_n_drive) begin
+        if (sampled_rst_n) begin
+          reset_count++;
+        end
+        reset_reference();
+        armed = 1'b1;
+      end
+
+      while (pending_message.size() > 0) begin
+        report_error(pending_message.pop_front());
+      end
+
+      last_l2_valid = l2_req_valid;
+      last_l2_ready = l2_req_ready_drive;
+      last_l2_cmd = l2_req_cmd;
+      last_l2_id = l2_req_id;
+      last_l2_addr = l2_req_addr;
+      last_l2_data = l2_req_data;
+      last_l2_be = l2_req_be;
+      last_l2_tag = l2_req_tag;
+      sampled_rst_n = rst_n_drive;
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // test helpers
+
+    static task wait_cycles(int count);
+      repeat (count) @(posedge clk);
+    endtask
+
+    static function int in_flight();
+      int count;
+      count = 0;
+      for (int i = 0; i < 16; i++) begin
+        count += busy[i];
+      end
+      return count;
+    endfunction
+
+    static task wait_idle();
+      longint last_progress;
+      longint last_count;
+      last_progress = cycle;
+      last_count = accepted_count + response_count;
+      while (pending.size() > 0 || offering || in_flight() > 0) begin
+        @(posedge clk);
+        if (accepted_count + response_count != last_count) begin
+          last_count = accepted_count + response_count;
+          last_progress = cycle;
+        end
+        if (cycle - last_progress > 5000) begin
+          report_error("no request taken or answered for 5000 cycles");
+          print_summary();
+          $display("BENCH FAIL");
+          $finish;
+        end
+      end
+    endtask
+
+    static task push(logic [1:0] op, logic [63:0] addr, logic [127:0] wdata, logic [15:0] be,
+                        logic ptr, int gap, bit measure);
+      request_t request;
+      request.op = op;
+      request.ptr = ptr;
+      request.addr = addr;
+      request.wdata = wdata;
+      request.be = be;
+      request.gap = gap;
+      request.measure = measure;
+      pending.push_back(request);
+    endtask
+
+    static task load(logic [63:0] addr, logic ptr = 1'b0, int gap = 0);
+      push(OP_LOAD, addr, random128(), 16'(random64()), ptr, gap, 1'b0);
+    endtask
+
+    static task store(logic [63:0] addr, logic [127:0] wdata, logic [15:0] be, logic ptr = 1'b0, int gap = 0);
+      push(OP_STORE, addr, wdata, be, ptr, gap, 1'b0);
+    endtask
+
+    // store of size bytes at addr, data in memory byte lanes
+    static task store_sized(logic [63:0] addr, int size, logic ptr = 1'b0, int gap = 0);
+      logic [15:0] be;
+      be = 16'((32'h1 << size) - 1) << addr[3:0];
+      store({addr[63:4], 4'b0000}, random128(), be, ptr, gap);
+    endtask
+
+    static task configure(logic [7:0] select, logic [63:0] value, int gap = 0);
+      push(OP_CONFIG, {56'(random64()) & 56'hff00_0000_0000_00, select}, {64'(random64()), value},
+           16'(random64()), 1'(random64()), gap, 1'b0);
+    endtask
+
+    static task set_enable(bit translate_on, bit walk_on, bit gather_on);
+      configure(CFG_ENABLE, {61'b0, gather_on, walk_on, translate_on});
+    endtask
+
+    static task set_table(logic [49:0] base, logic [19:0] mask);
+      configure(CFG_TABLE_BASE, {14'b0, base});
+      configure(CFG_HASH_MASK, {44'b0, mask});
+    endtask
+
+    static function logic [63:0] line_address(logic [50:0] tag, int set, int qw = 0);
+      return {tag, 6'(set), 3'(qw), 4'b0000};
+    endfunction
+
+    // page tables in L2 memory
+    static task table_create(logic [49:0] base, logic [19:0] mask);
+      build_base = base;
+      build_mask = mask;
+      // Past 4,096 anchors the unwritten ones keep the memory's own contents, so that walks
+      // of unmapped pages follow chains of arbitrary entries.
+      if (mask < 20'h1000) begin
+        for (int i = 0; i <= int'(mask); i++) begin
+          backdoor_write(anchor_qaddr(base, 20'(i)), {1'b0, 64'(random64()), 1'b0, 37'(random64()), 26'(random64())});
+        end
+      end
+    endtask
+
+    static function qword_t table_entry(logic [51:0] vpn, bit writable, bit valid,
+                                           logic [37:0] next, bit next_valid);
+      return {1'(random64()), next_valid, 25'(random64()), next, valid, 10'(random64()), writable, vpn};
+    endfunction
+
+    // Appends a mapping to the end of its hash chain.
+    static task map_page(logic [51:0] vpn, logic [37:0] rpn, bit writable, bit valid = 1'b1);
+      qaddr_t anchor;
+      qword_t value;
+      qaddr_t last;
+      logic [37:0] n;
+
+      anchor = anchor_qaddr(build_base, page_hash(vpn) & build_mask);
+      value = l2_read(anchor);
+      if (!value[63]) begin
+        value[63] = 1'b1;
+        value[37:0] = rpn;
+        backdoor_write(anchor, value);
+      end else begin
+        n = value[37:0];
+        last = entry_qaddr(build_base, build_mask, n);
+        value = l2_read(last);
+        for (int guard = 0; guard < 1000 && value[127]; guard++) begin
+          n = value[101:64];
+          last = entry_qaddr(build_base, build_mask, n);
+          value = l2_read(last);
+        end
+        value[127] = 1'b1;
+        value[101:64] = rpn;
+        backdoor_write(last, value);
+      end
+      backdoor_write(entry_qaddr(build_base, build_mask, rpn), table_entry(vpn, writable, valid, '0, 1'b0));
+    endtask
+
+    // Real pages spread over the whole field but below the tables; with rpn_high set, in the
+    // upper half of that range, clear of a wrapped table's entries.
+    static function logic [37:0] new_rpn();
+      logic [37:0] rpn;
+      do begin
+        rpn = {1'b0, rpn_high, 36'(random64())};
+      end while (rpn_used.exists(rpn) || rpn == '0);
+      rpn_used[rpn] = 1'b1;
+      return rpn;
+    endfunction
+
+    // a page number whose hash lands on the given index
+    static function logic [51:0] vpn_with_hash(logic [19:0] hash, logic [31:0] salt);
+      logic [51:0] vpn;
+      vpn = {20'(salt >> 12), 12'(salt) ^ 12'h3c5, 20'h00000};
+      vpn[19:0] = hash ^ vpn[39:20] ^ {8'b0, vpn[51:40]};
+      return vpn;
+    endfunction
+
+    static task measure_start();
+      measure_count = 0;
+      measure_first = 0;
+      measure_last = 0;
+    endtask
+
+    static function longint measured_rate();
+      if (measure_count == 0) begin
+        return 0;
+      end
+      return (1000 * measure_count) / (measure_last - measure_first + 1);
+    endfunction
+
+    static task expect_rate(longint rate, longint expected, string what);
+      $display("%s: %0d per 1000 cycles", what, rate);
+      if (rate < expected) begin
+        report_error($sformatf("%s ran at %0d per 1000 cycles, expected %0d", what, rate, expected));
+      end
+    endtask
+
+    // Stores that all hit, offered back to back; each must be answered in the hit time.
+    static task store_stream(logic [63:0] base, int count, int size, int stride, output longint rate);
+      logic [63:0] va;
+      measure_start();
+      store_latency_exact = 1'b1;
+      for (int i = 0; i < count; i++) begin
+        va = base + 64'(i) * 64'(stride);
+        push(OP_STORE, {va[63:4], 4'b0000}, random128(), 16'((32'h1 << size) - 1) << va[3:0],
+             1'(random_below(8) == 0), 0, 1'b1);
+      end
+      wait_idle();
+      store_latency_exact = 1'b0;
+      rate = measured_rate();
+    endtask
+
+    // A request to a page outside the translation buffer walks once: one anchor read and one
+    // read for each chain entry that the reference walk visits.
+    static task expect_walk(longint reads_before, logic [51:0] vpn, string what);
+      walk_t walk;
+      walk = table_walk(vpn);
+      if (l2_quadword_reads - reads_before != longint'(walk.reads)) begin
+        report_error($sformatf("%s: %0d walker reads, expected %0d", what, l2_quadword_reads - reads_before, walk.reads));
+      end
+    endtask
+
+    static task expect_reloads(longint reads_before, longint expected, string what);
+      if (l2_line_reads - reads_before != expected) begin
+        report_error($sformatf("%s: %0d line reads, expected %0d", what, l2_line_reads - reads_before, expected));
+      end
+    endtask
+
+    static task apply_reset(int length);
+      reset_cycles_left = length;
+      @(posedge clk);
+      while (reset_cycles_left > 0) begin
+        @(posedge clk);
+      end
+    endtask
+
+    // Drains the gathering queue with a table write, then compares L2 with the reference.
+    static task finish_run();
+      qword_t expected;
+      int     mismatches;
+
+      wait_idle();
+      configure(CFG_TABLE_BASE, {14'b0, table_base});
+      wait_idle();
+      l2_ready_bursts = 1'b0;
+      l2_ready_alternate = 1'b0;
+      l2_ready_percent = 100;
+      l2_beat_gap_percent = 0;
+      l2_beat_spacing = 1;
+      wait_cycles(40);
+
+      if (l2_reads.size() != 0) begin
+        report_error("L2 reads still outstanding at the end");
+      end
+      if (l2_credits != L2_CREDITS) begin
+        report_error($sformatf("L2 holds %0d credits at the end, expected %0d", l2_credits, L2_CREDITS));
+      end
+      mismatches = 0;
+      foreach (history[q]) begin
+        expected = history[q][history[q].size() - 1];
+        if (l2_read(q) !== expected) begin
+          mismatches++;
+          if (mismatches <= 5) begin
+            report_error($sformatf("real quadword %h is %h in L2, expected %h", q, l2_read(q), expected));
+          end
+        end
+      end
+      foreach (reference_memory[q]) begin
+        if (reference_memory[q] !== l2_read(q) && !history.exists(q)) begin
+          report_error($sformatf("real quadword %h differs from the reference", q));
+        end
+      end
+      if (mismatches > 5) begin
+        report_error($sformatf("%0d real quadwords differ in all", mismatches));
+      end
+
+      print_summary();
+      if (errors == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL");
+      end
+      $finish;
+    endtask
+
+    static task print_summary();
+      $display("summary %s: %0d cycles, %0d requests (%0d loads, %0d stores, %0d other), %0d responses, %0d faults",
+               test_name, cycle, accepted_count, load_count, store_count, other_count, response_count, fault_count);
+      $display("summary %s: %0d loads held to the hit limit, %0d exempt, %0d critical quadwords, %0d resets",
+               test_name, hit_checked_count, exempt_count, critical_count, reset_count);
+      $display("summary %s: L2 %0d line reads, %0d quadword reads, %0d writes, %0d beats; load latency 0..8+: %0d %0d %0d %0d %0d %0d %0d %0d %0d",
+               test_name, l2_line_reads, l2_quadword_reads, l2_writes, l2_beats,
+               latency_histogram[0], latency_histogram[1], latency_histogram[2], latency_histogram[3],
+               latency_histogram[4], latency_histogram[5], latency_histogram[6], latency_histogram[7],
+               latency_histogram[8]);
+      $display("summary %s: %0d errors", test_name, errors);
+      $display("FIGURE cycles %0d", cycle);
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // line pool
+
+    // A line tag never used before, with both of its pages mapped when asked.
+    static task fresh_tag(output logic [50:0] tag, input bit map_pages = 1'b1, input bit writable = 1'b1);
+      longint unsigned mixed;
+      do begin
+        tag_counter++;
+        mixed = mix64(64'(tag_counter) ^ 64'(seed));
+        tag = {upper_bits, 5'b00000, mixed[31:0]};
+      end while (tag_used.exists(tag));
+      tag_used[tag] = 1'b1;
+      if (map_pages) begin
+        map_page({tag, 1'b0}, new_rpn(), writable);
+        map_page({tag, 1'b1}, new_rpn(), writable);
+      end
+    endtask
+
+    // real address of a virtual one under the page tables being built
+    static function logic [49:0] mapped_real(logic [63:0] va);
+      logic [49:0] saved_base;
+      logic [19:0] saved_mask;
+      walk_t       walk;
+      saved_base = table_base;
+      saved_mask = hash_mask;
+      table_base = build_base;
+      hash_mask = build_mask;
+      walk = table_walk(va[63:12]);
+      table_base = saved_base;
+      hash_mask = saved_mask;
+      return {walk.rpn, va[11:0]};
+    endfunction
+
+    static task load_line(logic [50:0] tag, int set);
+      for (int q = 0; q < 8; q++) begin
+        load(line_address(tag, set, q), 1'b1);
+      end
+    endtask
+
+    static task translation_on(logic [19:0] mask, bit gather_on = 1'b1);
+      table_create(TABLE_A, mask);
+      set_table(TABLE_A, mask);
+      set_enable(1'b1, 1'b1, gather_on);
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // workload: hit streams for the throughput figures and the power activity
+
+    static task test_workload();
+      logic [63:0] base;
+      longint      load_rate;
+      longint      store_rate;
+      realtime     start_time;
+
+      base = 64'h0000_7f3a_5c00_0000;
+      l2_latency_min = 6;
+      l2_latency_max = 10;
+      l2_ready_percent = 100;
+      table_create(TABLE_A, 20'hff);
+      for (int p = 0; p < 4; p++) begin
+        map_page(base[63:12] + 52'(p), new_rpn(), 1'b1);
+      end
+      set_table(TABLE_A, 20'hff);
+      set_enable(1'b1, 1'b1, 1'b1);
+
+      // warm 16 KB, two lines per set
+      for (int l = 0; l < 128; l++) begin
+        load(base + 64'(l) * 128 + 64'(l % 8) * 16);
+      end
+      wait_idle();
+      start_time = $realtime;
+
+      // loads of consecutive quadwords
+      measure_start();
+      for (int i = 0; i < 1024; i++) begin
+        push(OP_LOAD, base + 64'(i) * 16, random128(), 16'(random64()), 1'(i % 3 == 0), 0, 1'b1);
+      end
+      wait_idle();
+      load_rate = measured_rate();
+      $display("load stream: %0d loads from cycle %0d to %0d", measure_count, measure_first, measure_last);
+
+      // 8-byte stores of consecutive doublewords
+      measure_start();
+      store_latency_exact = 1'b1;
+      for (int i = 0; i < 1024; i++) begin
+        push(OP_STORE, (base + 64'(i) * 8) & ~64'hf, random128(), i % 2 == 1 ? 16'hff00 : 16'h00ff,
+             1'(i % 5 == 0), 0, 1'b1);
+      end
+      wait_idle();
+      store_rate = measured_rate();
+      store_latency_exact = 1'b0;
+      $display("store stream: %0d stores from cycle %0d to %0d", measure_count, measure_first, measure_last);
+
+      // read back what was stored
+      for (int i = 0; i < 512; i++) begin
+        load(base + 64'(i) * 16 + 64'(i % 16), 1'(i % 2));
+      end
+      wait_idle();
+
+      $display("FIGURE load_hits_per_kcycle %0d", load_rate);
+      $display("FIGURE store_hits_per_kcycle %0d", store_rate);
+      $display("FIGURE workload_start_ns %0d", longint'(start_time));
+      $display("FIGURE workload_end_ns %0d", longint'($realtime));
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // streams: byte stores, 32-byte stride, reloads under hit streams
+
+    static task test_streams();
+      logic [50:0] base_tag;
+      logic [50:0] tag;
+      logic [63:0] base;
+      logic [63:0] neighbour;
+      longint      mark;
+      longint      rate;
+      longint      reads_before;
+
+      set_enable(1'b0, 1'b0, 1'b1);
+      fresh_tag(base_tag, 1'b0);
+      base = line_address(base_tag, 0);
+
+      // warm 8 KB, one line in each set
+      for (int l = 0; l < 64; l++) begin
+        load(base + 64'(l) * 128 + 64'(l % 8) * 16);
+      end
+      wait_idle();
+
+      // byte stores to consecutive addresses, one per cycle
+      store_stream(base, 512, 1, 1, rate);
+      $display("FIGURE byte_store_per_kcycle %0d", rate);
+      expect_rate(rate, 1000, "byte stores to consecutive addresses");
+      for (int i = 0; i < 32; i++) begin
+        load(base + 64'(i) * 16 + 64'(i % 16), 1'b1);
+      end
+      wait_idle();
+
+      // other sizes, one per cycle
+      store_stream(base + 512, 256, 2, 2, rate);
+      expect_rate(rate, 1000, "2-byte stores to consecutive addresses");
+      store_stream(base + 1024, 256, 4, 4, rate);
+      expect_rate(rate, 1000, "4-byte stores to consecutive addresses");
+      store_stream(base + 2048, 256, 16, 16, rate);
+      expect_rate(rate, 1000, "16-byte stores to consecutive addresses");
+
+      // 8-byte stores at a 32-byte stride, all in bank 0
+      store_stream(base, 256, 8, 32, rate);
+      $display("FIGURE stride32_store_per_kcycle %0d", rate);
+      expect_rate(rate, 500, "8-byte stores at a 32-byte stride");
+      store_stream(base + 16, 256, 8, 32, rate);
+      expect_rate(rate, 500, "8-byte stores at a 32-byte stride in bank 1");
+      for (int i = 0; i < 512; i++) begin
+        load(base + 64'(i) * 16, 1'b1);
+      end
+      wait_idle();
+
+      // loads of random cached quadwords, one per cycle
+      measure_start();
+      for (int i = 0; i < 512; i++) begin
+        push(OP_LOAD, base + 64'(random_below(512)) * 16 + 64'(random_below(16)), random128(), 16'(random64()),
+             1'(random64()), 0, 1'b1);
+      end
+      wait_idle();
+      rate = measured_rate();
+      expect_rate(rate, 1000, "loads of random cached quadwords");
+
+      // Quadwords whose real addresses differ in a single bit, from bit 4 to 49. Four of them
+      // and their four neighbours fill the gathering queue while L2 holds off, first missing
+      // and then cached; four more stores between rounds move them to the other entries.
+      fresh_tag(tag, 1'b0);
+      for (int bit_index = 4; bit_index < 50; bit_index++) begin
+        for (int round = 0; round < 2; round++) begin
+          l2_ready_percent = 0;
+          for (int i = 0; i < 4; i++) begin
+            neighbour = line_address(tag, 9, 3) ^ (64'(i) * 64'h0010_0080);
+            store(neighbour, random128(), 16'h00ff, 1'(chance(50)));
+          end
+          for (int i = 0; i < 4; i++) begin
+            neighbour = line_address(tag, 9, 3) ^ (64'(i) * 64'h0010_0080);
+            store(neighbour ^ (64'h1 << bit_index), random128(), 16'hff00, 1'(chance(50)));
+          end
+          wait_cycles(12);
+          l2_ready_percent = 100;
+          wait_idle();
+          for (int i = 0; i < 4; i++) begin
+            neighbour = line_address(tag, 9, 3) ^ (64'(i) * 64'h0010_0080);
+            load(neighbour, 1'b1);
+            load(neighbour ^ (64'h1 << bit_index), 1'b1);
+            store_sized(base + 64'(16 * (4 * bit_index + i)), 4);
+          end
+          wait_idle();
+        end
+      end
+
+      // a reload under a stream of hits to the same bank
+      for (int rep = 0; rep < 4; rep++) begin
+        fresh_tag(tag, 1'b0);
+        load(line_address(tag, 17 + rep, 2 * rep));
+        for (int i = 0; i < 60; i++) begin
+          load(base + 64'(i % 4) * 32 + 64'(rep) * 128);
+        end
+        wait_idle();
+        reads_before = l2_line_reads;
+        load_line(tag, 17 + rep);
+        wait_idle();
+        expect_reloads(reads_before, 0, "loads of a line reloaded under a hit stream");
+      end
+
+      // loads of each quadword around the cycle its beat arrives
+      for (int latency = 1; latency <= 12; latency++) begin
+        l2_latency_min = latency;
+        l2_latency_max = latency;
+        fresh_tag(tag, 1'b0);
+        load(line_address(tag, 30 + latency, 5));
+        for (int k = 0; k < 9; k++) begin
+          load(line_address(tag, 30 + latency, (5 + k) % 8), 1'(k % 2), latency % 3 == 0 ? 1 : 0);
+        end
+        wait_idle();
+        fresh_tag(tag, 1'b0);
+        load(line_address(tag, 45 + latency % 8, 3));
+        for (int k = 0; k < 12; k++) begin
+          load(line_address(tag, 45 + latency % 8, (3 + k) % 8));
+          load(base + 64'(k % 2) * 16);
+        end
+        wait_idle();
+      end
+      l2_latency_min = 4;
+      l2_latency_max = 12;
+
+      // pointer loads of a line while its beats arrive with idle cycles between them
+      l2_beat_gap_percent = 50;
+      for (int rep = 0; rep < 6; rep++) begin
+        fresh_tag(tag, 1'b0);
+        load(line_address(tag, 53 + rep, rep), 1'b1);
+        for (int k = 0; k < 24; k++) begin
+          load(line_address(tag, 53 + rep, (rep + k) % 8) + 64'(k % 16), 1'b1, k % 5 == 4 ? 1 : 0);
+        end
+        wait_idle();
+      end
+      l2_beat_gap_percent = 0;
+
+      // Beats two idle cycles apart: once the critical beat is in, each pair of loads reads a
+      // quadword written earlier and then the one whose beat is written while it is in TC.
+      l2_beat_spacing = 3;
+      for (int rep = 0; rep < 8; rep++) begin
+        fresh_tag(tag, 1'b0);
+        load(line_address(tag, 24 + rep, rep), 1'b1);
+        mark = critical_beat_cycle;
+        while (critical_beat_cycle == mark) begin
+          @(posedge clk);
+        end
+        for (int k = 1; k < 8; k++) begin
+          load(line_address(tag, 24 + rep, (rep + k - 1) % 8) + 64'(k), 1'b1);
+          load(line_address(tag, 24 + rep, (rep + k) % 8), 1'b1);
+        end
+        wait_idle();
+      end
+      l2_beat_spacing = 1;
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // pipeline: directed cases of the review findings
+
+    static task test_pipeline();
+      logic [50:0] hot;
+      logic [50:0] hot2;
+      logic [50:0] hot3;
+      logic [50:0] tag;
+      logic [50:0] lines [5];
+      logic [50:0] misses [6];
+      logic [63:0] va;
+      logic [7:0]  pattern;
+      logic [49:0] real_addr;
+      longint      reads_before;
+      int          target;
+
+      translation_on(20'h3f);
+      l2_latency_min = 4;
+      l2_latency_max = 12;
+
+      fresh_tag(hot);
+      fresh_tag(hot2);
+      fresh_tag(hot3);
+      load_line(hot, 1);
+      load_line(hot2, 2);
+      load_line(hot3, 3);
+      wait_idle();
+
+      // R1: back-to-back accesses into one missing line
+      for (int variant = 0; variant < 6; variant++) begin
+        l2_latency_min = 2 + 3 * variant;
+        l2_latency_max = 2 + 3 * variant;
+        reads_before = l2_line_reads;
+        fresh_tag(tag);
+        load(line_address(tag, 8 + variant, 0));
+        load(line_address(tag, 8 + variant, 1));
+        load(line_address(tag, 8 + variant, 2));
+        store_sized(line_address(tag, 8 + variant, 3) + 4, 8);
+        load(line_address(tag, 8 + variant, 3));
+        wait_idle();
+        expect_reloads(reads_before, 1, "R1 loads and a store into one missing line");
+
+        reads_before = l2_line_reads;
+        fresh_tag(tag);
+        load(line_address(tag, 8 + variant, 4));
+        store_sized(line_address(tag, 8 + variant, 5), 8, 1'b1);
+        store_sized(line_address(tag, 8 + variant, 4) + 8, 8);
+        load(line_address(tag, 8 + variant, 5), 1'b1);
+        load(line_address(tag, 8 + variant, 4));
+        wait_idle();
+        expect_reloads(reads_before, 1, "R1 a load then a store into one missing line");
+
+        fresh_tag(tag);
+        store_sized(line_address(tag, 8 + variant, 6), 16, 1'b1);
+        load(line_address(tag, 8 + variant, 6), 1'b1);
+        load(line_address(tag, 8 + variant, 7));
+        wait_idle();
+      end
+      l2_latency_min = 4;
+      l2_latency_max = 12;
+
+      // R1: a store and then a load into one missing line while L2 holds off, so that the line
+      // read must wait for the store, with the store at every queue position
+      fresh_tag(lines[0]);
+      load_line(lines[0], 19);
+      wait_idle();
+      // Each round queues 10 stores and the store ahead of the load comes 1 later in every round,
+      // so that it moves 3 entries a round and lands on every entry of the queue.
+      for (int position = 0; position < 8; position++) begin
+        fresh_tag(tag);
+        store_sized(line_address(tag, 18, 0), 8);
+        wait_idle();
+        l2_ready_percent = 0;
+        for (int i = 0; i < position; i++) begin
+          store_sized(line_address(lines[0], 19, i), 4, 1'b0);
+        end
+        store_sized(line_address(tag, 18, 1 + position % 7) + 8, 8, 1'b1);
+        load(line_address(tag, 18, 1 + position % 7), 1'b1);
+        wait_cycles(16);
+        l2_ready_percent = 100;
+        wait_idle();
+        for (int i = 0; i < 8 - position; i++) begin
+          store_sized(line_address(lines[0], 19, i % 8) + 4, 4, 1'b0);
+          wait_cycles(2);
+        end
+        load_line(tag, 18);
+        wait_idle();
+      end
+
+      // R2: pairs of stores to one quadword while L2 readiness toggles
+      fresh_tag(tag);
+      load_line(tag, 20);
+      wait_idle();
+      for (int pass = 0; pass < 2; pass++) begin
+        l2_ready_alternate = pass == 0;
+        l2_ready_percent = 50;
+        for (int i = 0; i < 48; i++) begin
+          va = line_address(tag, 20 + 2 * (i % 2) * pass, i % 8);
+          store(va, random128(), 16'h00ff, 1'(i % 3 == 0), random_below(3));
+          store(va, random128(), 16'h0ff0, 1'(i % 5 == 0), random_below(2));
+          if (i % 4 == 0) begin
+            store(va, random128(), 16'hf000, 1'b0, 0);
+          end
+        end
+        wait_idle();
+        load_line(tag, 20);
+        load_line(tag, 22);
+        wait_idle();
+      end
+      l2_ready_alternate = 1'b0;
+      l2_ready_percent = 100;
+
+      // R2: merges while the queue's head waits for L2, at every queue position
+      for (int round = 0; round < 8; round++) begin
+        l2_ready_percent = 0;
+        for (int i = 0; i < round; i++) begin
+          store_sized(line_address(tag, 20, (i + 4) % 8), 16);
+        end
+        for (int i = 0; i < 12; i++) begin
+          store(line_address(tag, 20, (i / 3) % 4), random128(), 16'(random64()), 1'(chance(50)));
+        end
+        wait_cycles(20);
+        l2_ready_percent = 100;
+        wait_idle();
+        load_line(tag, 20);
+        wait_idle();
+      end
+
+      // R2: stores queued with gathering off, then merged with it on, at every queue position
+      for (int round = 0; round < 8; round++) begin
+        set_enable(1'b1, 1'b1, 1'b0);
+        wait_idle();
+        l2_ready_percent = 0;
+        for (int i = 0; i < round % 4; i++) begin
+          store_sized(line_address(tag, 20, 4 + i), 16);
+        end
+        for (int i = 0; i < 3; i++) begin
+          store(line_address(tag, 20, round % 4), random128(), 16'(random64()), 1'(chance(50)));
+        end
+        set_enable(1'b1, 1'b1, 1'b1);
+        for (int i = 0; i < 2; i++) begin
+          store(line_address(tag, 20, round % 4), random128(), 16'(random64()), 1'(chance(50)));
+        end
+        wait_cycles(30);
+        l2_ready_percent = 100;
+        wait_idle();
+        load(line_address(tag, 20, round % 4), 1'b1);
+        wait_idle();
+      end
+
+      // R6: a zero store over ones, and reloads into used ways
+      fresh_tag(tag);
+      for (int q = 0; q < 8; q++) begin
+        real_addr = mapped_real(line_address(tag, 24, q));
+        backdoor_write(real_addr[49:4], {1'b1, {128{1'b1}}});
+      end
+      load(line_address(tag, 24, 0), 1'b1);
+      wait_idle();
+      store(line_address(tag, 24, 0), '0, 16'hffff);
+      load(line_address(tag, 24, 0), 1'b1);
+      store(line_address(tag, 24, 1), '0, 16'h0ff0);
+      load(line_address(tag, 24, 1), 1'b1);
+      wait_idle();
+      for (int i = 0; i < 6; i++) begin
+        fresh_tag(misses[i]);
+      end
+      for (int round = 0; round < 3; round++) begin
+        for (int i = 0; i < 6; i++) begin
+          load(line_address(misses[i], 25, (i + round) % 8), 1'b1);
+          wait_idle();
+        end
+      end
+      for (int i = 0; i < 6; i++) begin
+        load_line(misses[i], 25);
+      end
+      wait_idle();
+
+      // R9: hits behind each replay cause
+      // gathering queue full, with the pages of the lines in the translation buffer
+      store_sized(line_address(hot, 1, 7) + 15, 1);
+      store_sized(line_address(hot2, 2, 7) + 15, 1);
+      store_sized(line_address(hot3, 3, 7) + 15, 1);
+      wait_idle();
+      set_enable(1'b1, 1'b1, 1'b0);
+      l2_ready_percent = 0;
+      for (int i = 0; i < 10; i++) begin
+        store_sized(line_address(i < 8 ? hot2 : hot3, i < 8 ? 2 : 3, i % 8), 8);
+      end
+      for (int i = 0; i < 20; i++) begin
+        load(line_address(hot, 1, i % 8));
+      end
+      wait_cycles(40);
+      l2_ready_percent = 100;
+      wait_idle();
+      set_enable(1'b1, 1'b1, 1'b1);
+
+      // translation miss on a store
+      fresh_tag(tag);
+      store_sized(line_address(tag, 4, 0), 8);
+      for (int i = 0; i < 20; i++) begin
+        load(line_address(hot, 1, i % 8));
+      end
+      wait_idle();
+
+      // both reloads busy
+      for (int i = 0; i < 3; i++) begin
+        fresh_tag(misses[i]);
+        load(line_address(misses[i], 5 + i, i));
+      end
+      for (int i = 0; i < 20; i++) begin
+        load(line_address(hot, 1, i % 8));
+      end
+      wait_idle();
+
+      // store to a line being reloaded, and a load of a beat not yet arrived
+      fresh_tag(tag);
+      load(line_address(tag, 11, 0));
+      store_sized(line_address(tag, 11, 1), 4);
+      for (int i = 0; i < 12; i++) begin
+        load(line_address(hot, 1, i % 8));
+      end
+      fresh_tag(tag);
+      load(line_address(tag, 12, 0));
+      load(line_address(tag, 12, 7));
+      for (int i = 0; i < 20; i++) begin
+        load(line_address(hot, 1, i % 8));
+      end
+      wait_idle();
+
+      // array write buffer full: stores to bank 0 while hits keep bank 0 busy
+      for (int i = 0; i < 16; i++) begin
+        store_sized(line_address(i % 2 == 0 ? hot2 : hot3, i % 2 == 0 ? 2 : 3, 2 * ((i / 2) % 4)), 8, 1'(chance(50)));
+        load(line_address(hot, 1, 2 * (i % 4)), 1'b1);
+        load(line_address(i % 2 == 0 ? hot2 : hot3, i % 2 == 0 ? 2 : 3, 2 * ((i / 2) % 4)), 1'b1);
+      end
+      for (int i = 0; i < 40; i++) begin
+        load(line_address(hot, 1, 2 * (i % 4)), 1'b1);
+      end
+      wait_idle();
+      load_line(hot2, 2);
+      load_line(hot3, 3);
+      wait_idle();
+      for (int i = 0; i < 300; i++) begin
+        target = random_below(8);
+        case (random_below(3))
+          0: store_sized(line_address(target < 4 ? hot2 : hot3, target < 4 ? 2 : 3, 2 * (target % 4)), 8, 1'(chance(50)));
+          1: load(line_address(target < 4 ? hot2 : hot3, target < 4 ? 2 : 3, 2 * (target % 4)), 1'b1);
+          default: load(line_address(hot, 1, 2 * (target % 4)), 1'b1);
+        endcase
+      end
+      wait_idle();
+      load_line(hot2, 2);
+      load_line(hot3, 3);
+      wait_idle();
+
+      // faults and illegal requests displaced by a critical beat
+      fresh_tag(tag, 1'b1, 1'b0);
+      store_sized(line_address(tag, 4, 1), 8);
+      wait_idle();
+      for (int rep = 0; rep < 4; rep++) begin
+        fresh_tag(misses[rep]);
+        load(line_address(misses[rep], 14 + rep, rep), 1'b1);
+        for (int i = 0; i < 30; i++) begin
+          case ((i + rep) % 3)
+            0: store_sized(line_address(tag, 4, i % 8), 8);
+            1: push(2'd3, line_address(hot, 1, i % 8), random128(), 16'hffff, 1'b1, 0, 1'b0);
+            default: load(line_address(hot, 1, i % 8), 1'b1);
+          endcase
+        end
+        wait_idle();
+      end
+
+      // behind a critical beat
+      for (int rep = 0; rep < 3; rep++) begin
+        fresh_tag(tag);
+        load(line_address(tag, 13 + rep, 3 + rep));
+        for (int i = 0; i < 40; i++) begin
+          load(line_address(hot, 1, i % 8));
+        end
+        wait_idle();
+      end
+
+      // R10: back-to-back pointer and ordinary stores to every quadword of a line
+      fresh_tag(tag);
+      load_line(tag, 26);
+      wait_idle();
+      for (int p = 0; p < 8; p++) begin
+        case (p)
+          0: pattern = 8'h55;
+          1: pattern = 8'haa;
+          2: pattern = 8'hff;
+          3: pattern = 8'h00;
+          default: pattern = 8'(random64());
+        endcase
+        for (int q = 0; q < 8; q++) begin
+          store(line_address(tag, 26, q), random128(), p == 7 ? 16'h0000 : 16'h00ff, pattern[q]);
+        end
+        reads_before = l2_line_reads;
+        for (int q = 0; q < 8; q++) begin
+          load(line_address(tag, 26, q), 1'b1);
+        end
+        wait_idle();
+        expect_reloads(reads_before, 0, "R10 pointer loads after stores to a cached line");
+      end
+      fresh_tag(tag);
+      for (int q = 0; q < 8; q++) begin
+        store(line_address(tag, 27, q), random128(), 16'hff00, 1'(q % 2));
+      end
+      load_line(tag, 27);
+      for (int q = 0; q < 8; q++) begin
+        load(line_address(tag, 27, q), 1'b1);
+      end
+      wait_idle();
+
+      // C1: loads behind an older store to their line that replays, for a translation miss
+      // (the store's page pushed out of the buffer by 24 others) and for a full gathering
+      // queue. Each round takes 32 requests and the store comes 1 later in every round, so
+      // that it lands on every request queue entry.
+      for (int position = 0; position < 4; position++) begin
+        for (int i = 0; i < 24; i++) begin
+          fresh_tag(tag);
+          store_sized(line_address(tag, 40 + i % 8, 0), 8);
+        end
+        wait_idle();
+        for (int i = 0; i < position; i++) begin
+          load(line_address(hot2, 2, i));
+        end
+        store_sized(line_address(hot, 1, 1 + position), 8, 1'b1);
+        load(line_address(hot, 1, 1 + position), 1'b1);
+        load(line_address(hot, 1, 1 + position) + 3);
+        store_sized(line_address(hot, 1, 1 + position) + 8, 8);
+        load(line_address(hot, 1, 1 + position), 1'b1);
+        wait_idle();
+        for (int i = 0; i < 3 - position; i++) begin
+          load(line_address(hot2, 2, i));
+        end
+        wait_idle();
+      end
+      set_enable(1'b1, 1'b1, 1'b0);
+      for (int position = 0; position < 4; position++) begin
+        l2_ready_percent = 0;
+        for (int i = 0; i < 8 + position; i++) begin
+          store_sized(line_address(hot2, 2, i % 8), 8);
+        end
+        store_sized(line_address(hot, 1, 2 + position), 16, 1'(position % 2));
+        load(line_address(hot, 1, 2 + position), 1'b1);
+        load(line_address(hot, 1, 2 + position) + 5);
+        wait_cycles(30);
+        l2_ready_percent = 100;
+        wait_idle();
+      end
+      set_enable(1'b1, 1'b1, 1'b1);
+
+      // C2: a pending array write to the line being evicted
+      for (int variant = 0; variant < 8; variant++) begin
+        for (int i = 0; i < 5; i++) begin
+          fresh_tag(lines[i]);
+        end
+        for (int i = 0; i < 4; i++) begin
+          load(line_address(lines[i], 48 + variant, 0));
+          wait_idle();
+        end
+        target = variant % 4;
+        if (variant < 4) begin
+          store_sized(line_address(lines[target], 48 + variant, 0), 8);
+          for (int i = 0; i < 4; i++) begin
+            if (i != target) begin
+              load(line_address(lines[i], 48 + variant, 0));
+            end
+          end
+          load(line_address(lines[4], 48 + variant, 0));
+        end else begin
+          for (int i = 0; i < 4; i++) begin
+            if (i != target) begin
+              load(line_address(lines[i], 48 + variant, 0));
+            end
+          end
+          store_sized(line_address(lines[target], 48 + variant, 0), 8);
+          load(line_address(lines[4], 48 + variant, 0));
+        end
+        for (int i = 0; i < 10; i++) begin
+          load(line_address(lines[i % 4], 48 + variant, 0));
+        end
+        wait_idle();
+        for (int i = 0; i < 5; i++) begin
+          load_line(lines[i], 48 + variant);
+        end
+        wait_idle();
+      end
+
+      // C4: a store waiting for the array write buffer under hits
+      store_sized(line_address(hot2, 2, 7) + 14, 1);
+      store_sized(line_address(hot3, 3, 7) + 14, 1);
+      wait_idle();
+      store_latency_limit = 64;
+      for (int i = 0; i < 8; i++) begin
+        store_sized(line_address(hot2, 2, 2 * (i % 4)), 8, 1'(chance(50)));
+        store_sized(line_address(hot3, 3, 2 * (i % 4)), 8, 1'(chance(50)));
+        for (int k = 0; k < 25; k++) begin
+          load(line_address(hot, 1, 2 * (k % 4)));
+        end
+      end
+      wait_idle();
+      store_latency_limit = 0;
+
+      replacement_case();
+      murphi_cases();
+    endtask
+
+    // Replacement follows a tree pseudo-LRU from the state that the tag walk leaves, updated in
+    // FM by every hit and every allocation. The bench keeps its own tree of the set to predict
+    // which accesses need a line read. Two misses in consecutive cycles see the same tree, so
+    // the second takes the sibling of the first one's way.
+    static function int tree_victim();
+      return tree_root ? (tree_right ? 3 : 2) : (tree_left ? 1 : 0);
+    endfunction
+
+    static function void tree_touch(int way);
+      tree_root = way < 2;
+      if (way < 2) begin
+        tree_left = way == 0;
+      end else begin
+        tree_right = way == 2;
+      end
+    endfunction
+
+    static function void tree_place(int line, int way);
+      if (tree_line_in[way] >= 0) begin
+        tree_way_of[tree_line_in[way]] = -1;
+      end
+      tree_line_in[way] = line;
+      tree_way_of[line] = way;
+    endfunction
+
+    static task replacement_case();
+      logic [50:0] lines [6];
+      int          set;
+      int          pick;
+      int          second;
+      int          kind;
+      int          victim;
+      int          other_victim;
+      int          expected;
+      bit          is_store;
+      longint      reads_before;
+
+      configure(CFG_TABLE_BASE, {14'b0, table_base});
+      wait_idle();
+      l2_latency_min = 20;
+      l2_latency_max = 24;
+      for (int s = 0; s < 6; s++) begin
+        case (s)
+          0: set = 6'h3f;
+          1: set = 6'h2a;
+          2: set = 6'h15;
+          3: set = 6'h0c;
+          4: set = 6'h33;
+          default: set = 6'h07;
+        endcase
+
+        // pages walked by stores to a neighbouring set, so that no access below waits for a walk
+        for (int i = 0; i < 6; i++) begin
+          fresh_tag(lines[i]);
+          tree_way_of[i] = -1;
+          store_sized(line_address(lines[i], set ^ 1, 0), 8);
+        end
+        wait_idle();
+        for (int w = 0; w < 4; w++) begin
+          tree_line_in[w] = -1;
+        end
+        tree_root = 1'b0;
+        tree_left = 1'b0;
+        tree_right = 1'b0;
+
+        for (int n = 0; n < 24; n++) begin
+          pick = n < 4 ? n : random_below(6);
+          is_store = n >= 4 && chance(30);
+          kind = 0;
+          second = -1;
+          if (n >= 4 && !is_store && tree_way_of[pick] < 0) begin
+            kind = random_below(3);
+          end
+          if (kind == 1) begin
+            for (int i = 0; i < 6; i++) begin
+              if (tree_way_of[i] < 0 && i != pick && second < 0) begin
+                second = i;
+              end
+            end
+          end else if (kind == 2) begin
+            second = tree_line_in[tree_victim()];
+          end
+
+          // the access, then a second miss at once or a load of the evicted line soon after
+          reads_before = l2_line_reads;
+          if (is_store) begin
+            store_sized(line_address(lines[pick], set, random_below(8)), 8, 1'(chance(50)));
+          end else begin
+            load(line_address(lines[pick], set, random_below(8)), 1'b1);
+          end
+          if (second >= 0) begin
+            load(line_address(lines[second], set, random_below(8)), 1'b1, kind == 2 ? 3 : 0);
+          end
+          wait_idle();
+
+          expected = 0;
+          if (tree_way_of[pick] >= 0) begin
+            tree_touch(tree_way_of[pick]);
+          end else if (!is_store) begin
+            victim = tree_victim();
+            tree_place(pick, victim);
+            expected++;
+            if (kind == 1 && second >= 0) begin
+              other_victim = tree_victim();
+              if (other_victim == victim) begin
+                other_victim = victim ^ 1;
+              end
+              tree_place(second, other_victim);
+              expected++;
+              tree_touch(victim);
+              tree_touch(other_victim);
+            end else begin
+              tree_touch(victim);
+              if (kind == 2 && second >= 0) begin
+                other_victim = tree_victim();
+                tree_place(second, other_victim);
+                tree_touch(other_victim);
+                expected++;
+              end
+            end
+          end
+          expect_reloads(reads_before, expected, $sformatf("access %0d (kind %0d) to line %0d of set %0d", n, kind, pick, set));
+        end
+      end
+      l2_latency_min = 4;
+      l2_latency_max = 12;
+    endtask
+
+    // counterexamples of the protocol models, as request sequences
+    static task murphi_cases();
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // translation: walker, faults, buffer replacement and configuration changes
+
+    static task test_translate();
+      logic [50:0] pool [16];
+      logic [50:0] remapped [24];
+      logic [50:0] tag;
+      logic [51:0] long_chain [70];
+      logic [51:0] cycle_pages [3];
+      logic [37:0] cycle_rpn [3];
+      logic [51:0] vpn;
+      logic [37:0] rpn;
+      logic [63:0] va;
+      logic [49:0] entry_real;
+      logic [49:0] anchor_real;
+      longint      reads_before;
+      logic [51:0] entry_page;
+      logic [51:0] anchor_page;
+      qword_t      value;
+
+      l2_latency_min = 3;
+      l2_latency_max = 8;
+      table_create(TABLE_A, 20'h0f);
+
+      // pool pages hash to anchors 0 to 3
+      for (int i = 0; i < 16; i++) begin
+        vpn = vpn_with_hash(20'(2 * (i % 2)), 32'(i * 977 + 5));
+        pool[i] = vpn[51:1];
+        tag_used[pool[i]] = 1'b1;
+        map_page({pool[i], 1'b0}, new_rpn(), i != 3);
+        map_page({pool[i], 1'b1}, new_rpn(), i != 3);
+      end
+
+      // chain of 70 at anchor 8
+      for (int i = 0; i < 70; i++) begin
+        long_chain[i] = vpn_with_hash(20'h8, 32'(4000 + i));
+        map_page(long_chain[i], new_rpn(), 1'b1);
+      end
+
+      // cycle of three at anchor 10
+      for (int i = 0; i < 3; i++) begin
+        cycle_pages[i] = vpn_with_hash(20'ha, 32'(6000 + i));
+        cycle_rpn[i] = new_rpn();
+        map_page(cycle_pages[i], cycle_rpn[i], 1'b1);
+      end
+      value = l2_read(entry_qaddr(TABLE_A, 20'h0f, cycle_rpn[2]));
+      value[127] = 1'b1;
+      value[101:64] = cycle_rpn[0];
+      backdoor_write(entry_qaddr(TABLE_A, 20'h0f, cycle_rpn[2]), value);
+
+      // invalid entry ahead of the valid one at anchor 12
+      vpn = vpn_with_hash(20'hc, 32'h7000);
+      map_page(vpn, new_rpn(), 1'b1, 1'b0);
+      map_page(vpn, new_rpn(), 1'b1);
+
+      set_table(TABLE_A, 20'h0f);
+      set_enable(1'b1, 1'b1, 1'b1);
+
+      // mapped pages, and the read-only one
+      for (int i = 0; i < 6; i++) begin
+        store_sized(line_address(pool[i], 2 * i, i), 8, 1'(i % 2));
+        load(line_address(pool[i], 2 * i, i), 1'b1);
+        load(line_address(pool[i], 2 * i + 33, 7 - i));
+      end
+      load(line_address(pool[3], 5, 0));
+      store_sized(line_address(pool[3], 5, 0), 4);
+      load(line_address(pool[3], 5, 0));
+      store_sized(line_address(pool[3], 37, 1), 16, 1'b1);
+      wait_idle();
+
+      // R3: the 64th entry of a chain is found, the 65th is not
+      for (int i = 0; i < 5; i++) begin
+        vpn = long_chain[i == 0 ? 0 : 62 + i];
+        reads_before = l2_quadword_reads;
+        load({vpn, 12'h3a0}, 1'b1);
+        wait_idle();
+        expect_walk(reads_before, vpn, "a load at the head, 63rd to 66th place of a chain");
+      end
+      store({long_chain[64], 12'h000}, random128(), 16'hffff);
+      store({long_chain[69], 12'h7f0}, random128(), 16'h00ff);
+      store({long_chain[63], 12'h3a0}, random128(), 16'hff00);
+      load({long_chain[63], 12'h3a0});
+      wait_idle();
+
+      // R3: a cyclic chain, an invalid entry, an invalid anchor, a chain without the page
+      load({cycle_pages[1], 12'h100});
+      load({vpn_with_hash(20'ha, 32'h6100), 12'h100});
+      store({vpn_with_hash(20'ha, 32'h6101), 12'h200}, random128(), 16'h0f0f);
+      load({vpn, 12'h580});
+      store({vpn, 12'h580}, random128(), 16'h0ff0, 1'b1);
+      load({vpn, 12'h580}, 1'b1);
+      load({vpn_with_hash(20'hc, 32'h7001), 12'h000});
+      load({vpn_with_hash(20'he, 32'h7100), 12'h040});
+      store({vpn_with_hash(20'he, 32'h7100), 12'h040}, random128(), 16'hffff);
+      load({vpn_with_hash(20'h0, 32'h7200), 12'h080});
+      store({vpn_with_hash(20'h2, 32'h7201), 12'h080}, random128(), 16'hffff);
+      // the same faulting page twice in a row
+      load({vpn_with_hash(20'he, 32'h7100), 12'h040});
+      load({vpn_with_hash(20'he, 32'h7100), 12'h050});
+      wait_idle();
+
+      // round-robin replacement past the buffer size
+      for (int round = 0; round < 2; round++) begin
+        for (int i = 0; i < 16; i++) begin
+          store_sized(line_address(pool[i], i, round), 8);
+          store_sized(line_address(pool[i], 32 + i, round), 8);
+        end
+        for (int i = 0; i < 16; i++) begin
+          load(line_address(pool[i], i, round));
+          load(line_address(pool[i], 32 + i, round));
+        end
+        wait_idle();
+      end
+
+      // R3: misses with walking off
+      set_table(TABLE_A, 20'h0f);
+      store_sized(line_address(pool[0], 6, 0), 8);
+      store_sized(line_address(pool[1], 7, 0), 8);
+      store_sized(line_address(pool[2], 8, 0), 8);
+      wait_idle();
+      set_enable(1'b1, 1'b0, 1'b1);
+      store_sized(line_address(pool[0], 6, 1), 8);
+      load(line_address(pool[1], 7, 0));
+      load(line_address(pool[2], 8, 0));
+      store_sized(line_address(pool[5], 6, 1), 8);
+      load(line_address(pool[6], 7, 0));
+      load(line_address(pool[7], 9, 2));
+      store_sized(line_address(pool[1], 7, 3), 8);
+      wait_idle();
+      set_enable(1'b1, 1'b1, 1'b1);
+      store_sized(line_address(pool[5], 6, 1), 8);
+      load(line_address(pool[6], 7, 0));
+      wait_idle();
+
+      // a walk reads table entries written by older stores
+      rpn = new_rpn();
+      vpn = vpn_with_hash(20'he, 32'h7300);
+      entry_real = {entry_qaddr(TABLE_A, 20'h0f, rpn), 4'b0000};
+      anchor_real = {anchor_qaddr(TABLE_A, 20'he), 4'b0000};
+      entry_page = vpn_with_hash(20'h0, 32'h7400);
+      map_page(entry_page, entry_real[49:12], 1'b1);
+      if (anchor_real[49:12] == entry_real[49:12]) begin
+        anchor_page = entry_page;
+      end else begin
+        anchor_page = vpn_with_hash(20'h2, 32'h7401);
+        map_page(anchor_page, anchor_real[49:12], 1'b1);
+      end
+      value = table_entry(vpn, 1'b1, 1'b1, '0, 1'b0);
+      store({entry_page, entry_real[11:0]}, value[127:0], 16'hffff);
+      store({anchor_page, anchor_real[11:0]}, {64'(random64()), 1'b1, 25'(random64()), rpn}, 16'h00ff);
+      load({vpn, 12'h120}, 1'b1);
+      store({vpn, 12'h130}, random128(), 16'h000f);
+      load({vpn, 12'h130});
+      wait_idle();
+
+      // R5: a table change followed at once by a store to a remapped page
+      tag = pool[8];
+      va = line_address(tag, 3, 2);
+      store_sized(va, 16, 1'b1);
+      load(va, 1'b1);
+      wait_idle();
+      table_create(TABLE_B, 20'hff);
+      map_page({tag, 1'b0}, new_rpn(), 1'b1);
+      map_page({tag, 1'b1}, new_rpn(), 1'b1);
+      build_base = TABLE_A;
+      build_mask = 20'h0f;
+      set_table(TABLE_B, 20'hff);
+      store_sized(va + 8, 8);
+      load(va, 1'b1);
+      load(va + 16);
+      wait_idle();
+      set_table(TABLE_A, 20'h0f);
+      load(va, 1'b1);
+      load(va + 16);
+      wait_idle();
+
+      // R5: every buffer entry filled under one table, then every page remapped and used again,
+      // the most recently buffered first
+      for (int i = 0; i < 24; i++) begin
+        fresh_tag(remapped[i]);
+        store_sized(line_address(remapped[i], i, 0), 8, 1'(i % 2));
+      end
+      wait_idle();
+      table_create(TABLE_C, 20'h3f);
+      for (int i = 0; i < 24; i++) begin
+        map_page({remapped[i], 1'b0}, new_rpn(), 1'b1);
+        map_page({remapped[i], 1'b1}, new_rpn(), 1'b1);
+      end
+      set_table(TABLE_C, 20'h3f);
+      for (int i = 23; i >= 0; i--) begin
+        store_sized(line_address(remapped[i], i, 0) + 8, 8);
+        load(line_address(remapped[i], i, 0), 1'b1);
+      end
+      wait_idle();
+
+      // R5: a table change right behind a miss whose line comes back after the tag walk has
+      // passed its set
+      l2_latency_min = 90;
+      l2_latency_max = 90;
+      for (int i = 0; i < 4; i++) begin
+        load(line_address(remapped[i], i, i), 1'b1);
+        set_table(i % 2 == 0 ? TABLE_A : TABLE_C, i % 2 == 0 ? 20'h0f : 20'h3f);
+        load(line_address(remapped[i], i, i), 1'b1);
+        wait_idle();
+      end
+      l2_latency_min = 3;
+      l2_latency_max = 8;
+      build_base = TABLE_A;
+      build_mask = 20'h0f;
+      set_table(TABLE_A, 20'h0f);
+
+      // C3: a table change behind a walk and a replayed store
+      store_sized(line_address(pool[9], 10, 0), 8);
+      configure(CFG_TABLE_BASE, {14'b0, TABLE_B});
+      configure(CFG_HASH_MASK, 64'hff);
+      load(line_address(tag, 3, 2));
+      wait_idle();
+      load(line_address(pool[10], 11, 0));
+      configure(CFG_TABLE_BASE, {14'b0, TABLE_A});
+      configure(CFG_HASH_MASK, 64'h0f);
+      load(line_address(pool[10], 11, 0));
+      wait_idle();
+
+      // R5: lines cached with translation off, then translation on
+      set_enable(1'b0, 1'b0, 1'b1);
+      va = line_address(pool[11], 12, 4);
+      load(va);
+      store_sized(va + 16, 8);
+      load(va + 16);
+      wait_idle();
+      set_enable(1'b1, 1'b1, 1'b1);
+      load(va);
+      load(va + 16);
+      wait_idle();
+      set_enable(1'b0, 1'b1, 1'b0);
+      load(va);
+      load(va + 16);
+      wait_idle();
+      set_enable(1'b1, 1'b1, 1'b1);
+
+      // gather switched in traffic
+      va = line_address(pool[12], 14, 0);
+      for (int i = 0; i < 6; i++) begin
+        store(va, random128(), 16'h0003 << (2 * i), 1'(i % 2));
+        if (i == 2) begin
+          set_enable(1'b1, 1'b1, 1'b0);
+        end
+      end
+      set_enable(1'b1, 1'b1, 1'b1);
+      load(va, 1'b1);
+      wait_idle();
+
+      // Round-robin replacement keeps the last 12 pages walked, the smallest buffer allowed:
+      // after 16 walks in a row, one each, stores to the last 12 pages need no walker read.
+      set_table(TABLE_A, 20'h0f);
+      for (int i = 0; i < 16; i++) begin
+        fresh_tag(remapped[i]);
+        reads_before = l2_quadword_reads;
+        store_sized(line_address(remapped[i], 20 + i % 8, 0), 8);
+        wait_idle();
+        expect_walk(reads_before, {remapped[i], 1'b0}, "a store to a page walked for the first time");
+      end
+      reads_before = l2_quadword_reads;
+      for (int i = 4; i < 16; i++) begin
+        store_sized(line_address(remapped[i], 20 + i % 8, 1), 8);
+      end
+      wait_idle();
+      if (l2_quadword_reads != reads_before) begin
+        report_error($sformatf("%0d walker reads for pages among the last 12 walked", l2_quadword_reads - reads_before));
+      end
+
+      // pages whose numbers differ from one page's in a single bit, from bit 12 to 63
+      fresh_tag(tag);
+      va = line_address(tag, 5, 2);
+      for (int bit_index = 12; bit_index < 64; bit_index++) begin
+        map_page(va[63:12] ^ (52'h1 << (bit_index - 12)), new_rpn(), 1'(bit_index % 3 != 0));
+      end
+      for (int bit_index = 12; bit_index < 64; bit_index++) begin
+        store(va, random128(), 16'h00ff, 1'(chance(50)));
+        store(va ^ (64'h1 << bit_index), random128(), 16'h0ff0, 1'(chance(50)));
+        load(va ^ (64'h1 << bit_index), 1'b1);
+        load(va, 1'b1);
+      end
+      wait_idle();
+
+      // a table at the top of the real space with the widest hash mask, whose entries wrap
+      // around to address 0, and real pages of 37 bits
+      set_enable(1'b0, 1'b1, 1'b1);
+      wait_idle();
+      table_create(TABLE_TOP, 20'hfffff);
+      rpn_high = 1'b1;
+      for (int i = 0; i < 8; i++) begin
+        fresh_tag(remapped[i]);
+      end
+      rpn_high = 1'b0;
+      set_table(TABLE_TOP, 20'hfffff);
+      set_enable(1'b1, 1'b1, 1'b1);
+      for (int i = 0; i < 8; i++) begin
+        store_sized(line_address(remapped[i], 8 * i, i), 8, 1'b1);
+        load(line_address(remapped[i], 8 * i, i), 1'b1);
+        load(line_address(remapped[i], 8 * i + 33, 7 - i));
+      end
+      load({vpn_with_hash(20'h12345, 32'h9000), 12'h000});
+      store({vpn_with_hash(20'h54321, 32'h9001), 12'h000}, random128(), 16'hffff);
+      wait_idle();
+      build_base = TABLE_A;
+      build_mask = 20'h0f;
+      set_table(TABLE_A, 20'h0f);
+
+      // illegal requests
+      push(2'd3, line_address(pool[0], 6, 0), random128(), 16'hffff, 1'b0, 0, 1'b0);
+      configure(8'h18, 64'h7);
+      configure(8'hff, 64'h0);
+      configure(8'h04, 64'h0);
+      load(line_address(pool[0], 6, 0));
+      wait_idle();
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // reset in mid-traffic
+
+    static task test_reset();
+      logic [50:0] tag;
+      logic [50:0] hot;
+      logic [50:0] stored [3];
+      longint      mark;
+
+      set_enable(1'b0, 1'b0, 1'b1);
+      l2_latency_min = 6;
+      l2_latency_max = 14;
+      fresh_tag(hot, 1'b0);
+      load_line(hot, 1);
+      wait_idle();
+
+      // during the tag walk, with a request offered through reset
+      load(line_address(hot, 1, 0));
+      apply_reset(3);
+      wait_cycles(20);
+      apply_reset(1);
+      wait_idle();
+
+      // during a reload, at several beats
+      for (int beat = 0; beat < 9; beat++) begin
+        set_enable(1'b0, 1'b0, 1'b1);
+        fresh_tag(tag, 1'b0);
+        load(line_address(tag, 2 + beat, beat % 8));
+        mark = l2_beats;
+        while (l2_beats < mark + beat) begin
+          @(posedge clk);
+        end
+        if (beat == 8) begin
+          l2_ready_percent = 0;
+          load(line_address(tag, 20 + beat, 0));
+          wait_cycles(12);
+        end
+        load(line_address(tag, 2 + beat, beat % 8), 1'b1);
+        apply_reset(beat % 3 + 1);
+        l2_ready_percent = 100;
+        wait_idle();
+        load_line(tag, 2 + beat);
+        wait_idle();
+      end
+
+      // during a store burst
+      for (int rep = 0; rep < 3; rep++) begin
+        set_enable(1'b0, 1'b0, rep != 1);
+        for (int i = 0; i < 3; i++) begin
+          fresh_tag(stored[i], 1'b0);
+        end
+        load_line(stored[0], 12);
+        wait_idle();
+        l2_ready_percent = 40;
+        mark = accepted_count;
+        for (int i = 0; i < 40; i++) begin
+          store_sized(line_address(stored[i % 3], 12, (i / 3) % 8) + 64'(i % 2) * 8, 8, 1'(i % 4 == 0));
+        end
+        while (accepted_count < mark + 12 + 6 * rep) begin
+          @(posedge clk);
+        end
+        apply_reset(2);
+        pending.delete();
+        l2_ready_percent = 100;
+        load(line_address(stored[0], 12, 0));
+        wait_idle();
+        for (int i = 0; i < 3; i++) begin
+          load_line(stored[i], 12);
+        end
+        wait_idle();
+      end
+
+      // during a walk
+      translation_on(20'hff);
+      fresh_tag(tag);
+      store_sized(line_address(tag, 14, 0), 8);
+      mark = l2_quadword_reads;
+      while (l2_quadword_reads == mark) begin
+        @(posedge clk);
+      end
+      wait_cycles(2);
+      apply_reset(2);
+      load(line_address(tag, 14, 0));
+      wait_idle();
+
+      // during the tag walk of a table change
+      translation_on(20'hff);
+      fresh_tag(tag);
+      load(line_address(tag, 15, 0));
+      wait_idle();
+      set_table(TABLE_A, 20'hff);
+      wait_cycles(20);
+      apply_reset(1);
+      load(line_address(tag, 15, 0));
+      wait_idle();
+
+      // while a stream of hits is being taken
+      load_line(hot, 1);
+      wait_idle();
+      for (int i = 0; i < 30; i++) begin
+        load(line_address(hot, 1, i % 8));
+      end
+      wait_cycles(10);
+      apply_reset(1);
+      wait_idle();
+      for (int i = 0; i < 10; i++) begin
+        load(line_address(hot, 1, i % 8));
+      end
+      wait_idle();
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // random mix on a small footprint
+
+    static task test_random();
+      int          count;
+      int          translate_mode;
+      bit          gather_on;
+      bit          translate_on;
+      logic [50:0] tags [24];
+      int          sets [24];
+      int          line;
+      int          previous_line;
+      int          qw;
+      int          size;
+      int          offset;
+      int          choice;
+      logic [63:0] va;
+      logic [15:0] be;
+
+      count = 2500;
+      translate_mode = 0;
+      gather_on = 1'b1;
+      void'($value$plusargs("count=%d", count));
+      void'($value$plusargs("translate=%d", translate_mode));
+      void'($value$plusargs("gather=%d", gather_on));
+      void'($value$plusargs("l2_ready=%d", l2_ready_percent));
+      void'($value$plusargs("l2_latency_min=%d", l2_latency_min));
+      void'($value$plusargs("l2_latency_max=%d", l2_latency_max));
+      l2_beat_gap_percent = 10;
+      void'($value$plusargs("beat_gaps=%d", l2_beat_gap_percent));
+      l2_ready_bursts = 1'b1;
+      upper_bits = 14'(random64());
+
+      // six lines in each of three sets, two in each of three more
+      table_create(TABLE_A, 20'(random_below(2) == 0 ? 20'h3 : 20'h1f));
+      for (int i = 0; i < 24; i++) begin
+        fresh_tag(tags[i], 1'b0);
+        sets[i] = i < 18 ? 3 * (i % 3) + 17 : 40 + (i % 3);
+        case (random_below(10))
+          0: ;
+          1: begin
+            map_page({tags[i], 1'b0}, new_rpn(), 1'b0);
+            map_page({tags[i], 1'b1}, new_rpn(), 1'b0);
+          end
+          default: begin
+            map_page({tags[i], 1'b0}, new_rpn(), 1'b1);
+            map_page({tags[i], 1'b1}, new_rpn(), 1'b1);
+          end
+        endcase
+      end
+      translate_on = translate_mode != 0;
+      set_table(TABLE_A, build_mask);
+      set_enable(translate_on, 1'b1, gather_on);
+
+      previous_line = 0;
+      qw = 0;
+      for (int n = 0; n < count; n++) begin
+        if (chance(40)) begin
+          line = previous_line;
+          qw = (qw + 1) % 8;
+        end else begin
+          line = chance(50) ? random_below(6) : random_below(24);
+          qw = random_below(8);
+        end
+        previous_line = line;
+        va = line_address(tags[line], sets[line], qw);
+        choice = random_below(100);
+        if (choice < 48) begin
+          load(va + 64'(random_below(16)), 1'(chance(30)), chance(70) ? 0 : random_below(4));
+        end else if (choice < 52) begin
+          size = 3 + random_below(4);
+          for (int k = 0; k < size; k++) begin
+            store(va, random128(), 16'(random64()), 1'(chance(50)), 0);
+          end
+        end else if (choice < 94) begin
+          case (random_below(7))
+            0: size = 16;
+            1: size = 8;
+            2: size = 4;
+            3: size = 2;
+            default: size = 1;
+          endcase
+          offset = random_below(16 / size) * size;
+          be = 16'((32'h1 << size) - 1) << offset;
+          if (chance(8)) begin
+            be = 16'(random64());
+          end
+          store(va, random128(), be, 1'(chance(30)), chance(70) ? 0 : random_below(4));
+        end else if (choice < 97) begin
+          gather_on = !gather_on;
+          set_enable(translate_on, 1'b1, gather_on);
+        end else if (choice < 98) begin
+          if (translate_mode == 2) begin
+            translate_on = !translate_on;
+            set_enable(translate_on, 1'b1, gather_on);
+          end else begin
+            load(va, 1'b1);
+          end
+        end else if (choice < 99) begin
+          push(2'd3, va, random128(), 16'hffff, 1'b1, 0, 1'b0);
+        end else begin
+          configure(8'(8'h20 + random_below(200)), random64());
+        end
+      end
+      wait_idle();
+      for (int i = 0; i < 24; i++) begin
+        load_line(tags[i], sets[i]);
+      end
+      wait_idle();
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // run
+
+    static task run();
+      // every variable is set here, so that random starting values change nothing
+      errors = 0;
+      cycle = 0;
+      store_latency_limit = 0;
+      store_latency_exact = 1'b0;
+      critical_beat_cycle = -1;
+      last_beat_cycle = -1;
+      config_in_flight = 1'b0;
+      upper_bits = 14'h2c1;
+      tag_counter = 0;
+      serial_count = 0;
+      store_sequence = 0;
+      last_first_store = 0;
+      accepted_count = 0;
+      load_count = 0;
+      store_count = 0;
+      other_count = 0;
+      response_count = 0;
+      fault_count = 0;
+      hit_checked_count = 0;
+      exempt_count = 0;
+      critical_count = 0;
+      for (int i = 0; i <= 8; i++) begin
+        latency_histogram[i] = 0;
+      end
+      measure_first = 0;
+      measure_last = 0;
+      measure_count = 0;
+      for (int i = 0; i < 16; i++) begin
+        busy[i] = 1'b0;
+      end
+      table_base = '0;
+      hash_mask = '0;
+      enable = '0;
+      offering = 1'b0;
+      gap_loaded = 1'b0;
+      gap_left = 0;
+      offered_id = '0;
+      l2_credits = 0;
+      beat_index = 0;
+      reload_busy[0] = 1'b0;
+      reload_busy[1] = 1'b0;
+      reload_line[0] = '0;
+      reload_line[1] = '0;
+      walker_busy = 1'b0;
+      l2_ready_percent = 100;
+      l2_ready_now = 100;
+      l2_ready_bursts = 1'b0;
+      l2_ready_alternate = 1'b0;
+      l2_latency_min = 4;
+      l2_latency_max = 12;
+      l2_beat_gap_percent = 0;
+      l2_beat_spacing = 1;
+      l2_line_reads = 0;
+      l2_quadword_reads = 0;
+      l2_writes = 0;
+      l2_beats = 0;
+      reset_cycles_left = 4;
+      sampled_rst_n = 1'b1;
+      reset_end_cycle = -1000;
+      reset_count = 0;
+      armed = 1'b0;
+      last_l2_valid = 1'b0;
+      last_l2_ready = 1'b0;
+      last_l2_cmd = '0;
+      last_l2_id = '0;
+      last_l2_addr = '0;
+      last_l2_data = '0;
+      last_l2_be = '0;
+      last_l2_tag = 1'b0;
+      build_base = TABLE_A;
+      build_mask = '0;
+      rpn_high = 1'b0;
+
+      rst_n_drive = 1'b0;
+      lsu_req_valid_drive = 1'b0;
+      lsu_req_op_drive = '0;
+      lsu_req_ptr_drive = 1'b0;
+      lsu_req_id_drive = '0;
+      lsu_req_addr_drive = '0;
+      lsu_req_wdata_drive = '0;
+      lsu_req_be_drive = '0;
+      l2_req_ready_drive = 1'b0;
+      l2_ret_valid_drive = 1'b0;
+      l2_ret_id_drive = '0;
+      l2_ret_qw_drive = '0;
+      l2_ret_data_drive = '0;
+      l2_ret_tag_drive = 1'b0;
+      scan_en_drive = 1'b0;
+      scan_in_drive = '0;
+
+      if (!$value$plusargs("test=%s", test_name)) begin
+        test_name = "workload";
+      end
+      seed = 1;
+      void'($value$plusargs("seed=%d", seed));
+      random_state = mix64(64'(seed) ^ 64'h1d1d_0000_0000_0001);
+      cycle_limit = 400000;
+      trace = $test$plusargs("trace");
+      void'($value$plusargs("cycles=%d", cycle_limit));
+      // reset and tag walk
+      wait_cycles(8);
+      $display("run %s, seed %0d, period %0.3f ns", test_name, seed, period_ns);
+      while (!lsu_req_ready) begin
+        @(posedge clk);
+        if (cycle > 500) begin
+          report_error("request port never ready after reset");
+          break;
+        end
+      end
+
+      case (test_name)
+        "workload":  test_workload();
+        "streams":   test_streams();
+        "pipeline":  test_pipeline();
+        "translate": test_translate();
+        "reset":     test_reset();
+        "random":    test_random();
+        default: begin
+          report_error($sformatf("unknown test %s", test_name));
+        end
+      endcase
+      finish_run();
+    endtask
+
+  endclass
+
+  // Inputs change and outputs are read on the falling edge, half a cycle from the edge
+  // that samples them, so zero-delay netlists with gated clocks see no race.
+  always @(negedge clk) begin
+    bench::step();
+    rst_n = rst_n_drive;
+    lsu_req_valid = lsu_req_valid_drive;
+    lsu_req_op = lsu_req_op_drive;
+    lsu_req_ptr = lsu_req_ptr_drive;
+    lsu_req_id = lsu_req_id_drive;
+    lsu_req_addr = lsu_req_addr_drive;
+    lsu_req_wdata = lsu_req_wdata_drive;
+    lsu_req_be = lsu_req_be_drive;
+    l2_req_ready = l2_req_ready_drive;
+    l2_ret_valid = l2_ret_valid_drive;
+    l2_ret_id = l2_ret_id_drive;
+    l2_ret_qw = l2_ret_qw_drive;
+    l2_ret_data = l2_ret_data_drive;
+    l2_ret_tag = l2_ret_tag_drive;
+    scan_en = scan_en_drive;
+    scan_in = scan_in_drive;
+  end
+
+  initial begin
+    rst_n = 1'b0;
+    lsu_req_valid = 1'b0;
+    lsu_req_op = '0;
+    lsu_req_ptr = 1'b0;
+    lsu_req_id = '0;
+    lsu_req_addr = '0;
+    lsu_req_wdata = '0;
+    lsu_req_be = '0;
+    l2_req_ready = 1'b0;
+    l2_ret_valid = 1'b0;
+    l2_ret_id = '0;
+    l2_ret_qw = '0;
+    l2_ret_data = '0;
+    l2_ret_tag = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    bench::run();
+  end
+
+endmodule
