@@ -1,0 +1,748 @@
+===========================
+Zumbrota-L1D specification
+===========================
+
+The design
+==========
+
+Zumbrota-L1D is the L1 data cache of one core in a 16-core server processor, and
+the chip carries 16 instances of it. It holds 32 KB in 4 ways of 64 sets with
+128-byte lines. Lines are indexed and tagged with the virtual address. The
+processor has a single address space, so two virtual addresses never name one
+line and the tags need no synonym handling. Stores write through to L2 and also
+update a line that hits. A store that misses allocates nothing.
+
+Translation is needed only for what goes to L2: store write-through, reload reads
+and the walker's own reads. A load that hits therefore never waits for the
+translation buffer and never faults. When the buffer misses, a hardware walker
+hashes the page number into an anchor table and follows an inverted page table
+chain in memory over the L2 port.
+
+The block is one level, module ``l1d``, on one clock ``clk`` at 850 MHz
+(1.176 ns) at the SS corner (0.63 V, 100 C) of ASAP7.
+
+=============================  =================================================
+Item                           Value
+=============================  =================================================
+Capacity                       32 KB, 4 ways, 64 sets, 128-byte lines
+Load-hit latency               3 cycles, 4 when displaced by a critical beat
+Critical quadword              on the response port 3 cycles after its beat
+Throughput                     one request per cycle for consecutive addresses
+Translation buffer             ``TLB_ENTRIES`` entries (20, 12 to 20 allowed)
+Reloads                        2 lines outstanding, 8 beats each
+Gathering queue                8 quadwords
+Macros                         8 data (256x128), 4 tag (64x64)
+Size                           about 48,000 cells planned
+=============================  =================================================
+
+Three facts come from the store-through data cache's commit history. That cache
+updates a line on a store hit and writes through. It writes reload beats into
+the array as they arrive, and a read of a quadword in the cycle of its write
+gets the new data. It takes the array read address from the incoming request
+rather than from a register, which saves the cycle that our hit latency needs.
+
+The ports, the configuration registers and every rule visible at the ports are
+given in the interface specification. This document explains how the block
+meets them.
+
+Addresses
+=========
+
+A virtual address is 64 bits and a real address 50 bits. Pages are 4 KB.
+
+===============  ===============  ====================================================
+Field            Bits             Use
+===============  ===============  ====================================================
+byte             ``addr[3:0]``    byte within the quadword, rotation amount
+quadword         ``addr[6:4]``    quadword within the line
+bank             ``addr[4]``      data macro of the way that holds the quadword
+set              ``addr[12:7]``   row of every tag macro
+tag              ``addr[63:13]``  51-bit virtual tag
+page number      ``addr[63:12]``  52-bit VPN, the translation buffer's key
+page offset      ``addr[11:0]``   kept in the real address
+===============  ===============  ====================================================
+
+For example, address ``0x0000_0000_0001_2345`` has byte 5, quadword 4 (bank 0),
+set 6 and tag 9.
+
+Memories
+========
+
+=========  ===================  =====  ============================================
+Memory     Macro                Count  Organization
+=========  ===================  =====  ============================================
+tag        fakeregfile_64x64    4      one per way, one read and one write port,
+                                       bit write mask, row = set
+data       fakeram_256x128      8      two per way, single port, no write mask,
+                                       bank b holds quadwords with ``qw[0]`` = b,
+                                       row = ``{set, qw[2:1]}``
+=========  ===================  =====  ============================================
+
+The tag row is one 64-bit regfile word:
+
+=========  ====================================================
+Bits       Content
+=========  ====================================================
+[50:0]     virtual tag, ``addr[63:13]``
+[51]       valid
+[52]       parity, the even parity of bits [51:0]
+[60:53]    pointer-tag bits of quadwords 0 to 7
+[63:61]    unused, written 0
+=========  ====================================================
+
+Parity covers the tag and the valid bit only. A store writes its quadword's
+pointer-tag bit alone through the bit mask, so no store rewrites a tag row and
+two back-to-back stores to one line cannot undo each other's bit. Covering the
+pointer-tag bits would need a read-modify-write of the row on every store.
+
+A row whose parity is wrong counts as a miss in that way, and nothing else
+happens. The cache is write-through, so L2 holds the current data, and the way
+is refilled when the pseudo-LRU next picks it.
+
+The data macro has no write mask, so every store is a read-modify-write through
+the array write buffer. The row address and the write data are one bus per
+bank, shared by that bank's four macros, and each macro has its own enable and
+write strobe. The tag macros share their read set, write set, write row and
+write mask, and each has its own write enable.
+
+Every macro sits behind a wrapper. We use our own simulation models of both
+macros. The kit's regfile model has other ports than the macro, and the kit's
+data macro model ORs each write into the row and drives X on an idle cycle, so
+a reload over an old line would read back the OR of both lines.
+
+Pipeline
+========
+
+Every request passes through three stages. We count cycles port to port: a
+request that is on the port in cycle 0, and accepted at the edge that ends it,
+has its response on the response port in cycle 3. That is what "a 3-cycle hit"
+means here and in the interface specification.
+
+=====  =====  ====================================================================
+Stage  Cycle  Work
+=====  =====  ====================================================================
+AC     0      The address goes from the port, or from the request queue when it
+              reissues, straight to the four tag macros and to the four data
+              macros of its bank. The translation buffer compares the page
+              number. The request is written into the request queue.
+TC     1      Tag compare and tag parity. The reload entries, array write
+              buffer and gathering queue are looked up as they stand in this
+              cycle. Each way's 128 data bits, pointer-tag bit
+              and hit bit are registered at the east edge of the logic band. The
+              decision is made at the end of the cycle.
+FM     2      Way select, overlay from the array write buffer or a reload beat,
+              byte rotate or store merge. The result goes to the response
+              register.
+\      3      The response is on the port.
+=====  =====  ====================================================================
+
+The data macros are read in AC and their output is registered per way at the
+end of TC, before the way select. The split costs 512 flip-flops and keeps the
+far macros' read, the tag compare and the way select out of one cycle. The
+port-to-macro path is the tightest part of AC, so the address multiplexer puts
+the port's address in its last stage.
+
+Every response leaves in cycle 3 except in four cases. A request whose FM slot
+is taken by a critical beat answers in cycle 4. A cancelled request answers 3
+cycles after its last reissue. A load that allocates a reload answers 3 cycles
+after its critical beat enters. A configuration write that remaps answers after
+its drain and tag walk.
+
+Decision point
+--------------
+
+Nothing is written before the end of TC. At that edge a request does one of
+three things:
+
+- It completes. It goes on to FM and answers in cycle 3.
+- It allocates a reload. A load miss takes a free reload entry and is answered
+  when its critical beat arrives.
+- It is cancelled. It stays in its request queue entry with the reason it waits
+  for, and is reissued when that reason has cleared.
+
+Each kind of request checks its conditions in a fixed order, and the first that
+applies decides:
+
+=========================  ==================================================
+Request                    Order of checks
+=========================  ==================================================
+load                       older request to the same line waiting, cancel.
+                           Line being reloaded and its beat not yet written,
+                           cancel. Hit in the tags or on a written beat,
+                           complete. Translation fault, complete with status 1.
+                           Translation miss, cancel and start the walker. No
+                           free reload entry, cancel. Otherwise allocate.
+store                      any older request waiting, cancel. Translation
+                           miss, cancel and start the walker. Translation
+                           fault, status 1. Page not writable, status 2. Line
+                           being reloaded, cancel. Gathering queue full,
+                           cancel. Hit with the write buffer full, cancel.
+                           Otherwise complete.
+configuration write        any older request waiting, cancel. Otherwise
+                           complete, with status 3 for an unknown select.
+op 3                       complete at once with status 3.
+=========================  ==================================================
+
+A load translates only when it misses, and only a store checks write
+permission. A faulting or illegal request has no effect.
+
+A cancelled request waits for one of these reasons:
+
+========  ===============================================  =========================
+Reason    Cause                                            Clears when
+========  ===============================================  =========================
+older     an older request to be kept in order waits       at once, order alone
+                                                           holds it back
+walk      translation miss on a store, or on a load that   the walker is idle
+          misses, with walking on
+reload    load miss with both reload entries busy          a reload entry is free
+line      store to a line being reloaded, or load of such  the reload completes, or
+          a line whose beat has not been written           for a load, its beat is
+                                                           written
+gather    store with the gathering queue full              an entry is free
+buffer    store hit with the array write buffer full       an entry is free
+========  ===============================================  =========================
+
+The cancel rules keep program order with the fewest cancels. A store or a
+configuration write behind any waiting request waits too, so stores reach L2 in
+order. A load behind a waiting request waits only if that request is to its own
+line. Other loads complete and are answered under their own ids, so a hit never
+waits behind another request's replay, and responses can leave in another order
+than the requests came.
+
+The load rule closes a gap that a check made only at the moment of a replay
+would leave. Say store S to line A is cancelled on a full gathering queue. A
+load of line A accepted later, while S still waits, would otherwise hit and
+return the old bytes. It is cancelled instead and reissues behind S.
+
+A line counts as present from the cycle after the TC cycle that allocates its
+reload. The request directly behind a miss is compared in its own TC cycle, so
+it already sees the new reload entry and cannot allocate a second copy of the
+line.
+
+Request queue and ready
+-----------------------
+
+The request queue holds 4 entries. Every accepted request holds one from its
+acceptance until it leaves FM, and FM reads the store data and byte enables
+from it. TC has its own request register (op, pointer bit, id and address),
+loaded from the port or from the reissued entry, so that the tag compare and
+the translation lookup start from a flip-flop rather than from the queue's
+multiplexer. A cancelled request keeps its entry. The oldest waiting request is reissued once
+its reason has cleared, and the waiting requests behind it follow in age order,
+one a cycle, each decided afresh in TC. A request that is cancelled again waits
+again with its new reason. Nothing is reissued in a beat's write cycle.
+
+``lsu_req_ready`` is a register. Apart from reset and the tag walk, it is low in
+these cycles:
+
+- while any cancelled request waits, until the cycle after the last one is
+  reissued, so that a reissued request always finds AC free,
+- from the cycle after a configuration write is accepted until the cycle after
+  its response,
+- in the write cycle of a reload beat, the cycle after the beat enters,
+- for one cycle when the array write buffer would otherwise fill. The entries
+  still held after the edge, plus one for the store in TC and one for a store
+  being accepted, are counted, and ready drops when they reach 4 (a store whose
+  row is already in the buffer does not count).
+
+The last rule is the fix for a store stream to one bank. Without it, load hits
+to that bank could keep it read in every cycle, the buffer could never drain
+and a store waiting for an entry would starve. With it, a same-bank store
+stream runs at one store per two cycles without replays, and consecutive
+streams never trigger it. The queue itself cannot fill in practice, but ready
+also requires room for one more entry.
+
+Loads
+-----
+
+A load reads its quadword from all four ways of one bank in AC. In FM the way
+that hit is selected, together with its pointer-tag bit. If the array write
+buffer holds an entry for that row and way, the entry replaces the array data
+and pointer-tag bit. The row match is taken in TC and includes the entry that
+the store in FM writes at the end of that cycle, so it also forwards a store
+directly ahead of the load. A load of a reload beat takes the beat data instead.
+The result is rotated so that the addressed byte becomes byte 0 and registered
+for the response.
+
+Loads do not search the gathering queue. A load can only hit a line whose stores
+also hit, because stores to a line being reloaded wait and a reload read waits
+for every queued store. The array, the write buffer and the store in FM
+therefore always hold the newest bytes of a cached line, and an overlay from
+the gathering queue would be logic that no input can reach.
+
+Stores
+------
+
+A store is a load that also writes. It reads its quadword like a load, and FM
+merges the enabled bytes into it. The merged quadword goes into the gathering
+queue in every case and, on a hit, also into the array write buffer, whose
+entry carries the new pointer-tag bit. A pointer store sets the bit and an
+ordinary store clears it. A store with no byte enabled still writes through, so
+that L2 updates the pointer-tag bit.
+
+Array write buffer
+------------------
+
+The data macros are single-port, and reads own them except in a reload beat's
+write cycle. A store hit therefore leaves its update in the array write buffer,
+which has 4 entries. An entry holds the whole new quadword of one row and way
+and its pointer-tag bit. A later store hit to the same row and way overwrites
+the entry in place, so a stream of byte stores to one quadword needs one array
+write. A store hit in TC finds room when two entries are free, or one when no
+store hit is in FM.
+
+The buffer drains at most one entry a cycle, into a bank that no request reads
+in that cycle, and never in a beat's write cycle or during the tag walk. The
+data goes to the data macro and the pointer-tag bit to the tag macro (one bit
+through the bit mask) in the same cycle, so the tag macro's pointer-tag bits lag
+until the drain. Loads see the buffered bit through the overlay.
+
+When a reload takes a set and way as its victim, the buffer drops every entry of
+that set and way in the next cycle, which includes the entry of a store then in
+FM. The gathering queue still carries those stores to L2, and the reload read
+waits for them, so nothing is lost. Without this rule a late drain of the
+evicted line would overwrite the reloaded one.
+
+Gathering queue
+---------------
+
+The gathering queue holds 8 quadwords in order. Each entry keeps the real
+quadword address, the data, the byte enables and the pointer-tag bit. A new
+entry takes all 16 data bytes of its store, and a store merged into it changes
+only its enabled bytes, so the bytes of a WRITE_QW outside its byte enables
+carry the first store's data, which L2 ignores. The head
+is taken into the L2 request register when the port is free, and from then on
+the entry counts as sent. It is freed when L2 accepts it.
+
+With gathering on, a store merges into the youngest unsent entry of its real
+quadword instead of taking a new entry, unless that entry is the next one to be
+sent, which could leave in the same cycle. Merging into a sent entry would lose
+the store's bytes, because L2 may already have taken the data.
+
+L2 requests
+-----------
+
+One request register feeds the L2 port. When it is free it takes, in this order
+of priority, a walker read, reload 0's line read, reload 1's line read, or the
+head of the gathering queue. Once loaded it holds until L2 accepts.
+
+Misses and reloads
+==================
+
+Two reload entries track a line each, with eight beat-written bits. A load that
+misses, translates and finds a free entry allocates the lower free entry at the
+end of TC. The victim way is chosen by a pseudo-LRU tree of 3 bits per set. If
+the tree names the way of the other active reload in the same set, its sibling
+in the pair is taken instead. The pseudo-LRU is updated in FM on every hit, load
+or store, and on every allocation, where the victim becomes the most recent. The
+tag walk clears it.
+
+From the allocation, the victim way is left out of the tag compare until the
+reload completes, so it counts as a miss for every following request. This has
+the same effect as writing an invalid tag at allocation and keeps the tag write
+port free for the last beat.
+
+The line read (READ_LINE, with the real address of the critical quadword) is
+sent once every gathering-queue entry that was unsent at allocation has been
+sent, including one written by the store in FM in that cycle. That is stricter
+than waiting only for entries to the same line. L2 answers a read after every
+write sent before it, so the line comes back with every older store in it.
+
+L2 returns the eight beats back to back, critical quadword first. Each beat is
+registered as it enters and written into its macro (the victim way, in the bank
+of its quadword) in the next cycle, with ``lsu_req_ready`` low in that cycle so
+that no read competes for the macro. The last beat writes the tag, valid bit,
+parity and the eight pointer-tag bits, and frees the entry.
+
+A load of the line in flight is handled by the state of its beat:
+
+- the beat was written earlier: the load reads the array and takes the
+  pointer-tag bit from the reload entry,
+- the beat is written while the load is in TC: the load takes the beat data,
+- the beat has not arrived: the load is cancelled until it is written.
+
+The critical beat answers its load 3 cycles after the beat enters. The beat
+enters in cycle 0, is written in cycle 1, and the load takes FM in cycle 2 with
+a copy of the beat. The request that was in TC in cycle 1 would have used FM in
+cycle 2, so it waits one cycle in its TC registers and answers in cycle 4
+instead of 3. No request entered AC in cycle 1, because ready was low, so the
+waiting request finds FM free in cycle 3.
+
+Translation and the walker
+==========================
+
+The translation buffer holds ``TLB_ENTRIES`` fully associative entries with a
+52-bit page number, a 38-bit real page number and a write-permission bit. It is
+replaced round-robin when a walk succeeds. The lookup is made in AC on the
+entering address and registered for TC, so the decision does not wait for a
+20-entry compare. A request that is in AC in the very cycle a walk installs its
+page, or records its fault, therefore still sees a miss and walks again. The
+result is the same translation, in a second identical entry, or the same fault,
+at the cost of the extra walker reads. No request is accepted during a walk, so
+only a reissued request can meet this. With translation off, the real
+address is ``addr[49:0]`` and every page is writable.
+
+On a miss, with walking on, the request is cancelled and starts the walker if it
+is idle. The walker hashes the page number, masks the hash with HASH_MASK, reads
+the anchor entry and then follows the chain of inverted page table entries, one
+dependent L2 quadword read a step. The formats and the walk are given in the
+interface specification. A chain that ends, or that would need more than 64
+entries, gives a translation fault. One walk runs at a time. One adder forms
+the entry base, the anchor address and each entry address on quadword addresses
+modulo 2^46, so a walk takes 3 cycles before its first read and 2 cycles plus
+an L2 round trip for each step.
+
+A walker read is sent only when no gathering-queue entry is unsent. While a
+walk runs no new store can enter the queue, because the store behind the
+walking request waits, so this is the same as waiting for every older store.
+The walker thus sees the page tables as older stores left them.
+
+A success is installed in the translation buffer, and the reissued request
+hits it. A fault is held, with its page number, in the one-entry outcome
+register, and the reissued request completes with a fault response instead of
+walking again. Without that register a faulting request would walk forever,
+because a buffer entry cannot hold a fault. The register is cleared when the
+next walk starts or at a flush, so until then every request to that page gets
+the fault without walking. With walking off, a miss faults at once.
+
+Configuration
+=============
+
+Configuration writes ride the request port and set TABLE_BASE, HASH_MASK and
+ENABLE (translate, walk and gather). A configuration write is cancelled while
+any older request waits, so it starts only when every older request has been
+decided and the walker is idle. A load that waits only for its critical beat has
+been decided, so it does not hold back a write that does not remap. The
+register is written when the configuration write leaves FM, and ready stays low
+until it has answered.
+
+A write to TABLE_BASE or HASH_MASK, or an ENABLE write that changes the
+translate bit, remaps the addresses under cached lines and buffered
+translations. Such a write then waits until the gathering queue is empty and
+both reloads are done. In that cycle it flushes the translation buffer and the
+outcome register, then runs the 64-cycle tag walk, which also clears the
+pseudo-LRU, and answers in the cycle after the walk's last row. The array write
+buffer is not drained first. Its entries drain later into lines that are no
+longer valid, and a reload that takes such a set and way drops them.
+
+For example, a core that boots with translation off and then turns it on finds
+the cache empty, so a load to an address cached under the old mapping misses
+and is translated.
+
+Throughput
+==========
+
+A stream of loads, or of stores of any size, to consecutive addresses runs at
+one request per cycle. Byte stores to consecutive addresses read one bank for
+16 cycles, but the array write buffer keeps one entry for each row and way, and
+the other bank's idle cycles drain it.
+
+Stores with a 32-byte stride all hit one bank. Each needs a read and a write of
+that bank, and a single-port macro gives one of the two per cycle, so such a
+stream runs at one store per two cycles. This is a property of the macros and
+is listed as a known limitation.
+
+The workload run of the testbench measures the two hit streams on 1,024 requests
+each (loads to consecutive quadwords, 8-byte stores to consecutive doublewords)
+and reports ``load_hits_per_kcycle`` and ``store_hits_per_kcycle``. The
+specification's bar is 1,000 for each, which is one per cycle.
+
+Clocks, reset and test
+======================
+
+The block has one clock domain and no asynchronous input, so it has no
+crossings. A reset therefore always resets the whole block, and the L2 side of
+the port is reset by the same ``rst_n``. The functional mode ``func`` runs
+``clk`` at 1.176 ns with ``scan_en`` held at 0. The scan shift mode ``shift``
+runs ``clk`` at 10 ns with ``scan_en`` held at 1.
+
+``rst_n`` is synchronous and active low. ASAP7's scan flip-flops have no
+asynchronous reset, which settles the choice. Reset clears the request queue's
+states and pointers, the valid bits and pointers of the reload entries, the
+array write buffer, the gathering queue and the translation buffer, the
+round-robin pointer, the walker, the outcome register, the configuration
+registers, the credit count and every handshake and response register. Wide
+payload registers are not reset. The four handshake outputs
+(``lsu_req_ready``, ``lsu_rsp_valid``, ``l2_req_valid`` and ``l2_ret_credit``)
+come straight from reset registers. A combinational path from ``rst_n`` to them
+would not fit the port budgets, so instead no transfer counts at an edge where
+``rst_n`` is low. After reset the 64-cycle tag walk clears the valid bits of all
+four tag macros while ready stays low.
+
+The block owes L2 its 4 credits after reset and pulses ``l2_ret_credit`` in the
+first 4 cycles after ``rst_n`` rises. Each beat received adds one owed credit,
+and one is paid a cycle while any is owed, so a beat's credit normally leaves
+in the cycle after the beat. The block takes a beat in every cycle and never
+holds one back.
+
+The flip-flops are swapped for scan flip-flops after floorplanning and stitched
+into 8 chains of balanced length by location after global placement (about 810
+flip-flops each in the first placement). The RTL leaves ``scan_out`` tied low
+and ``scan_in`` unread for that. Clock
+gates are ICGx4 LVT cells behind a wrapper, with the test enable on
+``scan_en``. One gate serves each rarely loaded wide register: the request queue
+entries, the TC request register, the translation buffer entries, the gathering-queue and write-buffer
+entries, the reload entries, the TC data registers, the beat copy, the response
+data, the L2 request address and payload, the L2 return data and the walker's
+page number. The clock tree uses only LVT buffers, inverters and clock gates of
+drive 4 and up. The macros and the clock gates hang on one branch of the tree
+and the registers on another, and the tree builder balances the two with delay
+buffers, so that a macro's clock arrives with the flip-flops' within the 80 ps
+skew target. Hanging each macro on the nearest register leaf instead left the
+east macros far from any leaf and their clock several hundred picoseconds
+late.
+
+Floorplan
+=========
+
+The outline follows from the macro area, the estimated cell area and a starting
+utilization of 53%.
+
+==========================================  ==================
+Item                                        Area (um2)
+==========================================  ==================
+8 data macros, 16.72 x 84.00 um each        11,236
+4 tag macros, 8.36 x 28.00 um each          936
+cells, about 48,000 (estimate)              5,500
+total                                       17,672
+core at 53% utilization                     33,343
+==========================================  ==================
+
+The cell area is an estimate. The first synthesis came out near
+36,000 cells, about a quarter below the planned 48,000, mostly because the
+hand-written logic maps to fewer and larger cells. The flow therefore computes
+the outline from the synthesized area, not from the estimate, and the figures
+below show the method.
+
+With the long side west and a 1.5:1 ratio, the width is
+sqrt(33,343 / 1.5) = 149.1 um and the height 223.6 um. The flow rounds the
+width to whole sites and M5 tracks (0.432 um) and the height to 2.16 um, a
+whole number of rows and M4 tracks, which gives a core of 149.0 x 224.6 um. The
+die adds a 2.16 um margin on every side. The outline is fixed at RTL freeze from
+the synthesized cell area in the same way.
+
+The data flow runs from the west edge, where all four buses enter, eastward to
+the macros and back. The floorplan follows it in three parts.
+
+- The data field holds four columns, one per way, with way 3 flush with the
+  east edge and way 0 farthest west. Each column has its bank 0 macro flush
+  with the north edge and its bank 1 macro flush with the south edge, pins
+  facing west. The bank 0 macros are mirrored north to south, because the
+  macro's clock pin sits in a top corner. Mirrored, it faces the rows between
+  the data rows, where the clock buffers that drive it can stand. Between the columns run 5 um routing channels with placement
+  blocked, because ASAP7 gets no tap cells in rows shorter than 14 um.
+- The tag column holds the four tag macros, one channel west of way 0,
+  stacked at mid-height with way 0 on top and pins facing west. Each macro
+  starts on a 2.16 um step, so the stack is 3 x 28.08 + 28 = 112.2 um tall. The
+  tag column sits closest to the hit registers because the tag compare is the
+  longest path of TC.
+- The west band holds all pipeline logic, the queues, the translation buffer,
+  the walker and the per-way TC registers. Port registers line the west edge,
+  the LSU group in the north half and the L2 group in the south half.
+
+Across the core, the data field takes 4 x 16.72 + 3 x 5 = 81.9 um, and the
+channel and the tag column 5 + 8.4 = 13.4 um. The rest is the west band. The
+two data rows take 2 x 84 = 168 um of the height, and the gap between them holds
+cells and gives the band room to spread east at mid-height. An early placement
+took its outline from the synthesized area of its RTL version, which came
+out smaller than the estimate:
+
+==============================  ==================  ==================
+Quantity (um)                   From the estimate   Early placement
+==============================  ==================  ==================
+core, width x height            149.0 x 224.6       144.3 x 216.0
+west band                       53.8                49.0
+gap between the data rows       56.6                48.0
+==============================  ==================  ==================
+
+A 1.08 um row halo on each side of the macros leaves about 2 um less of rows in
+the gap.
+
+Signals cross the macros on M6 and M7. About 540 nets cross way 0's north macro
+(the other three macros' 384 read bits, the bank's 128 write bits, address and
+control), against 1,312 M6 tracks over its 84 um height (64 nm pitch). The
+farthest address pins are about 200 um from the west edge, and the last 80 um of
+that wire runs over macros and channels where no buffer can stand.
+
+All 709 signal pins (690 bus pins and 19 for clock, reset and scan) are on M4
+on the west edge, north to south in the order lsu request, lsu response, clock,
+reset and scan, L2 request, L2 return. Over about 220 um that is one pin per
+0.31 um, or one on every sixth or seventh M4 track.
+
+Power grid
+==========
+
+Signals use M1 to M7, and power uses the rails and M8 and M9. The cells take
+power from M1 and M2 rails on every row. Vertical M9 straps, 0.8 um wide, run in
+VDD and VSS pairs at a 10.8 um pitch. The rails join the M9 straps above them
+through via stacks, and so do the macros' M4 supply pins. Horizontal M8 straps,
+0.288 um wide at the same pitch, join M9 over the rows. Each is centred on a
+rail of its own net, because an M8 strap over a rail of the other net would
+block that rail's via stacks. The M9 straps are the block's supply pins.
+
+No M8 strap can cross a macro, whose via stacks take that layer, and the tag
+column cuts the rows between the two data rows off from the west band. Those
+rows reach the rest of the grid only through the M9 pair that stands in the
+2.5 um of rows east of the tag column. The pairs are therefore laid out from the
+tag column, so that one pair crosses the tag macros and the next lands in that
+strip.
+
+The static drop limit is 3% per rail, which is 18.9 mV at 0.63 V. The macros
+alone draw 8 x 4 mW + 4 x 1.5 mW = 38 mW, about 60 mA at 0.63 V. The cell power
+comes from sign-off's power check on the workload run.
+
+Timing budgets
+==============
+
+The clock period is 1,176 ps, with 35 ps setup uncertainty and a 5% derate on
+cell and net delays. The macros have a typical-only timing model, so their
+delays get a 10% derate instead. The data macro's clock-to-output of 218 ps
+becomes 240 ps, and its setup time is 50 ps. A flip-flop's setup is about 30 ps
+at SS.
+
+Setup slack must be at least +117.6 ps (10% of the period) after placement,
++58.8 ps (5%) after clock tree synthesis and zero or better when routed and
+extracted. The placement figure is the one that sizes the logic, so the budgets
+below are the nominal delay that a path may use at placement:
+
+    budget = (1,176 - outside - 35 - setup - 117.6 - macro output) / 1.05
+
+=========================================  =======  ======  =====  ==========
+Path                                       Outside  Setup   Start  Budget
+=========================================  =======  ======  =====  ==========
+LSU input to request register              470      30      0      498
+LSU input to data macro address (AC)       470      50      0      479
+tag macro to hit register (TC)             0        30      240    717
+data macro to TC data register             0        30      240    717
+TC registers to response register (FM)     0        30      0      946
+register to LSU output                     470      0       0      527
+L2 input to register                       590      30      0      384
+register to L2 output                      590      0       0      413
+=========================================  =======  ======  =====  ==========
+
+All figures are in ps. The register-to-register budgets include the launching
+flip-flop's clock-to-output of about 70 ps. Every figure that rests on a macro
+is an estimate, because the macro timing is typical-only.
+
+The expected use of each budget is:
+
+- AC carries the input buffer, the address multiplexer and about 200 um of wire
+  to the farthest data macro, the last 80 um unbuffered.
+- TC's tag path is 240 ps of macro read, a 51-bit compare and parity and the
+  wire to the hit register, about 500 ps in all.
+- FM is the way select across the band, the write-buffer overlay, the 16:1
+  byte rotate and the store merge, about 600 ps.
+- The port paths hold no logic. Inputs go to a register at the west edge and
+  outputs leave one.
+
+The step from +117.6 ps to +58.8 ps after clock tree synthesis leaves room for
+the 80 ps skew target and the derate on the clock paths that are not shared.
+The last 58.8 ps covers the difference between estimated and extracted wires.
+
+Hold
+----
+
+Hold is checked at FF with 8 ps uncertainty. The macro pins are the hard part.
+Both macros have a hold time of 50 ps, and a macro's clock may arrive up to the
+80 ps skew later than the launching register's, while an FF clock-to-output is
+only about 20 ps. A macro input can thus need about 50 + 8 + 80 - 20 = 118 ps of
+added delay, so we plan for 120 ps on each macro-input net. There are about 430
+of them: 288 to the data macros (two row buses of 8 bits, two write-data buses
+of 128 bits and an enable and a write strobe for each macro) and 145 to the tag
+macros. The hold buffers stand in the logic band, not in the channels.
+
+Known limitations
+=================
+
+- The pointer-tag bits of a tag row are not covered by parity. A flipped bit
+  turns an ordinary quadword into a pointer or back without detection.
+- Stores that all fall in one bank, such as a 32-byte stride, run at one per two
+  cycles, because the single-port macro gives the bank either a read or a write
+  in a cycle.
+- A load behind a waiting request to its own line is cancelled with it, even
+  when its line is present, and answers only after the replay. The 4-cycle hit
+  bound holds for loads that are not cancelled.
+- A translation fault is held until the next walk starts or the next flush.
+  A page table that is fixed after a fault takes effect at the next flush.
+- The size of 48,000 cells was an estimate. With 20 translation buffer entries,
+  the top of the accepted 12 to 20 and the setting nearest the estimate, the
+  first synthesis is still about a quarter below it. Nothing is added to reach
+  the figure.
+- Macro timing and the macro-based budgets rest on a typical-only model and are
+  estimates.
+
+Verification
+============
+
+The reference model in ``model/l1d_ref.py`` computes, from a sequence of
+requests and an L2 memory image, each response's status, data and pointer tag
+and the L2 writes with gathering off. It takes requests one at a time in
+acceptance order and translates from the page tables in memory. That matches
+the block as long as no page-table quadword that a walk has read is rewritten,
+and walking is not turned off while translation stays on, between two flushes.
+The model raises an error on such a sequence rather than guess. Its own tests
+(``model/test_l1d_ref.py``) run in CI with pytest.
+
+The self-checking testbench is written from this specification and the
+interface specification, and its workload run measures the throughput figures.
+The design review table lists each finding and the test that covers it.
+
+Model checking
+--------------
+
+The ordering rules are checked in two Murphi models, which ``make model`` runs
+outside CI. Both check data (every load and every critical beat returns
+the youngest older store's value), order (L2 ends with every store of a
+quadword), messages that a state does not expect, queue overflows, and that a
+state with nothing outstanding can always be reached. Each model runs in under
+four minutes on two threads.
+
+=================  ================================================  ==================
+Model              Scope and size                                    Result
+=================  ================================================  ==================
+``l2_messages.m``  reloads, gathering queue, walker reads, credits   no error, 12.9
+                   and one reset, with 2 lines of 2 beats, 2         million states
+                   reloads, a gathering queue of 2 and 2 credits
+``pipeline.m``     request queue, AC, TC, FM, replays, array write   no error, 1.1
+                   buffer, forwarding, beat writes and victim        million states
+                   choice, cycle by cycle, with 1 set of 2 ways, 2
+                   lines of 2 quadwords, 2 reloads, a request queue
+                   of 2, a gathering queue of 2 and a write buffer
+                   of 1
+=================  ================================================  ==================
+
+With the rules as first written, the pipeline model found seven faults and the
+message model one. Each is a row of the design review table, and the block
+carries every fix:
+
+- A store that arrives while an older store waits must wait too. In the block,
+  ready stays low while any cancelled request waits, and a store behind a
+  waiting request is cancelled.
+- The gathering queue's full check in TC counts the store in FM and assumes that
+  every store needs a new entry, because a merge can fail when its target is
+  sent in between.
+- The write buffer's room check in TC counts the entry that the store in FM
+  takes.
+- A store never merges into the entry that the L2 port takes at the same edge.
+- The overlay for a load is chosen in TC and its data held until FM, so an entry
+  that drains in between still serves the load.
+- A reload read is sent at the earliest in the cycle after its allocation, so
+  that it sees the queue entry of a store that was in FM at the allocation.
+- At reset, the L2 side drops every read it has taken and not finished
+  returning, not only beats already on the wire.
+
+The models leave out what would make their state space explode, and the bench
+covers those parts. The pipeline model has no reset, credits, translation,
+configuration writes, pointer tags, byte enables or ids, and only two lines, so
+it cannot keep a victim's bank busy with a third line until the beats arrive.
+The rule that discards buffered updates of a victim way is therefore checked by
+the bench alone. The message model decides requests one at a time and has no
+configuration writes, chains of more than one step, gathering or cycle timing of
+credits. Liveness is checked in the weak sense that an idle state stays
+reachable, so starvation under an endless request stream is left to the bench's
+throughput runs and watchdog.
+
+The pipeline model lets new requests in while a cancelled request waits,
+which the block does not. Every sequence of the block is thus also one of the
+model's, and the model's result holds for it.
