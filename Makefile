@@ -1,0 +1,47 @@
+# Zumbrota-L1D: build, checks and sign-off
+SHELL := /bin/bash
+export TMPDIR ?= /tmp
+
+SIGNOFF_CONFIG := signoff/l1d.toml
+
+.PHONY: all ci ci-function ci-flow ci-model signoff signoff-run model deps clean
+
+all: signoff
+
+include flow/flow.mk
+include scripts/checks.mk
+
+# continuous integration: function checks beside the flow through global placement
+ci:
+	$(MAKE) -j2 ci-function ci-flow
+	$(MAKE) ci-model
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 6 --out build/signoff/ci-function
+
+ci-flow: flow-ci
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb -j 4 --out build/signoff/ci-early
+	$(MAKE) check-floorplan CHECKED_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb
+
+ci-model:
+	/usr/bin/python3 -m pytest -q -p no:cacheprovider model
+
+# whole build from a clean checkout to GDS, then sign-off and the block's own checks
+signoff: gds
+	$(MAKE) signoff-run
+	$(MAKE) checks
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j 8
+
+# Murphi models of the ordering rules, outside CI
+model:
+	$(MAKE) -C model
+
+# tools that the checks and models use beyond the installed flow
+deps:
+	apt-get update -qq
+	apt-get install -y -qq python3-pytest rumur
+
+clean:
+	rm -rf build/flow build/signoff build/checks build/model

@@ -1,0 +1,29 @@
+# Timing repair after the clock tree
+
+# The port budgets follow the built tree, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(TIMING_SDC)
+estimate_parasitics -placement
+if {$::env(CTS_SNAPSHOTS)} {
+  orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/4_1_tree.sdc
+}
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+
+repair_timing_helper -setup
+
+# Delay cells are released for hold repair alone.
+unset_dont_use $::env(HOLD_CELLS)
+repair_timing_helper -hold
+set_dont_use $::env(DONT_USE_CELLS)
+
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns

@@ -1,0 +1,71 @@
+# Timing ECO round on the routed database
+
+# Inputs: ECO_ODB (routed database), ECO_SPEF_SLOW and ECO_SPEF_FAST (extracted
+# parasitics of that database), ECO_OUT (database written). Only new and resized
+# cells move; the rest stay LOCKED around legalization.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design [file tail $::env(ECO_ODB)] 5_1_grt.sdc
+set ::clock_tree_built 1
+read_sdc $::env(TIMING_SDC)
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
+
+set block [ord::get_db_block]
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# state before the round
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+remove_fillers
+
+global_route -start_incremental
+repair_timing_helper -setup
+unset_dont_use $::env(HOLD_CELLS)
+repair_timing_helper -hold
+set_dont_use $::env(DONT_USE_CELLS)
+
+# cells that kept their master stay where they are
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# wires of every net on a new or resized cell are routed again
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+puts "ECO: [llength $changed] new or resized cells, [dict size $nets] nets routed again"
+
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+write_db $::env(ECO_OUT)

@@ -1,0 +1,54 @@
+# Physical flow targets, included by the top Makefile
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK := $(abspath build/flow)
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/l1d/base
+FLOW_LOGS := $(FLOW_WORK)/logs/asap7/l1d/base
+FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/l1d/base
+PLATFORM_CONFIG := build/platform/asap7/config.mk
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) NUM_CORES=8
+
+.PHONY: platform synth floorplan place cts route gds flow-ci check-floorplan flow-clean
+
+$(PLATFORM_CONFIG): flow/platform.py $(wildcard flow/cells/*.txt)
+	python3 flow/platform.py --out $(dir $@)
+
+platform: $(PLATFORM_CONFIG)
+
+synth: $(PLATFORM_CONFIG)
+	$(ORFS) synth
+	python3 flow/cell_count.py $(FLOW_REPORTS)/synth_stat.txt
+
+floorplan: $(PLATFORM_CONFIG)
+	$(ORFS) floorplan
+
+place: $(PLATFORM_CONFIG)
+	$(ORFS) place
+
+cts: $(PLATFORM_CONFIG)
+	$(ORFS) cts
+
+route: $(PLATFORM_CONFIG)
+	$(ORFS) route
+
+gds: $(PLATFORM_CONFIG)
+	$(ORFS) finish
+
+# CI: through global placement, then the placed database is held to its constraints
+flow-ci: $(PLATFORM_CONFIG)
+	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/ci_check.tcl) RUN_LOG_NAME_STEM=ci_check \
+		ODB_FILE=$(FLOW_RESULTS)/3_3_place_gp.odb
+	@if grep -E "WARNING STA-[0-9]+\].* not found" $(FLOW_LOGS)/ci_check.log; then \
+		echo "flow-ci: the constraints name objects that do not exist"; exit 1; fi
+
+CHECKED_ODB ?= $(FLOW_RESULTS)/3_place.odb
+
+check-floorplan: $(PLATFORM_CONFIG)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_floorplan \
+		ODB_FILE=$(abspath $(CHECKED_ODB)) SYNTH_STAT=$(FLOW_REPORTS)/synth_stat.txt
+
+flow-clean:
+	rm -rf $(FLOW_WORK)

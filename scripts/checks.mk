@@ -1,0 +1,35 @@
+# The block's own checks of what signoff does not measure
+
+CHECK_RESULTS ?= $(if $(FLOW_RESULTS),$(FLOW_RESULTS),build/flow/results/asap7/l1d/base)
+CHECK_PLACED ?= $(CHECK_RESULTS)/3_place.odb
+CHECK_ROUTED ?= $(CHECK_RESULTS)/6_final.odb
+CHECK_RC ?= $(firstword $(wildcard flow/layer_rc.tcl) $(FLOW_HOME)/platforms/asap7/setRC.tcl)
+
+.PHONY: checks check-vt check-skew check-margins check-rc check-scan check-reset check-outline
+
+# each check runs up to four threads, so they run one after another
+checks:
+	$(MAKE) -k check-reset check-vt check-outline check-scan check-skew check-margins check-rc
+
+check-vt:
+	python3 scripts/vt_mix.py $(CHECK_ROUTED)
+
+check-skew:
+	python3 scripts/clock_skew.py $(CHECK_ROUTED) --rc $(CHECK_RC)
+
+check-margins:
+	python3 scripts/stage_margins.py --results $(CHECK_RESULTS) --route $(CHECK_ROUTED) --rc $(CHECK_RC)
+
+# A fresh fit first, then the layer RC that the flow used, when the flow has its own
+check-rc:
+	python3 scripts/rc_correlation.py $(CHECK_ROUTED)
+	$(if $(wildcard flow/layer_rc.tcl),python3 scripts/rc_correlation.py $(CHECK_ROUTED) --rc flow/layer_rc.tcl --out build/checks/rc_correlation_flow)
+
+check-scan:
+	python3 scripts/scan_shift_sim.py $(CHECK_ROUTED)
+
+check-reset:
+	python3 scripts/four_state_reset.py
+
+check-outline:
+	python3 scripts/outline.py $(CHECK_PLACED) --netlist $(CHECK_RESULTS)/1_2_yosys.v

@@ -1,0 +1,86 @@
+#!/usr/bin/env python3
+"""Setup WNS after placement, after clock tree synthesis and after routing, against the stage margins."""
+
+import argparse
+import sys
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+import checklib
+
+NAME = "stage_margins"
+PERIOD_PS = 1176.0
+
+# stage, database, bar as a share of the period
+STAGES = [
+    ("placed", "3_place.odb", 0.10),
+    ("clock tree", "4_cts.odb", 0.05),
+    ("routed, extracted", "6_final.odb", 0.0),
+]
+
+
+def measure(stage, db, rc, sdc, out):
+    if stage == "routed, extracted":
+        parasitics = "spef:" + str(checklib.routed_spef(db, threads=2))
+        propagated = True
+    else:
+        parasitics = "placement"
+        propagated = stage == "clock tree"
+    env = checklib.design_env(db, "slow", checklib.stage_sdc(db, sdc), parasitics, rc, propagated)
+    log = out / (Path(db).stem + ".log")
+    figures = {}
+    for row in checklib.run_openroad(checklib.SCRIPTS / "stage_wns.tcl", env, log, threads=1):
+        if row[1] in ("wns", "tns", "clocks", "macros") and len(row) == 3:
+            figures[row[1]] = float(row[2])
+    for key in ("wns", "tns"):
+        if key not in figures:
+            raise checklib.CheckError(f"no {key} for {db}, see {log}")
+    if abs(figures["wns"]) > 1e6:
+        raise checklib.CheckError(f"no constrained path in {db}, see {log}")
+    return parasitics.split(":")[0], figures
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--results", default=checklib.RESULTS, type=Path,
+                        help="the flow's results folder (default: %(default)s)")
+    parser.add_argument("--place", type=Path, help="placed database (default: 3_place.odb in the results)")
+    parser.add_argument("--cts", type=Path, help="database after clock tree synthesis (default: 4_cts.odb)")
+    parser.add_argument("--route", type=Path, help="routed database (default: 6_final.odb, else 5_route.odb)")
+    parser.add_argument("--rc", type=Path, help="layer RC for placement estimates (default: the flow's, else the platform's)")
+    parser.add_argument("--sdc", type=Path, help="one SDC for every stage (default: the one beside each database)")
+    args = parser.parse_args()
+
+    route = args.route or args.results / "6_final.odb"
+    if not args.route and not route.is_file():
+        route = args.results / "5_route.odb"
+    databases = [args.place or args.results / STAGES[0][1], args.cts or args.results / STAGES[1][1], route]
+    out = checklib.BUILD / NAME
+    out.mkdir(parents=True, exist_ok=True)
+
+    try:
+        with ThreadPoolExecutor(max_workers=3) as pool:
+            jobs = [pool.submit(measure, stage, db, args.rc, args.sdc, out)
+                    for (stage, _, _), db in zip(STAGES, databases)]
+            results = [job.result() for job in jobs]
+    except checklib.CheckError as error:
+        checklib.fail(NAME, error)
+
+    lines = [f"{'stage':<20}{'database':<14}{'parasitics':<12}{'WNS ps':>9}{'TNS ps':>11}{'bar ps':>9}  result"]
+    misses = []
+    for (stage, _, share), db, (parasitics, figures) in zip(STAGES, databases, results):
+        bar = share * PERIOD_PS
+        met = figures["wns"] >= bar
+        lines.append(f"{stage:<20}{Path(db).name:<14}{parasitics:<12}{figures['wns']:>9.1f}"
+                     f"{figures['tns']:>11.1f}{bar:>9.1f}  {'met' if met else 'missed'}")
+        if not met:
+            misses.append(f"{stage}: setup WNS {figures['wns']:.1f} ps, bar +{bar:.1f} ps")
+    table = "\n".join(lines)
+    print(f"{NAME}: slow corner, period {PERIOD_PS:.0f} ps")
+    print(table)
+    (out / "table.txt").write_text(table + "\n")
+    return checklib.finish(NAME, misses)
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,5 @@
+# Flat netlist of a database
+
+read_db $::env(CHECK_DB)
+write_verilog $::env(CHECK_NETLIST)
+puts "CHECK_DONE"
