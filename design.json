@@ -50,7 +50,11 @@
       "+test=reset",
       "+test=random +seed=1",
       "+test=random +seed=2 +gather=0",
-      "+test=random +seed=3 +translate=1"
+      "+test=random +seed=3 +translate=1",
+      "+test=random +seed=4 +translate=2",
+      "+test=random +seed=5 +l2_ready=30 +l2_latency_max=40 +beat_gaps=40",
+      "+test=random +seed=6 +translate=1 +gather=0 +beat_gaps=25",
+      "+test=random +seed=7 +l2_ready=60 +beat_gaps=10"
     ]
   },
   "spec": "doc/specification.rst",

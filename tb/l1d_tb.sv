@@ -18,6 +18,7 @@ module l1d_tb;
   localparam logic [49:0] TABLE_A = 50'h2_0000_0000_0000;
   localparam logic [49:0] TABLE_B = 50'h2_4000_0000_0000;
   localparam logic [49:0] TABLE_C = 50'h2_8000_0000_0000;
+  localparam logic [49:0] TABLE_D = 50'h2_c000_0000_0000;
 
   // a table at the top of the real space, whose entries wrap around to address 0
   localparam logic [49:0] TABLE_TOP = 50'h3_ffff_ffff_f000;
@@ -33,6 +34,7 @@ module l1d_tb;
     logic [15:0]  be;
     int           gap;
     bit           measure;
+    bit           marked;
   } request_t;
 
   typedef struct {
@@ -51,6 +53,7 @@ module l1d_tb;
     bit           displaced;
     bit           beat_present;
     bit           remap;
+    bit           marked;
     longint       deadline;
   } flight_t;
 
@@ -94,6 +97,7 @@ module l1d_tb;
   bit      store_latency_exact;
   longint  last_beat_cycle;
   bit      config_in_flight;
+  longint  marked_response_cycle;
   longint  critical_beat_cycle;
 
   // ports
@@ -197,6 +201,7 @@ module l1d_tb;
   bit       reload_busy [2];
   logic [42:0] reload_line [2];
   longint   reload_beat_cycle [2][8];
+  longint   beat_cycle_of [qaddr_t];
   bit       walker_busy;
   int       l2_ready_percent;
   int       l2_ready_now;
@@ -206,6 +211,7 @@ module l1d_tb;
   int       l2_latency_max;
   int       l2_beat_gap_percent;
   int       l2_beat_spacing;
+  longint   l2_ready_pulse_cycle;
   longint   l2_line_reads;
   longint   l2_quadword_reads;
   longint   l2_writes;
@@ -519,7 +525,7 @@ module l1d_tb;
       entry = '{serial: serial_count, accept_cycle: cycle, op: request.op, ptr: request.ptr,
                 addr: request.addr, status: STATUS_OK, data: '0, tag: 1'b0, either: 1'b0,
                 translated: 1'b0, real_addr: '0, exempt: 1'b0,
-                displaced: critical_beat_cycle == cycle, beat_present: 1'b0, remap: 1'b0, deadline: 0};
+                displaced: critical_beat_cycle == cycle, beat_present: 1'b0, remap: 1'b0, marked: request.marked, deadline: 0};
 
       if (request.measure) begin
         if (measure_count == 0) begin
@@ -670,6 +676,9 @@ module l1d_tb;
         report_error($sformatf("store id %0d addr %h answered %0d cycles after it entered, above %0d while hits stream behind it",
                                id, entry.addr, latency, store_latency_limit));
       end
+      if (entry.marked) begin
+        marked_response_cycle = cycle;
+      end
       if (entry.op == OP_CONFIG) begin
         config_in_flight = 1'b0;
         if (entry.remap && latency < WALK_CYCLES + HIT_LATENCY) begin
@@ -736,7 +745,6 @@ module l1d_tb;
       qword_t   old_value;
       qword_t   new_value;
       qaddr_t   q;
-      int       found;
 
       if (l2_req_addr[3:0] != 4'b0000) begin
         report_error($sformatf("L2 request address %h is not quadword aligned", l2_req_addr));
@@ -893,6 +901,7 @@ module l1d_tb;
         last_beat_cycle = cycle;
         if (head.cmd == CMD_READ_LINE) begin
           reload_beat_cycle[head.id[0]][qw] = cycle;
+          beat_cycle_of[{head.addr[49:7], 3'(qw)}] = cycle;
         end
         if (head.cmd == CMD_READ_LINE && beat_index == 0) begin
           mark_critical(head.addr);
@@ -932,7 +941,7 @@ module l1d_tb;
       if (l2_ready_alternate) begin
         l2_req_ready_drive = cycle[0];
       end else begin
-        l2_req_ready_drive = chance(l2_ready_now);
+        l2_req_ready_drive = chance(l2_ready_now) || cycle == l2_ready_pulse_cycle;
       end
       if (l2_req_valid && l2_req_ready_drive) begin
         l2_accept();
@@ -1174,6 +1183,7 @@ module l1d_tb;
       request.be = be;
       request.gap = gap;
       request.measure = measure;
+      request.marked = 1'b0;
       pending.push_back(request);
     endtask
 
@@ -1654,6 +1664,30 @@ module l1d_tb;
         end
         wait_idle();
       end
+
+      // A load cancelled because its beat had not arrived is reissued once that beat is
+      // written, without waiting for the rest of the line. Each round takes 8 requests and the
+      // waiting load comes 1 later in every round, so that it meets every request queue entry.
+      for (int rep = 0; rep < 8; rep++) begin
+        fresh_tag(tag, 1'b0);
+        for (int i = 0; i < rep % 4; i++) begin
+          load(base + 64'(16 * i), 1'b1);
+        end
+        load(line_address(tag, 34 + rep, rep), 1'b1);
+        neighbour = line_address(tag, 34 + rep, rep + 2);
+        push(OP_LOAD, neighbour, random128(), 16'(random64()), 1'b1, 0, 1'b0);
+        pending[pending.size() - 1].marked = 1'b1;
+        wait_idle();
+        for (int i = 0; i < 6 - rep % 4; i++) begin
+          load(base + 64'(16 * i), 1'b1);
+        end
+        wait_idle();
+        mark = beat_cycle_of[neighbour[49:4]];
+        if (marked_response_cycle > mark + 8) begin
+          report_error($sformatf("load waiting for its beat answered %0d cycles after the beat entered",
+                                 marked_response_cycle - mark));
+        end
+      end
       l2_beat_spacing = 1;
     endtask
 
@@ -2063,7 +2097,7 @@ module l1d_tb;
       store_latency_limit = 0;
 
       replacement_case();
-      murphi_cases();
+      protocol_model_cases();
     endtask
 
     // Replacement follows a tree pseudo-LRU from the state that the tag walk leaves, updated in
@@ -2194,8 +2228,134 @@ module l1d_tb;
       l2_latency_max = 12;
     endtask
 
-    // counterexamples of the protocol models, as request sequences
-    static task murphi_cases();
+    // Counterexamples of the pipeline model (P1 to P7), as request sequences. L2 holds off and
+    // is ready for one cycle only, swept over the cycles around the store that matters.
+    static task protocol_model_cases();
+      logic [50:0] tag;
+      logic [50:0] other;
+      logic [50:0] lines [3];
+      longint      mark;
+
+      fresh_tag(tag);
+      fresh_tag(other);
+      load_line(other, 28);
+      store_sized(line_address(tag, 29, 0), 8);
+      wait_idle();
+
+      // P1: a new store must not pass an older store replayed on a full gathering queue
+      for (int offset = 0; offset < 8; offset++) begin
+        l2_ready_percent = 0;
+        mark = accepted_count;
+        for (int i = 0; i < 8; i++) begin
+          store_sized(line_address(tag, 29, i), 4);
+        end
+        store(line_address(other, 28, 3), random128(), 16'h00ff, 1'b1);
+        store(line_address(other, 28, 3), random128(), 16'h0ff0, 1'b0);
+        store(line_address(other, 28, 5), random128(), 16'hffff, 1'b1);
+        while (accepted_count < mark + 9) begin
+          @(posedge clk);
+        end
+        l2_ready_pulse_cycle = cycle + offset;
+        wait_cycles(16);
+        l2_ready_percent = 100;
+        wait_idle();
+        load(line_address(other, 28, 3), 1'b1);
+        wait_idle();
+      end
+
+      // P1: a store to a missing line behind a load of it that waits for a reload entry
+      l2_latency_min = 30;
+      l2_latency_max = 30;
+      for (int i = 0; i < 3; i++) begin
+        fresh_tag(lines[i]);
+        store_sized(line_address(lines[i], 30 + i, 7), 1);
+      end
+      wait_idle();
+      for (int i = 0; i < 3; i++) begin
+        load(line_address(lines[i], 30 + i, i), 1'b1);
+      end
+      store(line_address(lines[2], 32, 2), random128(), 16'hffff, 1'b1);
+      load(line_address(lines[2], 32, 2), 1'b1);
+      wait_idle();
+      l2_latency_min = 4;
+      l2_latency_max = 12;
+
+      // P2 and P3: the gathering queue filled by stores that merge and stores that do not,
+      // while its first entry is handed to L2
+      for (int offset = 0; offset < 12; offset++) begin
+        l2_ready_percent = 0;
+        mark = accepted_count;
+        store(line_address(other, 28, 0), random128(), 16'h000f, 1'b0);
+        store(line_address(other, 28, 0), random128(), 16'h00f0, 1'b1);
+        for (int i = 1; i < 8; i++) begin
+          store(line_address(other, 28, i), random128(), 16'h0f00, 1'(i % 2));
+        end
+        store(line_address(other, 28, 1), random128(), 16'hf000, 1'b1);
+        while (accepted_count < mark + 1) begin
+          @(posedge clk);
+        end
+        l2_ready_pulse_cycle = cycle + offset;
+        wait_cycles(20);
+        l2_ready_percent = 100;
+        wait_idle();
+        load_line(other, 28);
+        wait_idle();
+      end
+
+      // P4: the array write buffer one short of full, then two store hits back to back
+      for (int held = 1; held < 4; held++) begin
+        for (int i = 0; i < held; i++) begin
+          store_sized(line_address(other, 28, 2 * i), 8, 1'b1);
+          load(line_address(other, 28, 6), 1'b1);
+        end
+        store_sized(line_address(other, 28, 2 * held % 8), 8);
+        store_sized(line_address(other, 28, (2 * held + 2) % 8), 8, 1'b1);
+        for (int i = 0; i < 8; i++) begin
+          load(line_address(other, 28, 2 * (i % 4)), 1'b1);
+        end
+        wait_idle();
+      end
+
+      // P5: two stores to one quadword back to back, L2 ready, then ready every other cycle
+      for (int pass = 0; pass < 2; pass++) begin
+        l2_ready_alternate = pass == 1;
+        for (int i = 0; i < 16; i++) begin
+          store(line_address(tag, 29, i % 8), random128(), 16'h00ff, 1'(i % 2));
+          store(line_address(tag, 29, i % 8), random128(), 16'hff00, 1'(i % 3 == 0), 0);
+          wait_idle();
+        end
+      end
+      l2_ready_alternate = 1'b0;
+
+      // P6: a store hit with two loads of it right behind, L2 taking the store's write in the
+      // second load's TC cycle
+      for (int offset = 0; offset < 8; offset++) begin
+        l2_ready_percent = 0;
+        mark = accepted_count;
+        store(line_address(other, 28, 4), random128(), 16'h0ff0, 1'(offset % 2));
+        load(line_address(other, 28, 4), 1'b1);
+        load(line_address(other, 28, 4) + 4, 1'b1);
+        while (accepted_count < mark + 1) begin
+          @(posedge clk);
+        end
+        l2_ready_pulse_cycle = cycle + offset;
+        wait_cycles(12);
+        l2_ready_percent = 100;
+        wait_idle();
+      end
+
+      // P7: a store to a missing line followed by a load of it, 0 to 2 cycles apart
+      for (int gap = 0; gap < 3; gap++) begin
+        fresh_tag(lines[0]);
+        store_sized(line_address(lines[0], 33, 7), 1);
+        wait_idle();
+        store_sized(line_address(lines[0], 33, gap), 16, 1'b1);
+        load(line_address(lines[0], 33, gap), 1'b1, gap);
+        load(line_address(lines[0], 33, gap + 1), 1'b1);
+        wait_idle();
+        load_line(lines[0], 33);
+        wait_idle();
+      end
     endtask
 
     // ---------------------------------------------------------------------------
@@ -2393,18 +2553,23 @@ module l1d_tb;
       end
       wait_idle();
 
-      // R5: a table change right behind a miss whose line comes back after the tag walk has
-      // passed its set
-      l2_latency_min = 90;
-      l2_latency_max = 90;
+      // R5: a table change right behind a miss whose load has been answered but whose line is
+      // still arriving, with idle cycles between beats, after the tag walk has passed its set
       for (int i = 0; i < 4; i++) begin
-        load(line_address(remapped[i], i, i), 1'b1);
-        set_table(i % 2 == 0 ? TABLE_A : TABLE_C, i % 2 == 0 ? 20'h0f : 20'h3f);
-        load(line_address(remapped[i], i, i), 1'b1);
+        fresh_tag(remapped[i]);
+      end
+      table_create(TABLE_D, 20'h3f);
+      for (int i = 0; i < 4; i++) begin
+        map_page({remapped[i], 1'b0}, new_rpn(), 1'b1);
+      end
+      l2_beat_spacing = 3;
+      for (int i = 0; i < 4; i++) begin
+        load(line_address(remapped[i], i, 0), 1'b1);
+        configure(CFG_TABLE_BASE, {14'b0, i % 2 == 0 ? TABLE_D : TABLE_C});
+        load(line_address(remapped[i], i, 0), 1'b1);
         wait_idle();
       end
-      l2_latency_min = 3;
-      l2_latency_max = 8;
+      l2_beat_spacing = 1;
       build_base = TABLE_A;
       build_mask = 20'h0f;
       set_table(TABLE_A, 20'h0f);
@@ -2470,11 +2635,13 @@ module l1d_tb;
       end
 
       // pages whose numbers differ from one page's in a single bit, from bit 12 to 63
+      table_create(TABLE_B, 20'hff);
       fresh_tag(tag);
       va = line_address(tag, 5, 2);
       for (int bit_index = 12; bit_index < 64; bit_index++) begin
         map_page(va[63:12] ^ (52'h1 << (bit_index - 12)), new_rpn(), 1'(bit_index % 3 != 0));
       end
+      set_table(TABLE_B, 20'hff);
       for (int bit_index = 12; bit_index < 64; bit_index++) begin
         store(va, random128(), 16'h00ff, 1'(chance(50)));
         store(va ^ (64'h1 << bit_index), random128(), 16'h0ff0, 1'(chance(50)));
@@ -2482,6 +2649,9 @@ module l1d_tb;
         load(va, 1'b1);
       end
       wait_idle();
+      build_base = TABLE_A;
+      build_mask = 20'h0f;
+      set_table(TABLE_A, 20'h0f);
 
       // a table at the top of the real space with the widest hash mask, whose entries wrap
       // around to address 0, and real pages of 37 bits
@@ -2561,6 +2731,22 @@ module l1d_tb;
         wait_idle();
       end
 
+      // L1: in the cycle after L2 takes a line read, with a miss to another line offered at once
+      for (int rep = 0; rep < 2; rep++) begin
+        fresh_tag(tag, 1'b0);
+        mark = l2_line_reads;
+        load(line_address(tag, 40 + rep, 2), 1'b1);
+        while (l2_line_reads == mark) begin
+          @(posedge clk);
+        end
+        fresh_tag(stored[0], 1'b0);
+        load(line_address(stored[0], 40 + rep, 5), 1'b1);
+        apply_reset(1 + rep);
+        wait_idle();
+        load_line(tag, 40 + rep);
+        wait_idle();
+      end
+
       // during a store burst
       for (int rep = 0; rep < 3; rep++) begin
         set_enable(1'b0, 1'b0, rep != 1);
@@ -2588,18 +2774,20 @@ module l1d_tb;
         wait_idle();
       end
 
-      // during a walk
-      translation_on(20'hff);
-      fresh_tag(tag);
-      store_sized(line_address(tag, 14, 0), 8);
-      mark = l2_quadword_reads;
-      while (l2_quadword_reads == mark) begin
-        @(posedge clk);
+      // during a walk, at once and two cycles after L2 takes the walker's read
+      for (int rep = 0; rep < 2; rep++) begin
+        translation_on(20'hff);
+        fresh_tag(tag);
+        mark = l2_quadword_reads;
+        store_sized(line_address(tag, 14, 0), 8);
+        while (l2_quadword_reads == mark) begin
+          @(posedge clk);
+        end
+        wait_cycles(2 * rep);
+        load(line_address(tag, 14, 0));
+        apply_reset(2);
+        wait_idle();
       end
-      wait_cycles(2);
-      apply_reset(2);
-      load(line_address(tag, 14, 0));
-      wait_idle();
 
       // during the tag walk of a table change
       translation_on(20'hff);
@@ -2646,7 +2834,7 @@ module l1d_tb;
       logic [63:0] va;
       logic [15:0] be;
 
-      count = 2500;
+      count = 5000;
       translate_mode = 0;
       gather_on = 1'b1;
       void'($value$plusargs("count=%d", count));
@@ -2750,6 +2938,7 @@ module l1d_tb;
       critical_beat_cycle = -1;
       last_beat_cycle = -1;
       config_in_flight = 1'b0;
+      marked_response_cycle = -1;
       upper_bits = 14'h2c1;
       tag_counter = 0;
       serial_count = 0;
@@ -2795,6 +2984,7 @@ module l1d_tb;
       l2_latency_max = 12;
       l2_beat_gap_percent = 0;
       l2_beat_spacing = 1;
+      l2_ready_pulse_cycle = -1;
       l2_line_reads = 0;
       l2_quadword_reads = 0;
       l2_writes = 0;
