@@ -17,7 +17,7 @@ ci:
 	$(MAKE) ci-model
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 6 --out build/signoff/ci-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-function
 
 ci-flow: flow-ci
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb -j 4 --out build/signoff/ci-early
@@ -41,7 +41,7 @@ model:
 # tools that the checks and models use beyond the installed flow
 deps:
 	apt-get update -qq
-	apt-get install -y -qq python3-pytest rumur
+	apt-get install -y -qq python3-pytest rumur xvfb imagemagick
 
 clean:
 	rm -rf build/flow build/signoff build/checks build/model

@@ -33,3 +33,14 @@ check-reset:
 
 check-outline:
 	python3 scripts/outline.py $(CHECK_PLACED) --netlist $(CHECK_RESULTS)/1_2_yosys.v
+
+# layout pictures for the run records
+PICTURE_ODB ?= $(CHECK_PLACED)
+PICTURE_PNG ?= build/checks/layout.png
+PICTURE_ROUTING ?= 0
+
+.PHONY: picture
+picture:
+	mkdir -p $(dir $(PICTURE_PNG))
+	PICTURE_ODB=$(abspath $(PICTURE_ODB)) PICTURE_PNG=$(abspath $(PICTURE_PNG)) PICTURE_ROUTING=$(PICTURE_ROUTING) \
+		xvfb-run -a openroad -no_init -exit scripts/layout_picture.tcl

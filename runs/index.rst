@@ -1,0 +1,20 @@
+====
+Runs
+====
+
+Every run that decided something, in order. Timing is setup and hold slack at the SS corner
+(hold at FF once the clock tree exists), with 5% OCV, 10% on the typical-only macros and
+35 ps (setup) or 8 ps (hold) of uncertainty. Placement figures use ideal clocks and the
+placement parasitic estimate, so hold there is not meaningful and is left out. Area is the
+standard-cell area without the 12,172 um2 of macros.
+
+======  ===============  =========  =========  ========  ==========  =====  ===========  ============================
+Run     Stage reached    WNS (ps)   TNS (ps)   Hold      Overflow    DRC    Cells (um2)  Record
+======  ===============  =========  =========  ========  ==========  =====  ===========  ============================
+P1      placement        -26.2      -791       n/a       n/a         n/a    5,207        :doc:`p1_first_placement`
+P2      placement        +57.2      0          n/a       n/a         n/a    see record   :doc:`p2_registered_tc`
+P3      placement        +114.8     0          n/a       n/a         n/a    see record   :doc:`p3_port_paths`
+======  ===============  =========  =========  ========  ==========  =====  ===========  ============================
+
+The stage margins of the specification are +117.6 ps after placement, +58.8 ps after clock
+tree synthesis and zero or better when routed and extracted.
