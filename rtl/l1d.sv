@@ -207,11 +207,14 @@ module l1d
   logic [63:0]                tag_write_row;
   logic [63:0]                tag_write_mask;
   logic [63:0]                tag_row [WAYS];
+  logic [WAYS-1:0]            written_hit;
+  logic                       written_ptr;
 
   l1d_request_queue u_queue (
     .clk                (clk),
     .rst_n              (rst_n),
     .scan_en            (scan_en),
+    .ready              (lsu_req_ready),
     .accept             (accept),
     .accept_op          (lsu_req_op),
     .accept_ptr         (lsu_req_ptr),
@@ -341,12 +344,14 @@ module l1d
   );
 
   l1d_tag_compare u_tag_compare (
-    .row    (tag_row),
-    .tag    (tc_addr[63:13]),
-    .qw     (tc_addr[6:4]),
-    .masked (victim_mask),
-    .hit    (tag_hit),
-    .ptr    (tag_ptr)
+    .row         (tag_row),
+    .tag         (tc_addr[63:13]),
+    .qw          (tc_addr[6:4]),
+    .masked      (victim_mask),
+    .written_hit (written_hit),
+    .written_ptr (written_ptr),
+    .hit         (tag_hit),
+    .ptr         (tag_ptr)
   );
 
   l1d_reload u_reload (
@@ -416,25 +421,30 @@ module l1d
   );
 
   l1d_walker u_walker (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .scan_en       (scan_en),
-    .start         (walk_start),
-    .start_vpn     (tc_addr[63:12]),
-    .idle          (walker_idle),
-    .table_base    (table_base),
-    .hash_mask     (hash_mask),
-    .stores_unsent (|gather_unsent),
-    .read_request  (walker_request),
-    .read_addr     (walker_addr),
-    .read_sent     (walker_sent),
-    .beat_valid    (walker_beat),
-    .beat_data     (beat_data),
-    .vpn           (walk_vpn),
-    .found         (walk_found),
-    .fault         (walk_fault),
-    .rpn           (walk_rpn),
-    .writable      (walk_writable)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .start            (walk_start),
+    .start_vpn        (tc_addr[63:12]),
+    .idle             (walker_idle),
+    .table_base       (table_base),
+    .hash_mask        (hash_mask),
+    .stores_unsent    (|gather_unsent),
+    .read_request     (walker_request),
+    .read_addr        (walker_addr),
+    .read_sent        (walker_sent),
+    .beat_valid       (walker_beat),
+    .beat_entry_valid (beat_data[63]),
+    .beat_vpn         (beat_data[51:0]),
+    .beat_writable    (beat_data[52]),
+    .beat_page        (beat_data[37:0]),
+    .beat_next_valid  (beat_data[127]),
+    .beat_next        (beat_data[101:64]),
+    .vpn              (walk_vpn),
+    .found            (walk_found),
+    .fault            (walk_fault),
+    .rpn              (walk_rpn),
+    .writable         (walk_writable)
   );
 
   l1d_write_buffer u_write_buffer (
@@ -593,6 +603,8 @@ module l1d
   );
 
   l1d_array_control u_array_control (
+    .clk            (clk),
+    .rst_n          (rst_n),
     .ready          (lsu_req_ready),
     .port_valid     (lsu_req_valid),
     .port_addr      (lsu_req_addr[12:4]),
@@ -612,6 +624,7 @@ module l1d
     .drain_ptr      (drain_ptr),
     .drained        (drained),
     .walking        (walking),
+    .walk_next      (flush),
     .walk_set       (walk_set),
     .data_enable    (data_enable),
     .data_write     (data_write),
@@ -622,7 +635,10 @@ module l1d
     .tag_write      (tag_write),
     .tag_write_set  (tag_write_set),
     .tag_write_row  (tag_write_row),
-    .tag_write_mask (tag_write_mask)
+    .tag_write_mask (tag_write_mask),
+    .tc_row         (tc_addr[12:4]),
+    .written_hit    (written_hit),
+    .written_ptr    (written_ptr)
   );
 
   l1d_tag_array u_tag_way0 (

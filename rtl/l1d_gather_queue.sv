@@ -104,6 +104,10 @@ module l1d_gather_queue
   assign send_be    = be[next_send];
   assign send_tag   = tag[next_send];
 
+  logic [GATHER_ENTRIES-1:0] leaving;
+
+  assign leaving = accepted ? GATHER_ENTRIES'(1) << head : '0;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid     <= '0;
@@ -114,8 +118,8 @@ module l1d_gather_queue
       tail      <= '0;
       count     <= '0;
     end else begin
-      valid     <= (valid & ~(accepted ? GATHER_ENTRIES'(1) << head : '0)) | allocated;
-      sent      <= (sent & ~(accepted ? GATHER_ENTRIES'(1) << head : '0)) | (send ? GATHER_ENTRIES'(1) << next_send : '0);
+      valid     <= (valid & ~leaving) | allocated;
+      sent      <= (sent & ~leaving) | (send ? GATHER_ENTRIES'(1) << next_send : '0);
       latest    <= (latest & ~(|allocated ? same : '0)) | allocated;
       head      <= head + {2'b0, accepted};
       next_send <= next_send + {2'b0, send};

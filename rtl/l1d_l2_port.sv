@@ -27,10 +27,10 @@ module l1d_l2_port
 
   // requesters
   input  logic                    walker_request,
-  input  logic [49:0]             walker_addr,
+  input  logic [RADDR_BITS-1:0]   walker_addr,
   output logic                    walker_sent,
   input  logic [RELOADS-1:0]      reload_request,
-  input  logic [49:0]             reload_addr [RELOADS],
+  input  logic [RADDR_BITS-1:0]   reload_addr [RELOADS],
   output logic [RELOADS-1:0]      reload_sent,
   input  logic                    gather_valid,
   input  logic [QW_ADDR_BITS-1:0] gather_addr,
@@ -73,7 +73,10 @@ module l1d_l2_port
       l2_req_valid <= load || (l2_req_valid && !transfer);
       if (load) begin
         l2_req_cmd <= walker_request ? CMD_READ_QW : |reload_request ? CMD_READ_LINE : CMD_WRITE_QW;
-        l2_req_id  <= walker_request ? L2ID_WALKER : |reload_request ? {1'b0, !reload_request[0]} : L2ID_STORE;
+        l2_req_id  <= walker_request ? L2ID_WALKER
+                      : reload_request[0] ? L2ID_RELOAD0
+                      : reload_request[1] ? L2ID_RELOAD1
+                      : L2ID_STORE;
       end
     end
   end
@@ -96,7 +99,9 @@ module l1d_l2_port
   );
 
   always_ff @(posedge addr_clk) begin
-    l2_req_addr <= walker_request ? walker_addr : |reload_request ? reload_addr[!reload_request[0]] : {gather_addr, 4'b0};
+    l2_req_addr <= walker_request ? walker_addr
+                   : |reload_request ? reload_addr[!reload_request[0]]
+                   : {gather_addr, 4'b0};
   end
 
   always_ff @(posedge write_clk) begin

@@ -119,7 +119,7 @@ module l1d_pipeline
   end
 
   always_ff @(posedge clk) begin
-    tc_index <= reissue ? reissue_index : queue_tail;
+    tc_index <= lsu_req_ready ? queue_tail : reissue_index;
   end
 
   // TC lookups
@@ -373,14 +373,18 @@ module l1d_pipeline
   assign config_pending_next = (config_pending && !((fm_answer && fm_op == OP_CONFIG) || config_done))
                                || (accept && lsu_req_op == OP_CONFIG);
 
+  // the L2 beat, the latest input here, enters last
+  logic ready_base;
+
+  assign ready_base = !config_pending_next && !config_busy_next && !waiting_next && queue_room && !buffer_throttle;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       config_pending <= 1'b0;
       lsu_req_ready  <= 1'b0;
     end else begin
       config_pending <= config_pending_next;
-      lsu_req_ready  <= !config_pending_next && !config_busy_next && !waiting_next && queue_room
-                        && !(l2_ret_valid && !l2_ret_walker) && !buffer_throttle;
+      lsu_req_ready  <= ready_base && !(l2_ret_valid && !l2_ret_walker);
     end
   end
 

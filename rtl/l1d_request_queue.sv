@@ -1,8 +1,8 @@
 // Request queue and replay control
-// Every accepted request holds an entry from the cycle it enters until it leaves FM, and the TC and FM stages read
-// its fields from there. A request cancelled at the decision point stays in its entry with the reason it waits for.
-// The oldest waiting entry is reissued once that reason has cleared, and the waiting entries behind it follow in age
-// order, one a cycle. Age counts from the head pointer, which trails the oldest live entry by at most a cycle.
+// Every accepted request holds an entry from the cycle it enters until it leaves FM, where its fields are read,
+// and TC works on a copy taken as it enters. A request cancelled at the decision point stays in its entry with
+// the reason it waits for. The oldest waiting entry is reissued once that reason has cleared, and the waiting
+// entries behind it follow in age order, one a cycle, with age counted from the head pointer.
 module l1d_request_queue
   import l1d_pkg::*;
 (
@@ -11,11 +11,12 @@ module l1d_request_queue
   input  logic         scan_en,
 
   // request from the port
+  input  logic         ready,
   input  logic         accept,
   input  logic [1:0]   accept_op,
   input  logic         accept_ptr,
   input  logic [3:0]   accept_id,
-  input  logic [63:0]  accept_addr,
+  input  logic [VADDR_BITS-1:0] accept_addr,
   input  logic [127:0] accept_wdata,
   input  logic [15:0]  accept_be,
   output logic [1:0]   tail,
@@ -27,7 +28,7 @@ module l1d_request_queue
   output logic [1:0]   tc_op,
   output logic         tc_ptr,
   output logic [3:0]   tc_id,
-  output logic [63:0]  tc_addr,
+  output logic [VADDR_BITS-1:0] tc_addr,
   output logic [VPN_BITS-1:0] ac_page,
   output logic         older_waiting,
   output logic         older_waiting_line,
@@ -70,7 +71,7 @@ module l1d_request_queue
   logic [1:0]   op           [QUEUE_ENTRIES];
   logic         ptr          [QUEUE_ENTRIES];
   logic [3:0]   id           [QUEUE_ENTRIES];
-  logic [63:0]  addr         [QUEUE_ENTRIES];
+  logic [VADDR_BITS-1:0] addr [QUEUE_ENTRIES];
   logic [127:0] wdata        [QUEUE_ENTRIES];
   logic [15:0]  be           [QUEUE_ENTRIES];
 
@@ -91,7 +92,7 @@ module l1d_request_queue
     logic [1:0]   op_q;
     logic         ptr_q;
     logic [3:0]   id_q;
-    logic [63:0]  addr_q;
+    logic [VADDR_BITS-1:0] addr_q;
     logic [127:0] wdata_q;
     logic [15:0]  be_q;
 
@@ -112,8 +113,8 @@ module l1d_request_queue
     assign be[i]    = be_q;
   end
 
-  // TC request register, from the port or from the reissued entry, since a read through tc_index would cost
-  // the tag compare and the translation lookup most of their cycle
+  // TC request register. A read of the entry through tc_index would take most of the tag compare's cycle, so the
+  // request is copied as it enters. The port and a reissue never meet, so ready (a flop) picks the source.
   logic tc_clk;
 
   l1d_clock_gate u_tc_gate (
@@ -124,14 +125,14 @@ module l1d_request_queue
   );
 
   always_ff @(posedge tc_clk) begin
-    tc_op   <= reissue ? op[reissue_index] : accept_op;
-    tc_ptr  <= reissue ? ptr[reissue_index] : accept_ptr;
-    tc_id   <= reissue ? id[reissue_index] : accept_id;
-    tc_addr <= reissue ? addr[reissue_index] : accept_addr;
+    tc_op   <= ready ? accept_op : op[reissue_index];
+    tc_ptr  <= ready ? accept_ptr : ptr[reissue_index];
+    tc_id   <= ready ? accept_id : id[reissue_index];
+    tc_addr <= ready ? accept_addr : addr[reissue_index];
   end
 
   // page of the request in AC, for the translation lookup
-  assign ac_page = reissue ? addr[reissue_index][63:12] : accept_addr[63:12];
+  assign ac_page = ready ? accept_addr[63:12] : addr[reissue_index][63:12];
 
   // FM reads
   assign fm_ptr   = ptr[fm_index];

@@ -6,6 +6,8 @@ module l1d_tag_compare
   input  logic [TAG_BITS-1:0] tag,
   input  logic [2:0]          qw,
   input  logic [WAYS-1:0]     masked,
+  input  logic [WAYS-1:0]     written_hit,
+  input  logic                written_ptr,
   output logic [WAYS-1:0]     hit,
   output logic [WAYS-1:0]     ptr
 );
@@ -14,7 +16,7 @@ module l1d_tag_compare
     for (int w = 0; w < WAYS; w++) begin
       hit[w] = !masked[w] && row[w][TAG_VALID_BIT] && !(^row[w][TAG_PARITY_BIT:0])
                && row[w][TAG_BITS-1:0] == tag;
-      ptr[w] = row[w][TAG_PTR_LSB + int'(qw)];
+      ptr[w] = written_hit[w] ? written_ptr : row[w][TAG_PTR_LSB + int'(qw)];
     end
   end
 

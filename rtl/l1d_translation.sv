@@ -40,18 +40,24 @@ module l1d_translation
 
   // lookup
   logic [TLB_ENTRIES-1:0] match;
-  logic [RPN_BITS-1:0]    found_rpn;
-  logic                   found_writable;
+  logic [TLB_ENTRIES-1:0] matched;
 
   always_comb begin
-    found_rpn      = '0;
-    found_writable = 1'b0;
     for (int i = 0; i < TLB_ENTRIES; i++) begin
-      match[i]       = valid[i] && entry_vpn[i] == vpn;
-      found_rpn      = found_rpn | ({RPN_BITS{match[i]}} & entry_rpn[i]);
-      found_writable = found_writable | (match[i] && entry_writable[i]);
+      match[i] = valid[i] && entry_vpn[i] == vpn;
     end
   end
+
+  always_comb begin
+    rpn      = '0;
+    writable = 1'b0;
+    for (int i = 0; i < TLB_ENTRIES; i++) begin
+      rpn      = rpn | ({RPN_BITS{matched[i]}} & entry_rpn[i]);
+      writable = writable | (matched[i] && entry_writable[i]);
+    end
+  end
+
+  assign hit = |matched;
 
   // entries
   for (genvar i = 0; i < TLB_ENTRIES; i++) begin : entry
@@ -95,13 +101,12 @@ module l1d_translation
   logic                fault_valid;
   logic [VPN_BITS-1:0] fault_vpn;
 
-  // Results are registered every cycle, so TC sees the lookup of the request it holds. An install or a fault in
-  // the same cycle is missed by that request, which then walks again and finds the same translation.
+  // The match is registered every cycle, so TC sees the lookup of the request it holds and reads the entry in TC.
+  // An entry replaced at that edge is dropped from the match, and like an install or a fault recorded at that edge
+  // the request then walks again and finds the same translation.
   always_ff @(posedge clk) begin
-    hit      <= |match;
-    rpn      <= found_rpn;
-    writable <= found_writable;
-    fault    <= fault_valid && fault_vpn == vpn;
+    matched <= match & ~(walk_found ? TLB_ENTRIES'(1) << victim : '0);
+    fault   <= fault_valid && fault_vpn == vpn;
   end
 
   always_ff @(posedge clk) begin

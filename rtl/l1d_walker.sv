@@ -23,7 +23,12 @@ module l1d_walker
   output logic [49:0]             read_addr,
   input  logic                    read_sent,
   input  logic                    beat_valid,
-  input  logic [127:0]            beat_data,
+  input  logic                    beat_entry_valid,
+  input  logic [VPN_BITS-1:0]     beat_vpn,
+  input  logic                    beat_writable,
+  input  logic [RPN_BITS-1:0]     beat_page,
+  input  logic                    beat_next_valid,
+  input  logic [RPN_BITS-1:0]     beat_next,
 
   // outcome
   output logic [VPN_BITS-1:0]     vpn,
@@ -106,16 +111,16 @@ module l1d_walker
   logic entry_match;
   logic chain_next;
 
-  assign entry_match = beat_data[63] && beat_data[51:0] == vpn;
-  assign chain_next  = beat_data[127] && steps != 6'(WALK_LIMIT - 1);
+  assign entry_match = beat_entry_valid && beat_vpn == vpn;
+  assign chain_next  = beat_next_valid && steps != 6'(WALK_LIMIT - 1);
   assign found       = state == REPLY && beat_valid && !at_anchor && entry_match;
-  assign fault       = state == REPLY && beat_valid && (at_anchor ? !beat_data[63] : !entry_match && !chain_next);
+  assign fault       = state == REPLY && beat_valid && (at_anchor ? !beat_entry_valid : !entry_match && !chain_next);
   assign rpn         = page;
-  assign writable    = beat_data[52];
+  assign writable    = beat_writable;
 
   always_ff @(posedge clk) begin
     if (state == REPLY && beat_valid) begin
-      page <= at_anchor ? beat_data[37:0] : beat_data[101:64];
+      page <= at_anchor ? beat_page : beat_next;
     end
   end
 
