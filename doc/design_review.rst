@@ -8,15 +8,19 @@ floorplan, budgets across boundaries and corners, the clock and power plans,
 and the design's own hazards. A second review of the revised plan found five
 more faults, and the two Murphi models of the ordering rules eight more. Every
 fault below was shown with a failing case, and the specification carries every
-fix.
+fix. The RTL then changed six points of the reviewed architecture, and the
+last table gives each change with the failing case it avoids or the reason it
+is safe.
 
 A row stays open until every run that covers it exists and passes. The runs are
-the testbench's runs, named by their plusargs, and the directed cases of each
-run are listed in ``tests/cases/``. The states below are those of
-``signoff run signoff/l1d.toml --only design,bench``, in which all eight runs
-passed, of the four-state reset check and of ``make model``, which passed too.
-Port timing has not been run yet, and the directed bench tests that the model
-checking asks for are not written yet.
+the testbench's twelve runs, named by their plusargs. Each case named below is a
+directed case of its run as listed in ``tests/cases/directed_cases.txt``, and
+the checks that every run makes on every request (data and pointer tag, L2
+write order, latency, ready, reset and credits) apply to it as well. The states
+are those of ``signoff run signoff/l1d.toml --only design,bench`` on the frozen
+RTL, in which the design checks and all twelve runs passed. The model results
+are those given in the specification's Model checking section. Port timing has
+not been run yet.
 
 First review
 ============
@@ -39,9 +43,11 @@ First review
      - high
      - The reload-line compare is made in TC against the entries as they are in
        that cycle, so the entry allocated just ahead counts.
-     - ``test=pipeline`` (loads and stores back to back into one missing line,
-       one line read), ``test=random``
-     - pass
+     - ``test=pipeline``: two loads, a load, a store and a load back to back
+       into one missing line at L2 latencies 2 to 17, with exactly one line
+       read. A store then a load into one missing line, the store at each of the
+       eight gathering-queue positions. ``test=random``, every seed
+     - passes
    * - R2
      - Store S0 creates gathering-queue entry E for quadword X, and E is taken
        by L2. At that edge S1 to X merges into E as the youngest entry of X, and
@@ -49,9 +55,11 @@ First review
      - high
      - An entry is marked sent when it is offered to L2 and freed at
        acceptance. A store merges only into the youngest unsent entry.
-     - ``test=pipeline`` (store pairs and triples with ``l2_req_ready``
-       toggling), the L2 write check of every run
-     - pass
+     - ``test=pipeline``: store pairs and triples to one quadword with
+       ``l2_req_ready`` alternating and then random. Runs of stores to one
+       quadword while the queue's head waits for L2, at every queue position.
+       The L2 write check of every run
+     - passes
    * - R3
      - Store S to an unmapped page misses the translation buffer, walks, faults
        and replays. It misses again, because a buffer entry cannot hold a
@@ -61,9 +69,10 @@ First review
        and the reissued request completes with a fault response. A success is
        installed in the translation buffer. With walking off a miss faults at
        once.
-     - ``test=translate`` (a 70-page chain, a cyclic chain, walking off, an
-       unmapped and a read-only page)
-     - pass
+     - ``test=translate``: a chain of 70 pages on one anchor (the 64th entry
+       found, the 65th and 70th fault). A cyclic chain, an invalid anchor, the
+       same fault twice. Walking off. A read-only page
+     - passes
    * - R4
      - Ready and ``l2_req_valid`` are registered, so a transfer completes at the
        first edge that samples ``rst_n`` low and is never answered. Beats of a
@@ -73,9 +82,10 @@ First review
      - The L2 side resets with the same ``rst_n``, clearing its credits and
        dropping returns in flight. Nothing transfers at an edge where ``rst_n``
        is low (see C5).
-     - ``test=reset`` (reset during a reload, a store burst, a walk and the
-       tag walk, an access in the first cycle after)
-     - pass
+     - ``test=reset``: reset during the tag walk, after 0 to 8 beats of a
+       reload, while a line read waits for ``l2_req_ready``, in a burst of 40
+       stores and during the tag walk of a table change
+     - passes
    * - R5
      - A TABLE_BASE write flushes the translation buffer at its decision point,
        but the store behind it compared against the old entries in that cycle
@@ -85,9 +95,11 @@ First review
      - Nothing is accepted behind a configuration write until it completes. A
        change of TABLE_BASE, HASH_MASK or the translate bit drains the
        gathering queue and reloads, flushes the buffer and reruns the tag walk.
-     - ``test=translate`` (table change then a store to the remapped page,
-       translation turned on under cached lines)
-     - pass
+     - ``test=translate``: TABLE_BASE and HASH_MASK written, then at once a
+       store to the remapped page and loads of it. 24 buffered pages remapped
+       and used again. A TABLE_BASE write right behind a miss whose line still
+       arrives. A line cached with translation off, then translation on
+     - passes
    * - R6
      - The kit's model of the data macro ORs a write into the row and drives X
        when not enabled. A reload over an old line reads back the OR of both,
@@ -95,9 +107,9 @@ First review
      - high
      - The project uses its own models of both macros. The kit's regfile model
        also has the wrong ports.
-     - every run on the project's models, ``test=pipeline`` (zero stores over
-       ones, reloads into used ways)
-     - pass
+     - every run on the project's models. ``test=pipeline``: a zero store
+       over a line of ones, and six lines rotating through one set
+     - passes
    * - R7
      - Byte stores to consecutive addresses read one bank for 16 cycles. The
        array writes queue up, gathering-queue entries wait for them, the queue
@@ -108,9 +120,11 @@ First review
        is freed at L2 acceptance and write data is split per bank. The
        specification states one per cycle for consecutive addresses and one per
        two cycles for a same-bank stride.
-     - ``test=workload`` (load and store figures 1,000), ``test=streams``
-       (byte stores 1,000, 32-byte stride 503)
-     - pass
+     - ``test=workload``: 1,024 load hits and 1,024 store hits, 1,000 per
+       kcycle each. ``test=streams``: byte stores 1,000, 2-, 4- and 16-byte
+       stores at least 1,000, and 8-byte stores at a 32-byte stride 503 per
+       kcycle
+     - passes
    * - R8
      - Reload beats waited in the write buffer for a cycle with their bank
        unread. A stream of hits to one bank held them back and replays followed.
@@ -118,9 +132,11 @@ First review
      - Each beat is written into its macro in the cycle after it enters, with
        ready low in that cycle. A load of the line reads written beats, takes
        the beat as it is written while in TC, and replays otherwise.
-     - ``test=streams`` (a reload under a bank 0 hit stream, loads around each
-       beat at L2 latencies 1 to 12)
-     - pass
+     - ``test=streams``: a reload under a 60-load hit stream to bank 0, four
+       times. Loads of each quadword around its beat at L2 latencies 1 to 12.
+       Pointer loads of a line whose beats come with idle cycles. Loads of a
+       written beat and of the beat in its write cycle, beats two cycles apart
+     - passes
    * - R9
      - A hit behind a store that replays on a full gathering queue was cancelled
        with it and answered 8 cycles after it entered. With a register in front
@@ -129,9 +145,10 @@ First review
      - A replay cancels only its request, younger stores and younger accesses
        to the same line. The array address comes from the port, so a hit takes
        3 cycles, 4 when displaced. The counting convention is stated.
-     - the latency check of every run, ``test=pipeline`` (hits behind each
-       replay cause and a critical beat)
-     - pass
+     - the latency check of every run. ``test=pipeline``: hits behind each
+       replay reason and a critical beat. Faults, illegal requests and hits
+       offered in every cycle while a critical beat arrives
+     - passes
    * - R10
      - Stores S0 and S1 to quadwords 0 and 1 of one line each read the tag row in
        AC and write back a whole row, or a parity, computed from the row they
@@ -140,9 +157,11 @@ First review
      - Parity covers tag and valid only, and a pointer-tag bit is written alone
        through the bit mask. The pointer-tag bits are then unprotected, a known
        limitation.
-     - ``test=pipeline`` (pointer and ordinary stores to every quadword of a
-       line, then pointer loads)
-     - pass
+     - ``test=pipeline``: back-to-back pointer and ordinary stores to every
+       quadword of a cached line (eight patterns, one with no byte enabled),
+       then pointer loads. 300 random pointer stores and loads to eight rows of
+       bank 0
+     - passes
 
 Second review
 =============
@@ -164,9 +183,11 @@ Second review
      - high
      - A younger load whose line matches an older cancelled store still in the
        request queue is cancelled too, until that store has completed.
-     - ``test=pipeline`` (loads behind a store that walks or waits on a full
-       gathering queue), ``test=random``
-     - pass
+     - ``test=pipeline``: a store that walks after its page left the
+       translation buffer, and a store replayed on a full gathering queue, each
+       followed at once by loads of its quadword, at four request queue
+       positions. ``test=random``, every seed
+     - passes
    * - C2
      - A store hit leaves an update for way w of set s in the array write
        buffer. A reload allocates way w of set s as its victim, and the update
@@ -175,9 +196,10 @@ Second review
      - From the end of the allocating TC cycle the victim way counts as a miss,
        and pending updates to that set and way, including a store then in FM,
        are discarded. The gathering queue still carries their data to L2.
-     - ``test=pipeline`` (a store hit followed by a miss that evicts its way,
-       eight orders), ``test=random``
-     - pass
+     - ``test=pipeline``: four lines fill a set, a store hits one of them and
+       a fifth line misses at once (eight orders), then loads of every quadword
+       of the five lines. ``test=random``, every seed
+     - passes
    * - C3
      - A configuration write changes the tables while a walk is in progress, or
        while older requests wait to reissue. The walk finishes under the old
@@ -186,9 +208,9 @@ Second review
      - A configuration write starts only when every older request has
        completed and the walker is idle. The walk outcome register is cleared
        with the translation buffer.
-     - ``test=translate`` (a store and a load walking, each followed at once
-       by a table change)
-     - pass
+     - ``test=translate``: a store walking and a load walking, each followed
+       at once by a table change
+     - passes
    * - C4
      - A store waits for a free array write buffer entry. A stream of load hits
        keeps its bank read in every cycle, no entry drains and the store never
@@ -196,9 +218,9 @@ Second review
      - high
      - While a request waits for a free entry, ``lsu_req_ready`` is low until an
        entry has drained and the request has been reissued.
-     - ``test=pipeline`` (stores to bank 0 under a 200-load hit stream, each
-       answered within 64 cycles)
-     - pass
+     - ``test=pipeline``: stores to bank 0 under a 200-load hit stream to
+       bank 0, every store answered within 64 cycles
+     - passes
    * - C5
      - Forcing ``lsu_req_ready``, ``l2_req_valid`` and ``l2_ret_credit`` low
        from ``rst_n`` through logic puts ``rst_n`` on a path to the output
@@ -207,8 +229,9 @@ Second review
      - These outputs and ``lsu_rsp_valid`` come straight from synchronously
        reset registers, and no transfer counts at an edge where ``rst_n`` is
        low on any port.
-     - the reset checks of every run, the four-state reset check
-       (``make check-reset``), port timing at sign-off
+     - the reset checks of every run. ``test=reset``: a request offered
+       through reset and in the first cycle after it. The four-state reset
+       check (``make check-reset``). Port timing at sign-off
      - open (port timing)
 
 Model checking
@@ -237,17 +260,21 @@ reproduces the failing case.
      - Ready stays low while any cancelled request waits. A store or
        configuration write behind a waiting request is cancelled, and so is a
        load behind a waiting request to its own line.
-     - pipeline model (``CANCEL_BEHIND_WAITING``); a directed bench test of a
-       store behind a store on a full queue
-     - open (bench)
+     - pipeline model (``CANCEL_BEHIND_WAITING``). ``test=pipeline``: eight
+       stores fill the gathering queue while L2 holds off, then two stores to
+       one quadword and one to another, L2 ready for one cycle at 8 offsets.
+       Three misses, the third waiting for a reload entry, then a store to its
+       quadword
+     - passes
    * - P2
      - Store S2 in FM takes the last gathering-queue entry while store S3 in TC
        still counts it as free, so S3 overflows the queue in FM.
      - high
      - The full check in TC counts the store in FM as one more entry.
-     - pipeline model (``QUEUE_CHECK_COUNTS_FM``); a directed bench test that
-       fills the queue with ``l2_req_ready`` released for one cycle
-     - open (bench)
+     - pipeline model (``QUEUE_CHECK_COUNTS_FM``). ``test=pipeline``: stores
+       that merge and stores that do not fill the gathering queue while its
+       first entry is handed to L2, one ready cycle at 12 offsets
+     - passes
    * - P3
      - Store S3 to X plans in TC to merge into entry E1 of X, which is handed
        to the L2 port at that edge. In FM it needs a new entry, and none is
@@ -255,9 +282,9 @@ reproduces the failing case.
      - high
      - The full check in TC assumes that every store needs a new entry. Merging
        is decided in FM.
-     - pipeline model (``QUEUE_CHECK_IGNORES_MERGE``); a directed bench test
-       sweeping the release of ``l2_req_ready`` around the merging store
-     - open (bench)
+     - pipeline model (``QUEUE_CHECK_IGNORES_MERGE``). ``test=pipeline``: the
+       same case as P2
+     - passes
    * - P4
      - Store hit S1 in FM takes the last array write buffer entry while store
        hit S2 in TC still counts it as free. A load keeps the bank busy, nothing
@@ -265,17 +292,19 @@ reproduces the failing case.
      - high
      - A store hit in TC needs two free entries, or one when no store hit is in
        FM.
-     - pipeline model (``BUFFER_CHECK_COUNTS_FM``); a directed bench test with
-       the buffer one short of full and loads holding the bank
-     - open (bench)
+     - pipeline model (``BUFFER_CHECK_COUNTS_FM``). ``test=pipeline``: the
+       array write buffer one to three entries short of full, then two store
+       hits back to back and loads of the bank
+     - passes
    * - P5
      - Store S2 in FM merges into entry E1 at the edge where E1 is loaded into
        the L2 request register with S1's data only. S2's bytes never reach L2.
      - high
      - A store never merges into the entry that is next to be sent.
-     - pipeline model (``MERGE_SKIPS_SENDING``); ``test=pipeline`` (store pairs
-       to one quadword with the port idle and with ``l2_req_ready`` toggling)
-     - pass
+     - pipeline model (``MERGE_SKIPS_SENDING``). ``test=pipeline``: two
+       stores to one quadword back to back, L2 ready and then ready every other
+       cycle
+     - passes
    * - P6
      - A load matches a write buffer entry in TC but reads it in FM. The entry
        drains between the two, and the load returns the old data of its array
@@ -284,9 +313,10 @@ reproduces the failing case.
      - The match is registered in TC. A drained entry keeps its data until a
        store takes it again, which is at the end of the load's FM cycle at the
        earliest.
-     - pipeline model (``FORWARD_CAPTURED_IN_TC``); a directed bench test of
-       two loads behind a store hit with the entry draining in between
-     - open (bench)
+     - pipeline model (``FORWARD_CAPTURED_IN_TC``). ``test=pipeline``: a
+       store hit with two loads of it right behind, L2 taking the write in the
+       second load's TC cycle at 8 offsets
+     - passes
    * - P7
      - Store S to missing line A is in FM when load L of A allocates a reload.
        S's queue entry appears only at the end of that cycle, so a line read
@@ -294,9 +324,9 @@ reproduces the failing case.
      - high
      - The line read waits for every queue entry that was unsent at
        allocation, including the one written by the store in FM.
-     - pipeline model (``READ_AFTER_ALLOCATION_CYCLE``); ``test=pipeline`` (a
-       store then a load into one missing line)
-     - pass
+     - pipeline model (``READ_AFTER_ALLOCATION_CYCLE``). ``test=pipeline``: a
+       store to a missing line and a load of it, 0 to 2 cycles apart
+     - passes
    * - L1
      - L2 accepts the walker's READ_QW, then reset. After reset L2 returns the
        beat, and the block has no walk outstanding, or a reused reload entry
@@ -304,10 +334,129 @@ reproduces the failing case.
      - high
      - At reset the L2 side drops every read it has taken and not finished
        returning, as well as beats in flight.
-     - message model (``L2_DROPS_READS_AT_RESET``); ``test=reset`` (reset
-       during a walk and after 0 to 8 beats of a reload)
-     - pass
+     - message model (``L2_DROPS_READS_AT_RESET``). ``test=reset``: reset in
+       the cycle after L2 takes a line read, and at once and two cycles after
+       L2 takes a walker read
+     - passes
 
 The pipeline model also passes without the rule that discards write buffer
 updates of a victim way (C2), because two lines cannot keep the victim's bank
 busy until the beats arrive. The rule stays, and the bench covers it.
+
+Changes in the RTL
+==================
+
+The RTL made these changes to the reviewed architecture, for timing or to leave
+out logic that no input can reach. The specification describes the block with
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 22 43 25 5
+
+   * - Id
+     - Change
+     - Reason
+     - Covered by
+     - State
+   * - A1
+     - Loads are not overlaid from the gathering queue, and its entries keep
+       no virtual address.
+     - Safe, because a load can only hit a line whose stores hit too. A store
+       to a line being reloaded waits, and the line read waits for every store
+       queued before it (A4), so a reloaded line arrives with every older store
+       in it. A store to a cached line goes to the array write buffer. The
+       array, the write buffer and the store in FM therefore hold the newest
+       bytes of every cached line, and no queue entry can be newer. A load hit
+       is never translated, so the overlay would have needed a virtual address
+       and a compare in each of the 8 entries.
+     - the data check of every run. ``test=pipeline``: a store then a load
+       into one missing line, the store at each of the eight gathering-queue
+       positions. A store to a missing line and a load of it, 0 to 2 cycles
+       apart. ``test=streams``: quadwords whose real addresses differ in one
+       bit fill the gathering queue while L2 holds off, first missing and then
+       cached
+     - passes
+   * - A2
+     - The translation lookup is made in AC on the entering address, and the
+       match is registered for TC.
+     - For timing. In TC the 20-entry compare of a 52-bit page number sat in
+       one cone with the decision and the queue update, and placement missed
+       its target there. Two cases change. An entry that a walk replaces at
+       the edge that ends a request's AC is dropped from that request's match,
+       because TC would otherwise take the new page's real page for the old
+       page. A request in AC in the cycle in which a walk installs its page or
+       records its fault still misses and walks again. That walk reads the
+       tables as every older store left them, so its result is one the
+       interface allows, and only the walker's reads are extra. No request is
+       accepted during a walk, so only a reissued request meets this.
+     - every translated request of ``test=translate`` and of the random runs
+       with ``+translate=1`` and ``+translate=2``. ``test=translate``: 32 pages
+       through the translation buffer twice. 16 new pages walked one after
+       another, one walk each, the last 12 used again with no walker read. The
+       repeated walk itself is reached only by chance in the random runs
+     - passes
+   * - A3
+     - At allocation the victim way is masked out of the tag compare until
+       the reload completes, instead of having an invalid tag written.
+     - Safe, because from the cycle after the allocation every request sees
+       the miss that an invalid tag would give, and the last beat rewrites the
+       whole tag row. Buffered updates of that set and way are dropped (C2).
+       Reset clears the reload entries and reruns the tag walk, and a
+       remapping write waits for both reloads. A tag write at allocation would
+       start from the decision at the end of TC and compete for the tag write
+       port with the last beat and the pointer-tag bits.
+     - ``test=pipeline``: four lines fill a set, a store hits one of them and a
+       fifth line misses at once (eight orders). The replacement case, with six
+       lines through one set, two misses in consecutive cycles and a load of
+       the line just evicted while the new line is on its way. ``test=reset``: reset after 0
+       to 8 beats of a reload, then the same line loaded again
+     - passes
+   * - A4
+     - A line read waits for every gathering-queue entry that was unsent at
+       its allocation, not only for the entries of its line.
+     - It avoids P7's failing case without an address compare. A store in FM
+       to the missing line has no queue entry yet when the load allocates, so a
+       compare against the queued lines at allocation misses it, and the line
+       read passes the store. A mask of the unsent entries, plus the one that
+       the store in FM writes, needs no compare. The cost is latency, because
+       a miss can wait behind up to 8 writes to other lines.
+     - the L2 order check of every run. ``test=pipeline``: a store to a
+       missing line and a load of it, 0 to 2 cycles apart. A store then a load
+       into one missing line while L2 holds off, at each of the eight queue
+       positions. Three misses, the third waiting for a reload entry, then a
+       store to its quadword and a load
+     - passes
+   * - A5
+     - A remapping configuration write does not wait for the array write
+       buffer. Its entries drain after the tag walk.
+     - Safe, because after the tag walk no line is valid, so no load can hit a
+       row that an old entry writes. An entry whose set and way a later reload
+       takes as its victim is dropped at the allocation (C2), before any beat
+       of that line is written. The data of every entry has already reached
+       L2, because the write waits for the gathering queue to empty. The buffer
+       does not drain during the walk or in the cycle before it, so a late
+       pointer-tag write never meets the walk's row writes.
+     - ``test=translate``: TABLE_BASE and HASH_MASK written, then at once a
+       store to the remapped page and loads of it. 24 buffered pages remapped
+       and used again. A line cached with translation off, then translation on
+       and off again. The random run with ``+translate=2``, which switches
+       translation in traffic. A write that meets buffered entries is reached
+       only by chance
+     - passes
+   * - A6
+     - A drained entry's pointer-tag bit is written into the tag macro from a
+       register one cycle after its data, or two when a last beat's tag row
+       write takes that cycle.
+     - For timing. Taken straight from the drain choice, the write reached the
+       tag macros from the port's valid and address through about 12 levels.
+       Safe, because the write buffer overlay covers the bit until the drain.
+       After it, only a tag read in the cycle of the bit's write sees the old
+       row, and that request takes the bit from a copy of the write. Nothing
+       reads the tags in a beat's write cycle, so the later write in the second
+       case opens no gap.
+     - ``test=pipeline``: back-to-back pointer and ordinary stores to every
+       quadword of a line, then pointer loads. 300 random pointer stores and
+       loads to eight rows of bank 0. No directed case aims at a load whose tag
+       read falls on the bit's write, or at a write delayed by a last beat
+     - open (directed case)

@@ -21,9 +21,11 @@ Outline and pins
 ================
 
 The outline is a rectangle with the long side west, at a height of 1.5 times
-its width, about 150 x 220 um. It is fixed at RTL freeze, and its exact size is
-in the LEF. Every signal pin is on M4 on the west edge, facing the LSU, which
-sits next to the block there. The L2 buses reach the block through the
+its width. The flow derives it from the synthesized cell area at 53%
+utilization. In the latest layout run the core was 143.9 x 216.0 um and the
+die, with a 2.16 um margin on every side, 148.2 x 220.3 um. The exact size of
+the delivered block is in the LEF. Every signal pin is on M4 on the west edge,
+facing the LSU, which sits next to the block there. The L2 buses reach the block through the
 LSU's routing channel.
 
 The pin order is kept in one file, ``flow/pin_order.txt``, read by the flow that
@@ -44,9 +46,13 @@ Clocks
 The block has one clock, ``clk``, and no asynchronous input. The functional
 mode runs it at 1.176 ns (850 MHz). Scan shift runs it at 10 ns (100 MHz). The
 block's tree reaches every register and the macros' clock pins, with a skew
-target of 80 ps. Its insertion delay comes with the Liberty view. The chip's
-tree should balance that delay against the LSU's registers, because every port
-is timed against ``clk`` at the block's pin.
+target of 80 ps. After the tree is built, a balancing step delays the early
+groups of registers (those below each clock gate, and the ungated ones) and the
+macros until every group's mean arrival is within 15 ps of the latest. The
+insertion delay was about 0.5 ns at SS in the latest clock tree run, and the
+delivered value comes with the Liberty view. The chip's tree should balance
+that delay against the LSU's registers, because every port is timed against
+``clk`` at the block's pin.
 
 Reset
 =====
@@ -106,6 +112,8 @@ The delays count from ``clk`` at the block's pin. The LSU's side of a path may
 thus take 470 ps, and the L2 side, including the channel through the LSU,
 590 ps. In scan shift every port has 3 ns on each side. The minimum delays are
 0, so the outside logic must hold each input stable until just after the edge.
+The block meets hold against that with its own delay cells, which matters most
+on the paths from ``lsu_req_addr`` straight to the data macros.
 
 What the LSU must do
 ====================

@@ -45,6 +45,10 @@ The ports, the configuration registers and every rule visible at the ports are
 given in the interface specification. This document explains how the block
 meets them.
 
+The RTL is frozen at the version that this specification describes. A later
+change to it needs a reason from a run report, a design review finding or a
+failing test, and the design review table records the change with that reason.
+
 Addresses
 =========
 
@@ -124,12 +128,14 @@ Stage  Cycle  Work
 AC     0      The address goes from the port, or from the request queue when it
               reissues, straight to the four tag macros and to the four data
               macros of its bank. The translation buffer compares the page
-              number. The request is written into the request queue.
-TC     1      Tag compare and tag parity. The reload entries, array write
-              buffer and gathering queue are looked up as they stand in this
-              cycle. Each way's 128 data bits, pointer-tag bit
-              and hit bit are registered at the east edge of the logic band. The
-              decision is made at the end of the cycle.
+              number and the match is registered. The request is written into
+              the request queue and copied into the TC request register.
+TC     1      Tag compare and tag parity. The matched translation entry gives
+              the real page and write permission. The reload entries, array
+              write buffer and gathering queue are looked up as they stand in
+              this cycle. Each way's 128 data bits, pointer-tag bit and hit bit
+              are registered at the east edge of the logic band. The decision
+              is made at the end of the cycle.
 FM     2      Way select, overlay from the array write buffer or a reload beat,
               byte rotate or store merge. The result goes to the response
               register.
@@ -225,13 +231,17 @@ Request queue and ready
 
 The request queue holds 4 entries. Every accepted request holds one from its
 acceptance until it leaves FM, and FM reads the store data and byte enables
-from it. TC has its own request register (op, pointer bit, id and address),
-loaded from the port or from the reissued entry, so that the tag compare and
-the translation lookup start from a flip-flop rather than from the queue's
-multiplexer. A cancelled request keeps its entry. The oldest waiting request is reissued once
-its reason has cleared, and the waiting requests behind it follow in age order,
-one a cycle, each decided afresh in TC. A request that is cancelled again waits
-again with its new reason. Nothing is reissued in a beat's write cycle.
+from it. TC works on its own request register (op, pointer bit, id and
+address), loaded from the port or from the reissued entry as the request
+enters. The choice between the two is made by ``lsu_req_ready``, which is a
+flip-flop. Reading the queue entry through an index instead put a wide
+multiplexer at the head of every TC path and cost about 540 ps at placement.
+
+A cancelled request keeps its entry. The oldest waiting request is reissued
+once its reason has cleared, and the waiting requests behind it follow in age
+order, one a cycle, each decided afresh in TC. A request that is cancelled
+again waits again with its new reason. Nothing is reissued in a beat's write
+cycle.
 
 ``lsu_req_ready`` is a register. Apart from reset and the tag walk, it is low in
 these cycles:
@@ -241,17 +251,21 @@ these cycles:
 - from the cycle after a configuration write is accepted until the cycle after
   its response,
 - in the write cycle of a reload beat, the cycle after the beat enters,
-- for one cycle when the array write buffer would otherwise fill. The entries
-  still held after the edge, plus one for the store in TC and one for a store
-  being accepted, are counted, and ready drops when they reach 4 (a store whose
-  row is already in the buffer does not count).
+- for one cycle when the array write buffer would otherwise fill.
 
-The last rule is the fix for a store stream to one bank. Without it, load hits
-to that bank could keep it read in every cycle, the buffer could never drain
-and a store waiting for an entry would starve. With it, a same-bank store
-stream runs at one store per two cycles without replays, and consecutive
-streams never trigger it. The queue itself cannot fill in practice, but ready
-also requires room for one more entry.
+The last rule is the fix for a store stream to one bank. At each edge we count
+the write buffer entries still held after the edge, one more for the store in
+TC and one more for a store being accepted, and ready drops for the next cycle
+when the count reaches 4. The store in TC does not count when its row is
+already in the buffer or being written, and the accepted store does not count
+when it is to the row of the store in TC. For example, 8-byte stores at a
+32-byte stride all read bank 0. Each needs a write of that bank, and the only
+free cycles of the bank are those in which ready is low, so the stream settles
+at one store per two cycles without a single replay. Without the rule, load
+hits to that bank could keep it read in every cycle, the buffer could never
+drain and a store waiting for an entry would starve. Consecutive streams never
+trigger it. The queue itself cannot fill in practice, but ready also requires
+room for one more entry.
 
 Loads
 -----
@@ -293,10 +307,21 @@ write. A store hit in TC finds room when two entries are free, or one when no
 store hit is in FM.
 
 The buffer drains at most one entry a cycle, into a bank that no request reads
-in that cycle, and never in a beat's write cycle or during the tag walk. The
-data goes to the data macro and the pointer-tag bit to the tag macro (one bit
-through the bit mask) in the same cycle, so the tag macro's pointer-tag bits lag
-until the drain. Loads see the buffered bit through the overlay.
+in that cycle. It never drains in a beat's write cycle, during the tag walk or
+in the cycle before the walk. The data goes to the data macro in the drain
+cycle. The pointer-tag bit goes to the tag macro (one bit through the bit mask)
+from a register in the next cycle, or one cycle later when a reload's last beat
+writes its tag row in that cycle. The tag write port is thus driven from
+flip-flops only. When it took the bit straight from the drain choice, the
+port's valid and address reached the tag macros' write pins through about 12
+levels of logic.
+
+Until the drain, loads see the buffered bit through the overlay. After it, only
+the request whose tag read in AC falls on the cycle of the bit's write can still
+meet the old row. A copy of the write is kept for one cycle, and that request
+takes the bit from it in TC. Nothing reads the tags in a beat's write cycle,
+because ready is low and nothing is reissued then, so the cycle that a last
+beat adds to the write never opens a second gap.
 
 When a reload takes a set and way as its victim, the buffer drops every entry of
 that set and way in the next cycle, which includes the entry of a store then in
@@ -380,8 +405,11 @@ entering address and registered for TC, so the decision does not wait for a
 page, or records its fault, therefore still sees a miss and walks again. The
 result is the same translation, in a second identical entry, or the same fault,
 at the cost of the extra walker reads. No request is accepted during a walk, so
-only a reissued request can meet this. With translation off, the real
-address is ``addr[49:0]`` and every page is writable.
+only a reissued request can meet this. Likewise, an entry that a walk replaces
+at the edge that ends a request's AC drops out of that request's registered
+match. TC would otherwise read the new page's real page number for the old
+page. The request walks again instead and finds its own translation. With
+translation off, the real address is ``addr[49:0]`` and every page is writable.
 
 On a miss, with walking on, the request is cancelled and starts the walker if it
 is idle. The walker hashes the page number, masks the hash with HASH_MASK, reads
@@ -399,7 +427,7 @@ walking request waits, so this is the same as waiting for every older store.
 The walker thus sees the page tables as older stores left them.
 
 A success is installed in the translation buffer, and the reissued request
-hits it. A fault is held, with its page number, in the one-entry outcome
+hits it. A fault is held, as its page number alone, in the one-entry outcome
 register, and the reissued request completes with a fault response instead of
 walking again. Without that register a faulting request would walk forever,
 because a buffer entry cannot hold a fault. The register is cleared when the
@@ -477,21 +505,39 @@ in the cycle after the beat. The block takes a beat in every cycle and never
 holds one back.
 
 The flip-flops are swapped for scan flip-flops after floorplanning and stitched
-into 8 chains of balanced length by location after global placement (about 810
-flip-flops each in the first placement). The RTL leaves ``scan_out`` tied low
-and ``scan_in`` unread for that. Clock
-gates are ICGx4 LVT cells behind a wrapper, with the test enable on
-``scan_en``. One gate serves each rarely loaded wide register: the request queue
-entries, the TC request register, the translation buffer entries, the gathering-queue and write-buffer
+into 8 chains of balanced length by location after global placement (868 or
+869 flip-flops each in the latest placement). The RTL leaves ``scan_out`` tied
+low and ``scan_in`` unread for that.
+
+Clock gates are ICGx4 LVT cells behind a wrapper, with the test enable on
+``scan_en``. One gate serves each rarely loaded wide register, 46 gates in all
+at 20 translation buffer entries: the request queue entries, the TC request
+register, the translation buffer entries, the gathering-queue and write-buffer
 entries, the reload entries, the TC data registers, the beat copy, the response
 data, the L2 request address and payload, the L2 return data and the walker's
-page number. The clock tree uses only LVT buffers, inverters and clock gates of
-drive 4 and up. The macros and the clock gates hang on one branch of the tree
-and the registers on another, and the tree builder balances the two with delay
-buffers, so that a macro's clock arrives with the flip-flops' within the 80 ps
-skew target. Hanging each macro on the nearest register leaf instead left the
-east macros far from any leaf and their clock several hundred picoseconds
-late.
+page number.
+
+The clock tree uses only LVT buffers, inverters and clock gates of drive 4 and
+up. The macros and the clock gates hang on one branch of the tree and the
+ungated registers on another, and the tree builder balances the two with delay
+buffers. Hanging each macro on the nearest register leaf instead left the east
+macros far from any leaf and their clock several hundred picoseconds late.
+
+The tree builder does not balance the subtrees below the clock gates. In the
+first clock tree the register groups arrived between 367 ps (the 520 TC data
+registers below one gate) and 494 ps at SS, and hold repair stalled at -42 ps.
+A balancing step therefore runs after clock tree synthesis and before any
+repair. It treats the registers below each clock gate, the ungated registers
+and each macro as a group, and delays every early group with BUFx4 clock
+buffers where its own part of the tree starts, until its mean arrival is within
+15 ps of the latest group's. For a gated group the buffers go ahead of the
+gate, so the gate's enable keeps its timing. The latest run needed 73 such
+buffers.
+
+A clock gate's clock arrives about 100 ps ahead of the clock of the registers
+below it, so its enable has about 100 ps less than a path between registers.
+An enable should therefore come straight from a register or through a few gates
+after one.
 
 Floorplan
 =========
@@ -509,9 +555,10 @@ total                                       17,672
 core at 53% utilization                     33,343
 ==========================================  ==================
 
-The cell area is an estimate. The first synthesis came out near
-36,000 cells, about a quarter below the planned 48,000, mostly because the
-hand-written logic maps to fewer and larger cells. The flow therefore computes
+The cell area is an estimate. The first synthesis came out near 36,000 cells,
+about a quarter below the planned 48,000, and the frozen RTL synthesizes to
+31,890 cells with the flow's settings, the 12 macros included. The logic maps
+to fewer and larger cells than the estimate assumed. The flow therefore computes
 the outline from the synthesized area, not from the estimate, and the figures
 below show the method.
 
@@ -528,10 +575,13 @@ the macros and back. The floorplan follows it in three parts.
 - The data field holds four columns, one per way, with way 3 flush with the
   east edge and way 0 farthest west. Each column has its bank 0 macro flush
   with the north edge and its bank 1 macro flush with the south edge, pins
-  facing west. The bank 0 macros are mirrored north to south, because the
-  macro's clock pin sits in a top corner. Mirrored, it faces the rows between
-  the data rows, where the clock buffers that drive it can stand. Between the columns run 5 um routing channels with placement
-  blocked, because ASAP7 gets no tap cells in rows shorter than 14 um.
+  facing west. The bank 0 macros are mirrored north to south (MX), because
+  the macro's clock pin sits in its top-left corner. Mirrored, their signal
+  pins still face west and the clock pin faces the rows between the data rows,
+  where the clock buffers that drive it can stand. Unmirrored, those buffers
+  landed over the north macros, far from any row, and could not be legalized.
+  Between the columns run 5 um routing channels with placement blocked,
+  because ASAP7 gets no tap cells in rows shorter than 14 um.
 - The tag column holds the four tag macros, one channel west of way 0,
   stacked at mid-height with way 0 on top and pins facing west. Each macro
   starts on a 2.16 um step, so the stack is 3 x 28.08 + 28 = 112.2 um tall. The
@@ -544,15 +594,16 @@ the macros and back. The floorplan follows it in three parts.
 Across the core, the data field takes 4 x 16.72 + 3 x 5 = 81.9 um, and the
 channel and the tag column 5 + 8.4 = 13.4 um. The rest is the west band. The
 two data rows take 2 x 84 = 168 um of the height, and the gap between them holds
-cells and gives the band room to spread east at mid-height. An early placement
-took its outline from the synthesized area of its RTL version, which came
+cells and gives the band room to spread east at mid-height. The latest layout
+run took its outline from the synthesized area of its RTL version, which came
 out smaller than the estimate:
 
 ==============================  ==================  ==================
-Quantity (um)                   From the estimate   Early placement
+Quantity (um)                   From the estimate   Latest run
 ==============================  ==================  ==================
-core, width x height            149.0 x 224.6       144.3 x 216.0
-west band                       53.8                49.0
+core, width x height            149.0 x 224.6       143.9 x 216.0
+die, width x height             153.3 x 228.9       148.2 x 220.3
+west band                       53.8                48.6
 gap between the data rows       56.6                48.0
 ==============================  ==================  ==================
 
@@ -628,7 +679,12 @@ is an estimate, because the macro timing is typical-only.
 The expected use of each budget is:
 
 - AC carries the input buffer, the address multiplexer and about 200 um of wire
-  to the farthest data macro, the last 80 um unbuffered.
+  to the farthest data macro, the last 80 um unbuffered. It also carries the
+  translation buffer's page compares, from the port to the registered match,
+  and the drain choice, which must keep the write buffer out of the bank that
+  the entering request reads. In a placement of the frozen RTL the two tightest
+  groups were the match register (+130 ps) and the data macros' write strobes
+  through the drain choice (+134 ps), against the +117.6 ps target.
 - TC's tag path is 240 ps of macro read, a 51-bit compare and parity and the
   wire to the hit register, about 500 ps in all.
 - FM is the way select across the band, the write-buffer overlay, the 16:1
@@ -652,6 +708,12 @@ of them: 288 to the data macros (two row buses of 8 bits, two write-data buses
 of 128 bits and an enable and a write strobe for each macro) and 145 to the tag
 macros. The hold buffers stand in the logic band, not in the channels.
 
+Hold repair may insert only HB1 and HB2 delay cells and BUFx2, so that delay is
+added in small steps. With the larger delay cells allowed, the repair put three
+of them (102, 158 and 152 ps at SS) on the path from ``lsu_req_addr`` to a data
+macro's row address, an input with a minimum delay of 0, and that path lost
+nearly all its setup slack.
+
 Known limitations
 =================
 
@@ -665,10 +727,12 @@ Known limitations
   bound holds for loads that are not cancelled.
 - A translation fault is held until the next walk starts or the next flush.
   A page table that is fixed after a fault takes effect at the next flush.
+- A reissued request that is looked up in the cycle in which its page's walk
+  ends walks again. The result is the same, at the cost of the walker's reads.
 - The size of 48,000 cells was an estimate. With 20 translation buffer entries,
   the top of the accepted 12 to 20 and the setting nearest the estimate, the
-  first synthesis is still about a quarter below it. Nothing is added to reach
-  the figure.
+  frozen RTL still synthesizes to about a third fewer cells. Nothing is added
+  to reach the figure.
 - Macro timing and the macro-based budgets rest on a typical-only model and are
   estimates.
 
@@ -685,8 +749,11 @@ The model raises an error on such a sequence rather than guess. Its own tests
 (``model/test_l1d_ref.py``) run in CI with pytest.
 
 The self-checking testbench is written from this specification and the
-interface specification, and its workload run measures the throughput figures.
-The design review table lists each finding and the test that covers it.
+interface specification. It has twelve runs, named by their plusargs, and its
+directed cases are listed in ``tests/cases/directed_cases.txt``. The workload
+run measures the throughput figures. The design review table lists each finding,
+and each change that the RTL made to the reviewed architecture, with the run and
+case that cover it.
 
 Model checking
 --------------
