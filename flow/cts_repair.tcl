@@ -4,6 +4,9 @@
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 estimate_parasitics -placement
+
+source [file join [file dirname [info script]] clock_balance.tcl]
+estimate_parasitics -placement
 if {$::env(CTS_SNAPSHOTS)} {
   orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
   orfs_write_sdc $::env(RESULTS_DIR)/4_1_tree.sdc

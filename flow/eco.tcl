@@ -1,14 +1,15 @@
 # Timing ECO round on the routed database
 
-# Inputs: ECO_ODB (routed database), ECO_SPEF_SLOW and ECO_SPEF_FAST (extracted
-# parasitics of that database), ECO_OUT (database written). Only new and resized
-# cells move; the rest stay LOCKED around legalization.
+# Inputs: ECO_ODB (routed database), ECO_SPEF (its extracted parasitics; the kit
+# has one set of extraction rules, used at both corners), ECO_OUT (database
+# written). Only new and resized cells move; the rest stay LOCKED around
+# legalization.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design [file tail $::env(ECO_ODB)] 5_1_grt.sdc
+load_design [file tail $::env(ECO_ODB)] [file rootname [file tail $::env(ECO_ODB)]].sdc
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
-read_spef -corner slow $::env(ECO_SPEF_SLOW)
-read_spef -corner fast $::env(ECO_SPEF_FAST)
+read_spef -corner slow $::env(ECO_SPEF)
+read_spef -corner fast $::env(ECO_SPEF)
 
 set block [ord::get_db_block]
 report_worst_slack -max

@@ -7,10 +7,10 @@ FLOW_LOGS := $(FLOW_WORK)/logs/asap7/l1d/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/l1d/base
 PLATFORM_CONFIG := build/platform/asap7/config.mk
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) NUM_CORES=8
 
-.PHONY: platform synth floorplan place cts route gds flow-ci check-floorplan flow-clean
+.PHONY: platform synth floorplan place cts route gds flow-ci check-floorplan eco flow-clean
 
 $(PLATFORM_CONFIG): flow/platform.py $(wildcard flow/cells/*.txt)
 	python3 flow/platform.py --out $(dir $@)
@@ -38,6 +38,8 @@ gds: $(PLATFORM_CONFIG)
 
 # CI: through global placement, then the placed database is held to its constraints
 flow-ci: $(PLATFORM_CONFIG)
+	$(ORFS) synth
+	$(ORFS) floorplan
 	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/ci_check.tcl) RUN_LOG_NAME_STEM=ci_check \
 		ODB_FILE=$(FLOW_RESULTS)/3_3_place_gp.odb
@@ -49,6 +51,15 @@ CHECKED_ODB ?= $(FLOW_RESULTS)/3_place.odb
 check-floorplan: $(PLATFORM_CONFIG)
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_floorplan \
 		ODB_FILE=$(abspath $(CHECKED_ODB)) SYNTH_STAT=$(FLOW_REPORTS)/synth_stat.txt
+
+# ECO round on the routed database
+ECO_ODB ?= $(FLOW_RESULTS)/6_final.odb
+
+eco: $(PLATFORM_CONFIG)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/extract.tcl) RUN_LOG_NAME_STEM=eco_extract \
+		ECO_ODB=$(abspath $(ECO_ODB)) ECO_SPEF=$(FLOW_RESULTS)/eco_in.spef
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=eco \
+		ECO_ODB=$(abspath $(ECO_ODB)) ECO_SPEF=$(FLOW_RESULTS)/eco_in.spef ECO_OUT=$(FLOW_RESULTS)/7_eco.odb
 
 flow-clean:
 	rm -rf $(FLOW_WORK)
