@@ -9,6 +9,7 @@ SIGNOFF_CONFIG := signoff/l1d.toml
 all: signoff
 
 include flow/flow.mk
+include flow/views.mk
 include scripts/checks.mk
 
 # continuous integration: function checks beside the flow through global placement
@@ -30,6 +31,7 @@ ci-model:
 signoff: gds
 	$(MAKE) signoff-run
 	$(MAKE) checks
+	$(MAKE) views
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j 8
@@ -44,4 +46,4 @@ deps:
 	apt-get install -y -qq python3-pytest rumur xvfb imagemagick
 
 clean:
-	rm -rf build/flow build/signoff build/checks build/model
+	rm -rf build/flow build/signoff build/checks build/model build/views

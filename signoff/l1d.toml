@@ -3,10 +3,14 @@ include = "signoff/l1d.limits.toml"
 design = "design.json"
 patience = 4
 
+# the flow's results folder; -D results=... judges another run's
+[vars]
+results = "build/flow/results/asap7/l1d/base"
+
 [files]
-synth = "build/flow/results/asap7/l1d/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/l1d/base/6_final.odb"
-gds = "build/flow/results/asap7/l1d/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 # data and tag macros, with the project's own simulation models
 [[macro]]
@@ -32,3 +36,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and stitched into 8 chains after placement"
+
+# activity for power from the workload run's hit streams
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

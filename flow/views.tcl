@@ -1,0 +1,123 @@
+# Hand-off views of the block, one step a session
+
+set design $::env(DESIGN_NAME)
+set step $::env(VIEWS_STEP)
+set out $::env(VIEWS_DIR)
+set spef $out/$design.spef
+
+# libraries
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+if {$step eq "slow" || $step eq "fast"} {
+  foreach library $::env([string toupper $step]_LIB_FILES) {
+    read_liberty $library
+  }
+} elseif {$step eq "sdc"} {
+  define_corners slow fast
+  foreach corner {slow fast} {
+    foreach library $::env([string toupper $corner]_LIB_FILES) {
+      read_liberty -corner $corner $library
+    }
+  }
+} elseif {$step ne "layout"} {
+  error "views.tcl: unknown step $step"
+}
+
+read_db $::env(VIEWS_ODB)
+set block [ord::get_db_block]
+if {[$block getName] ne $design} {
+  error "views.tcl: the database holds [$block getName], not $design"
+}
+
+# A net with one connection has no load, needs no wire and gets no parasitics.
+proc has_load {net} {
+  expr {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1}
+}
+
+# abstract, netlists and parasitics
+if {$step eq "layout"} {
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [has_load $net] && [$net getWire] eq "NULL"} {
+      incr unrouted
+    }
+  }
+  if {$unrouted} {
+    error "views.tcl: $unrouted nets of $design are not routed"
+  }
+
+  write_abstract_lef -bloat_occupied_layers $out/$design.lef
+
+  # Taps, fillers and decaps have no signal pins and stay out of the logical netlist.
+  set physical {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set signals 0
+    foreach term [$master getMTerms] {
+      if {[$term getSigType] ni {POWER GROUND}} {
+        incr signals
+      }
+    }
+    if {!$signals} {
+      lappend physical [$master getName]
+    }
+  }
+  write_verilog -remove_cells [lsort -unique $physical] $out/$design.v
+  write_verilog -include_pwr_gnd $out/${design}_physical.v
+
+  # The rules hold one process model, so one set of parasitics serves both corners.
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  exit
+}
+
+# constraints
+read_spef $spef
+set ::clock_tree_built 1
+if {$step eq "sdc"} {
+  set ::env(SIGNOFF_MODE) func
+} else {
+  # The timing views carry both modes' arcs, so scan_en stays free.
+  unset -nocomplain ::env(SIGNOFF_MODE)
+
+  # Drop the input drivers, since write_timing_model would add the clock
+  # driver's delay to every arc and the top would read hold as too easy.
+  proc set_driving_cell {args} {}
+}
+source $::env(VIEWS_SDC)
+
+# The SDC's loads reach the reduced net models only once the parasitics are read again.
+read_spef $spef
+
+# Every net with a load must have parasitics
+set annotation $out/logs/annotation_$step.txt
+report_parasitic_annotation -report_unannotated > $annotation
+set report [open $annotation]
+set missing 0
+foreach line [split [read $report] \n] {
+  if {![string match " *" $line]} {
+    continue
+  }
+  set net [[sta::get_port_pin_error pin [string trim $line]] net]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set net [$block findNet [get_full_name $net]]
+  if {[has_load $net]} {
+    puts "views.tcl: no parasitics on [$net getName]"
+    incr missing
+  }
+}
+close $report
+if {$missing} {
+  error "views.tcl: $missing nets have no parasitics"
+}
+
+# views
+if {$step eq "sdc"} {
+  write_sdc -no_timestamp $out/$design.sdc
+} else {
+  # The model leaves out the SDC's derates and uncertainty, so a top that reads
+  # it must derate the block's arcs itself.
+  write_timing_model -library_name ${design}_$step -cell_name $design $out/${design}_$step.lib
+}
