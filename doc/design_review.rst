@@ -457,6 +457,8 @@ them.
        case opens no gap.
      - ``test=pipeline``: back-to-back pointer and ordinary stores to every
        quadword of a line, then pointer loads. 300 random pointer stores and
-       loads to eight rows of bank 0. No directed case aims at a load whose tag
-       read falls on the bit's write, or at a write delayed by a last beat
-     - open (directed case)
+       loads to eight rows of bank 0. Two directed cases sweep a pointer load
+       across the cycle of the bit's write (432 rounds, set and clear), and
+       across that write when a reload's last beat delays it (384 rounds, last
+       beat 1 to 4 cycles behind the seventh)
+     - passes

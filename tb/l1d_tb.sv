@@ -211,6 +211,7 @@ module l1d_tb;
   int       l2_latency_max;
   int       l2_beat_gap_percent;
   int       l2_beat_spacing;
+  int       l2_last_beat_spacing;
   longint   l2_ready_pulse_cycle;
   longint   l2_line_reads;
   longint   l2_quadword_reads;
@@ -883,7 +884,9 @@ module l1d_tb;
       l2_ret_data_drive = random128();
       l2_ret_tag_drive = 1'(random64());
       if (l2_reads.size() > 0 && l2_credits > 0
-          && (beat_index > 0 ? cycle >= last_beat_cycle + l2_beat_spacing && !chance(l2_beat_gap_percent)
+          && (beat_index > 0 ? cycle >= last_beat_cycle + (beat_index == 7 && l2_last_beat_spacing > 0
+                                                           ? l2_last_beat_spacing : l2_beat_spacing)
+                               && !chance(l2_beat_gap_percent)
                              : l2_reads[0].ready_cycle <= cycle)) begin
         head = l2_reads[0];
         beats = head.cmd == CMD_READ_LINE ? 8 : 1;
@@ -1358,6 +1361,7 @@ module l1d_tb;
       l2_ready_percent = 100;
       l2_beat_gap_percent = 0;
       l2_beat_spacing = 1;
+      l2_last_beat_spacing = 0;
       wait_cycles(40);
 
       if (l2_reads.size() != 0) begin
@@ -2098,6 +2102,7 @@ module l1d_tb;
 
       replacement_case();
       protocol_model_cases();
+      drain_tag_cases();
     endtask
 
     // Replacement follows a tree pseudo-LRU from the state that the tag walk leaves, updated in
@@ -2356,6 +2361,131 @@ module l1d_tb;
         load_line(lines[0], 33);
         wait_idle();
       end
+    endtask
+
+    // A6: a drained store's pointer-tag bit reaches the tag macro one cycle after its data, or
+    // two when a last beat writes its tag row in that cycle. A load of the quadword whose tag
+    // read falls on the bit's write must still return the new bit. We cannot see the drain at
+    // the ports, so each case sweeps the load's offset across it.
+    static task drain_tag_cases();
+      logic [50:0] line;
+      logic [50:0] missing;
+      logic [63:0] va;
+      qword_t      value;
+      int          q;
+      int          variant;
+      int          period;
+      longint      reads_before;
+
+      fresh_tag(line);
+      load_line(line, 56);
+      wait_idle();
+
+      // Store hit over the opposite bit, older entries and loads of its bank holding back the
+      // drain, then a pointer load of the quadword 0 to 8 cycles later. The gap is idle or
+      // filled with loads of the other bank, which read the same tag row but leave the drain
+      // free. Kind 0 sets the bit with a pointer store, kind 1 clears it with an ordinary one.
+      variant = 0;
+      for (int kind = 0; kind < 2; kind++) begin
+        for (int fill = 0; fill < 2; fill++) begin
+          for (int older = 0; older < 3; older++) begin
+            for (int bank_loads = 0; bank_loads < 4; bank_loads++) begin
+              for (int gap = 0; gap <= 8; gap++) begin
+                q = variant % 8;
+                variant++;
+                reads_before = l2_line_reads;
+                store(line_address(line, 56, q), random128(), 16'(random64()), 1'(kind));
+                wait_idle();
+                wait_cycles(4);
+
+                for (int i = 0; i < older; i++) begin
+                  store_sized(line_address(line, 56, (q + 2 + 2 * i) % 8), 8, 1'(chance(50)));
+                end
+                store(line_address(line, 56, q), random128(), 16'(random64()), 1'(kind == 0));
+                for (int i = 0; i < bank_loads; i++) begin
+                  load(line_address(line, 56, (q + 6) % 8), 1'b1);
+                end
+                if (fill == 1) begin
+                  for (int i = 0; i < gap; i++) begin
+                    load(line_address(line, 56, q ^ 1), 1'b1);
+                  end
+                  load(line_address(line, 56, q), 1'b1);
+                end else begin
+                  load(line_address(line, 56, q), 1'b1, gap);
+                end
+                load(line_address(line, 56, q) + 8, 1'b1, 1);
+                load(line_address(line, 56, q), 1'b1);
+                load(line_address(line, 56, q), 1'b0);
+                wait_idle();
+                expect_reloads(reads_before, 0, $sformatf("A6 pointer loads around the drain (kind %0d, fill %0d, older %0d, bank loads %0d, gap %0d)",
+                                                          kind, fill, older, bank_loads, gap));
+              end
+            end
+          end
+        end
+      end
+
+      // The same while a reload of another line of the set lands its last beat around the
+      // bit's write. L2 latency is fixed, the last beat comes 1 to 4 cycles after the seventh,
+      // and the store moves one request later every second round. Behind the store come loads
+      // of its quadword with one load of the other bank in every run of as many loads as the
+      // last beat's spacing (at least 2), at every phase, so that the bank is free for the
+      // drain in different cycles of the gap before the last beat. Translation is off, so that no new line waits for a walk.
+      set_enable(1'b0, 1'b0, 1'b1);
+      wait_idle();
+      fresh_tag(line, 1'b0);
+      load_line(line, 56);
+      wait_idle();
+      l2_latency_min = 6;
+      l2_latency_max = 6;
+      variant = 0;
+      for (int kind = 0; kind < 2; kind++) begin
+        for (int spacing = 1; spacing <= 4; spacing++) begin
+          for (int offset = 0; offset < 48; offset++) begin
+            q = variant % 8;
+            variant++;
+            fresh_tag(missing, 1'b0);
+            // the new line holds the bit that the store replaces, so a bit taken from the wrong way shows
+            for (int i = 0; i < 8; i++) begin
+              va = line_address(missing, 56, i);
+              value = l2_read(va[49:4]);
+              value[128] = 1'(kind);
+              backdoor_write(va[49:4], value);
+            end
+            store(line_address(line, 56, q), random128(), 16'(random64()), 1'(kind));
+            wait_idle();
+            wait_cycles(4);
+
+            reads_before = l2_line_reads;
+            l2_last_beat_spacing = spacing;
+            // the miss is one quadword past the store's, so that the store's quadword comes last
+            load(line_address(missing, 56, (q + 1) % 8), 1'b1);
+            for (int i = 0; i < offset / 2; i++) begin
+              load(line_address(line, 56, q ^ 1), 1'b1);
+            end
+            store(line_address(line, 56, q), random128(), 16'(random64()), 1'(kind == 0));
+            // a load of the last beat's quadword waits for that beat and reissues in the cycle after it
+            if (offset % 6 < 2) begin
+              load(line_address(missing, 56, q), 1'b1);
+            end
+            period = spacing < 2 ? 2 : spacing;
+            for (int i = 0; i < 24; i++) begin
+              load(line_address(line, 56, (i + offset) % period == period - 1 ? q ^ 1 : q), 1'b1);
+            end
+            wait_idle();
+            expect_reloads(reads_before, 1, $sformatf("A6 pointer loads around a last beat (kind %0d, last beat spacing %0d, round %0d)",
+                                                      kind, spacing, offset));
+            load(line_address(missing, 56, q), 1'b1);
+            load(line_address(line, 56, q), 1'b1);
+            wait_idle();
+          end
+        end
+      end
+      l2_last_beat_spacing = 0;
+      l2_latency_min = 4;
+      l2_latency_max = 12;
+      set_enable(1'b1, 1'b1, 1'b1);
+      wait_idle();
     endtask
 
     // ---------------------------------------------------------------------------
@@ -2984,6 +3114,7 @@ module l1d_tb;
       l2_latency_max = 12;
       l2_beat_gap_percent = 0;
       l2_beat_spacing = 1;
+      l2_last_beat_spacing = 0;
       l2_ready_pulse_cycle = -1;
       l2_line_reads = 0;
       l2_quadword_reads = 0;
