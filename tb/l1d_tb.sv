@@ -2103,6 +2103,7 @@ module l1d_tb;
       replacement_case();
       protocol_model_cases();
       drain_tag_cases();
+      write_buffer_full_cases();
     endtask
 
     // Replacement follows a tree pseudo-LRU from the state that the tag walk leaves, updated in
@@ -2484,6 +2485,109 @@ module l1d_tb;
       l2_last_beat_spacing = 0;
       l2_latency_min = 4;
       l2_latency_max = 12;
+      set_enable(1'b1, 1'b1, 1'b1);
+      wait_idle();
+    endtask
+
+    // The array write buffer has 4 entries and drains only in cycles in which its bank is not
+    // read and no beat is written. Four store hits to four rows of bank 0, accepted in four
+    // consecutive cycles, fill it when the beats of a reload in another set start to enter
+    // with the fourth store, because the beat write cycles then take away the drain cycles
+    // that the ready throttle leaves. The first beat is swept from 4 cycles before to 4 after
+    // the fourth store. Each round first gives the rows the opposite pointer-tag bits, then
+    // loads the rows while the entries wait and again after they have drained.
+    static task write_buffer_full_cases();
+      logic [50:0] line;
+      logic [50:0] missing;
+      logic [3:0]  bits;
+      longint      start;
+      longint      mark;
+      longint      reads_before;
+      longint      accepted_at [4];
+      int          filled;
+      int          rounds;
+
+      set_enable(1'b0, 1'b0, 1'b1);
+      wait_idle();
+      fresh_tag(line, 1'b0);
+      load_line(line, 60);
+      wait_idle();
+      filled = 0;
+      rounds = 0;
+      for (int kind = 0; kind < 2; kind++) begin
+        for (int shift = -4; shift <= 4; shift++) begin
+          bits = kind == 0 ? 4'b1010 : 4'b0101;
+          rounds++;
+
+          // opposite bits, drained before the round
+          for (int i = 0; i < 4; i++) begin
+            store(line_address(line, 60, 2 * i), random128(), 16'hffff, ~bits[i]);
+          end
+          wait_idle();
+          wait_cycles(8);
+
+          // a reload of another set, its beats held back by L2
+          fresh_tag(missing, 1'b0);
+          reads_before = l2_line_reads;
+          l2_latency_min = 1000;
+          l2_latency_max = 1000;
+          load(line_address(missing, 61, 0), 1'b1);
+          while (l2_line_reads == reads_before) begin
+            @(posedge clk);
+          end
+          l2_latency_min = 4;
+          l2_latency_max = 12;
+          wait_cycles(4);
+
+          // Offered from the next cycle on, the stores are accepted in cycles start + 1 to
+          // start + 4 unless ready drops, and the critical beat enters in start + 4 + shift.
+          start = cycle;
+          mark = accepted_count;
+          l2_reads[0].ready_cycle = start + 4 + shift;
+          for (int i = 0; i < 4; i++) begin
+            store(line_address(line, 60, 2 * i), random128(), 16'hffff, bits[i]);
+          end
+          for (int i = 0; i < 4; i++) begin
+            load(line_address(line, 60, 2 * i), 1'b1);
+          end
+          for (int i = 0; i < 4; i++) begin
+            load(line_address(line, 60, 6 - 2 * i) + 4 * i + 1, 1'b1);
+            load(line_address(line, 60, 2 * i), 1'(i % 2));
+          end
+          load(line_address(line, 60, 1), 1'b1);
+          for (int i = 0; i < 4; i++) begin
+            load(line_address(line, 60, 2 * i), 1'b1);
+            load(line_address(line, 60, 2 * i + 1), 1'b1);
+          end
+          for (int i = 0; i < 4; i++) begin
+            while (accepted_count < mark + i + 1) begin
+              @(posedge clk);
+            end
+            accepted_at[i] = cycle;
+          end
+          if (shift == 0 && accepted_at[0] == start + 1 && accepted_at[3] == start + 4) begin
+            filled++;
+          end
+          wait_idle();
+          expect_reloads(reads_before, 1, $sformatf("write buffer fill (kind %0d, beat shift %0d)", kind, shift));
+
+          // the rows from the data array and tag rows, and the new line
+          wait_cycles(8);
+          for (int i = 0; i < 4; i++) begin
+            load(line_address(line, 60, 2 * i), 1'b1);
+            load(line_address(line, 60, 2 * i) + 8, 1'b1);
+          end
+          load_line(missing, 61);
+          wait_idle();
+          expect_reloads(reads_before, 1, $sformatf("loads after the write buffer drained (kind %0d, beat shift %0d)", kind, shift));
+        end
+      end
+      $display("write buffer fill: four back-to-back store hits with the critical beat in the fourth one's cycle in %0d of %0d rounds",
+               filled, rounds);
+      if (filled != 2) begin
+        report_error($sformatf("bench: four back-to-back store hits with the critical beat in the fourth one's cycle in %0d rounds, expected 2",
+                               filled));
+      end
       set_enable(1'b1, 1'b1, 1'b1);
       wait_idle();
     endtask
