@@ -20,9 +20,12 @@ ci:
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-function
 
+# The channels between data columns are hard blockages, which only legalization honours,
+# so the floorplan check reads the detailed placement.
 ci-flow: flow-ci
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb -j 4 --out build/signoff/ci-early
-	$(MAKE) check-floorplan CHECKED_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb
+	$(ORFS) place
+	$(MAKE) check-floorplan CHECKED_ODB=$(FLOW_RESULTS)/3_place.odb
 
 ci-model:
 	/usr/bin/python3 -m pytest -q -p no:cacheprovider model
