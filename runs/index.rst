@@ -14,6 +14,7 @@ Run     Stage reached    WNS (ps)   TNS (ps)   Hold      Overflow    DRC    Cell
 P1      placement        -26.2      -791       n/a       n/a         n/a    5,207        :doc:`p1_first_placement`
 P2      placement        +57.2      0          n/a       n/a         n/a    see record   :doc:`p2_registered_tc`
 P3      placement        +114.8     0          n/a       n/a         n/a    see record   :doc:`p3_port_paths`
+P4      placement        +127.1     0          n/a       n/a         n/a    5,086        :doc:`p4_frozen_rtl`
 ======  ===============  =========  =========  ========  ==========  =====  ===========  ============================
 
 The stage margins of the specification are +117.6 ps after placement, +58.8 ps after clock
