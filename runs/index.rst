@@ -11,10 +11,10 @@ standard-cell area without the 12,172 um2 of macros.
 ======  ===============  =========  =========  ========  ==========  =====  ===========  ============================
 Run     Stage reached    WNS (ps)   TNS (ps)   Hold      Overflow    DRC    Cells (um2)  Record
 ======  ===============  =========  =========  ========  ==========  =====  ===========  ============================
-P1      placement        -26.2      -791       n/a       n/a         n/a    5,207        :doc:`p1_first_placement`
-P2      placement        +57.2      0          n/a       n/a         n/a    see record   :doc:`p2_registered_tc`
-P3      placement        +114.8     0          n/a       n/a         n/a    see record   :doc:`p3_port_paths`
-P4      placement        +127.1     0          n/a       n/a         n/a    5,086        :doc:`p4_frozen_rtl`
+P1      placement        -26.2      -791       n/a       n/a         n/a    5,207        p1_first_placement.rst
+P2      placement        +57.2      0          n/a       n/a         n/a    see record   p2_registered_tc.rst
+P3      placement        +114.8     0          n/a       n/a         n/a    see record   p3_port_paths.rst
+P4      placement        +127.1     0          n/a       n/a         n/a    5,086        p4_frozen_rtl.rst
 ======  ===============  =========  =========  ========  ==========  =====  ===========  ============================
 
 The stage margins of the specification are +117.6 ps after placement, +58.8 ps after clock

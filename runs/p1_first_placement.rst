@@ -1,6 +1,6 @@
-==================================
+===================================
 P1: first placement of the full RTL
-==================================
+===================================
 
 The first complete RTL (commit 18e2b2b, ``TLB_ENTRIES`` = 20) went through synthesis at SS,
 the floorplan, scan swap, timing-driven global placement, scan stitching, ``repair_design``

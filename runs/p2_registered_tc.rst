@@ -1,6 +1,6 @@
-=====================================
+====================================
 P2: registered TC request, repair on
-=====================================
+====================================
 
 The RTL of P2 is a working-tree state between commits 18e2b2b and cbd31ac, with the fixes of
 run P1. Setup repair with a 60 ps margin was added after ``repair_design``, but it found

@@ -1,6 +1,6 @@
-=================================
+==================================
 P3: translation lookup moved to AC
-=================================
+==================================
 
 RTL of about 17:50 (working tree before commit 7a3dbeb), placement repair margin 130 ps.
 

@@ -1,6 +1,6 @@
-==========================
+===============================
 P4: placement of the frozen RTL
-==========================
+===============================
 
 The frozen RTL (commit a763ee8) with the committed flow of commit 236790c, built from a clean
 checkout exactly as CI builds it. Placement repair margin 130 ps.
