@@ -557,7 +557,7 @@ core at 53% utilization                     33,343
 
 The cell area is an estimate. The first synthesis came out near 36,000 cells,
 about a quarter below the planned 48,000, and the frozen RTL synthesizes to
-31,890 cells with the flow's settings, the 12 macros included. The logic maps
+31,401 cells with the flow's settings (run P4), the 12 macros included. The logic maps
 to fewer and larger cells than the estimate assumed. The flow therefore computes
 the outline from the synthesized area, not from the estimate, and the figures
 below show the method.
