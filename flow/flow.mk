@@ -33,7 +33,13 @@ cts: $(PLATFORM_CONFIG)
 route: $(PLATFORM_CONFIG)
 	$(ORFS) route
 
+# every stage in turn, so that a clean checkout builds to GDS
 gds: $(PLATFORM_CONFIG)
+	$(ORFS) synth
+	$(ORFS) floorplan
+	$(ORFS) place
+	$(ORFS) cts
+	$(ORFS) route
 	$(ORFS) finish
 
 # CI: through global placement, then the placed database is held to its constraints
