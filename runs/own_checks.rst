@@ -1,0 +1,57 @@
+==============================
+Own checks seen to fail once
+==============================
+
+Each of the block's own checks was run once on an input that must fail, to show that it can.
+The commands run from the repository's root. Databases for the layout checks came from
+ORFS's stock asap7 ``gcd`` example built in ``build/checks/gcd``, so that the failure does not
+depend on the state of our own layout. ``G`` below is its results folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - What it printed
+   * - ``scripts/vt_mix.py``
+     - ``tests/checks/vt_mix_slvt_heavy.v``
+     - ``SLVT is 50.0% of the standard cells, above 35%``
+   * - ``scripts/clock_skew.py``
+     - the ``gcd`` tree with one register's clock delayed by ``tests/checks/skew_late_register.tcl``
+     - ``slow: skew 343.1 ps over 35 clock pins, limit 80 ps``
+   * - ``scripts/stage_margins.py``
+     - the ``gcd`` databases, whose setup slack is negative
+     - ``placed: setup WNS -694.2 ps, bar +117.6 ps``
+   * - ``scripts/rc_correlation.py``
+     - ``tests/checks/rc_tenfold_cap.tcl`` as the layer RC
+     - ``mean arrival error 67.10%, limit 5%``
+   * - ``scripts/scan_shift_sim.py``
+     - ``tests/checks/scan_gated_chain.v``
+     - ``scan_in[1]: 65 of 65 bits wrong``
+   * - ``scripts/four_state_reset.py``
+     - ``tests/checks/l1d_unreset_ready.sv``
+     - ``lsu_req_ready is X``
+   * - ``scripts/outline.py``
+     - the ``gcd`` placement (square, 68%)
+     - ``die height/width 1.000, target 1.5 within 1%``
+   * - ``flow/check_floorplan.tcl``
+     - a placed database with two pins swapped and one data macro turned to MY
+     - ``lsu_req_ready where lsu_req_valid belongs``
+   * - ``flow/check_floorplan.tcl``
+     - ``MAX_ROUTING_LAYER=M8``
+     - ``top signal routing layer M8 (M7)``
+
+Every script also fails on a missing file, for example
+``python3 scripts/outline.py build/checks/missing.odb`` prints
+``outline: FAIL: missing file build/checks/missing.odb``.
+
+Results on our own design so far:
+
+* ``four_state_reset`` passes on the RTL and on the synthesized netlist.
+* ``vt_mix`` passes: every cell is LVT.
+* ``scan_shift_sim`` passes on a placed database: 8 chains, every bit right over 1,621 cycles.
+* ``clock_skew`` misses on a clock-tree snapshot of the RTL before the freeze: 99.9 ps at SS
+  and 99.4 ps at FF over 6,945 register and 16 macro clock pins, against 80 ps.
+* ``outline`` misses on run P4: the die's ratio is 1.483.
+* ``stage_margins`` and ``rc_correlation`` need a routed database and have not run on the
+  design yet.
