@@ -83,6 +83,20 @@ foreach inst [$block getInsts] {
     }
   }
   result [expr {$other == 0 && $west > 0}] "$name ([$inst getOrient]): $west signal pins on its west side, $other elsewhere"
+
+  # every west pin centred on an M4 track, or the router cannot reach it
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+  set track_y [dict create {*}[join [lmap y [$grid getGridY] {list $y 1}]]]
+  set off 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} {
+      set pin_box [$iterm getBBox]
+      if {![dict exists $track_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]} {
+        incr off
+      }
+    }
+  }
+  result [expr {$off == 0}] "$name: $off signal pins off the M4 tracks"
 }
 result [expr {[dict size $data] == 4 && [dict size $tags] == 4}] "four ways of data and tag macros"
 
@@ -90,7 +104,8 @@ set previous ""
 foreach way {0 1 2 3} {
   set north [[dict get $data $way 0] getBBox]
   set south [[dict get $data $way 1] getBBox]
-  result [expr {[$north yMax] == [$core yMax] && [$south yMin] == [$core yMin] && [$north xMin] == [$south xMin]}] "way $way data column: bank 0 on the north edge, bank 1 on the south edge"
+  set north_gap [expr {[$core yMax] - [$north yMax]}]
+  result [expr {$north_gap >= 0 && $north_gap <= 0.05 * $dbu && [$south yMin] == [$core yMin] && [$north xMin] == [$south xMin]}] "way $way data column: bank 0 on the north edge ([format %.3f [expr {double($north_gap) / $dbu}]] um below), bank 1 on the south edge"
   if {$previous ne ""} {
     result [expr {[$north xMin] > [$previous xMax]}] "way $way east of way [expr {$way - 1}]"
   }
@@ -104,7 +119,10 @@ set off_centre [expr {abs(($stack_low + $stack_high) - ([$core yMin] + [$core yM
 set way0 [[dict get $data 0 0] getBBox]
 result [expr {[llength $column_x] == 1 && $column_x < [$way0 xMin] && $off_centre < 2.2}] "tag macros in one column west of the data field, [format %.2f $off_centre] um off mid-height"
 
-# keep-outs between the data columns
+# keep-outs between the data columns: a hard blockage and no row, so that no
+# cell can be legalized there. Cells over a channel count only once the
+# placement is legal; global placement still lets some overlap it.
+set legal [expr {![catch {check_placement} message]}]
 foreach bank {0 1} {
   foreach way {0 1 2} {
     set west [[dict get $data $way $bank] getBBox]
@@ -120,6 +138,13 @@ foreach bank {0 1} {
         set covered 1
       }
     }
+    set rows 0
+    foreach row [$block getRows] {
+      set b [$row getBBox]
+      if {[$b xMax] > $x0 && [$b xMin] < $x1 && [$b yMax] > $y0 && [$b yMin] < $y1} {
+        incr rows
+      }
+    }
     set intruders 0
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] isBlock]} {
@@ -131,7 +156,9 @@ foreach bank {0 1} {
       }
     }
     set gap [expr {double($x1 - $x0) / $dbu}]
-    result [expr {$covered && $intruders == 0 && $gap >= 4.9}] [format "channel between ways %d and %d, bank %d: %.3f um, blocked %s, %d cells inside" $way [expr {$way + 1}] $bank $gap [expr {$covered ? "yes" : "no"}] $intruders]
+    set ok [expr {$covered && $rows == 0 && $gap >= 4.9 && (!$legal || $intruders == 0)}]
+    result $ok [format "channel between ways %d and %d, bank %d: %.3f um, blocked %s, %d rows, %d cells over it%s" \
+      $way [expr {$way + 1}] $bank $gap [expr {$covered ? "yes" : "no"}] $rows $intruders [expr {$legal ? "" : " (placement not yet legal)"}]]
   }
 }
 

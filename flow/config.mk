@@ -46,14 +46,14 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
-export PLACE_SETUP_MARGIN = 130
+export PLACE_SETUP_MARGIN = 150
 
 # clock tree and repair
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_macros.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
-export SETUP_SLACK_MARGIN = 20
-export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 60
+export HOLD_SLACK_MARGIN = 15
 
 # global route
 export SKIP_INCREMENTAL_REPAIR = 1

@@ -60,6 +60,9 @@ proc site_floor {x origin site} {
 # north edge and bank 1 with the south edge, all pins facing west. The clock
 # pin sits in a top corner of the macro, so bank 0 is mirrored (MX) to bring it
 # down to the rows between the two data rows, where the clock buffers can stand.
+# Mirrored, its pins fall half an M4 pitch off the tracks, so it stands 24 nm
+# below the edge to put them back on.
+set mirror_shift [expr {round(0.024 * $dbu)}]
 set x [site_floor [expr {[$core xMax] - $data_width}] [$core xMin] $site]
 foreach way {3 2 1 0} {
   set column($way) $x
@@ -68,7 +71,7 @@ foreach way {3 2 1 0} {
 foreach way {0 1 2 3} {
   set north [dict get $data $way 0]
   $north setOrient MX
-  $north setLocation $column($way) [expr {[$core yMax] - $data_height}]
+  $north setLocation $column($way) [expr {[$core yMax] - $data_height - $mirror_shift}]
   $north setPlacementStatus FIRM
   set south [dict get $data $way 1]
   $south setOrient R0
