@@ -21,6 +21,6 @@ request queue to the translation buffer (+133 ps).
 The picture shows the placed cells in the west band and in the gap between the two data
 rows, the tag column at mid-height and the four data columns with their channels.
 
-The placement stage target of this milestone (+58.8 ps) is met. The specification's
+The trial netlist's target after placement (+58.8 ps) is met. The specification's
 placement margin (+117.6 ps) is missed by 2.8 ps on one endpoint. The clock-tree stage had
 not run on this database.
