@@ -5,7 +5,8 @@ Runs
 Every run that decided something, in order. Timing is setup and hold slack at the SS corner
 (hold at FF once the clock tree exists), with 5% OCV, 10% on the typical-only macros and
 35 ps (setup) or 8 ps (hold) of uncertainty. Placement figures use ideal clocks and the
-placement parasitic estimate, so hold there is not meaningful and is left out. Area is the
+placement parasitic estimate, so hold there is not meaningful and is left out. P5's figures
+are those of the flow's own session after its repair at global route. Area is the
 standard-cell area without the 12,172 um2 of macros.
 
 ======  ===============  =========  =========  ========  ==========  =====  ===========  ============================
@@ -15,6 +16,7 @@ P1      placement        -26.2      -791       n/a       n/a         n/a    5,20
 P2      placement        +57.2      0          n/a       n/a         n/a    see record   p2_registered_tc.rst
 P3      placement        +114.8     0          n/a       n/a         n/a    see record   p3_port_paths.rst
 P4      placement        +127.1     0          n/a       n/a         n/a    5,086        p4_frozen_rtl.rst
+P5      global route     +60.5      0          +14.7     0           n/a    see record   p5_clock_tree_and_global_route.rst
 ======  ===============  =========  =========  ========  ==========  =====  ===========  ============================
 
 The stage margins of the specification are +117.6 ps after placement, +58.8 ps after clock

@@ -11,8 +11,9 @@ clock and repair scripts.
 
 **State: not signed off.** The RTL is frozen at commit a763ee8, and a later RTL change needs a
 reason from a run report, a review finding or a failing test. The frozen RTL has been placed
-with the placement margin met (run P4), and its clock tree built in working runs that are not
-yet recorded. Routing, the GDS and the first whole `signoff run` are the next work, so no
+with the placement margin met (run P4), its clock tree built with the clock-tree margin met and
+globally routed with no overflow (run P5). Detailed routing, the GDS and the first whole
+`signoff run` are the next work, so no
 sign-off verdict exists yet and `signoff/pending` has no rows. Every target that is not met or
 not yet measured says so in the table below.
 
@@ -29,10 +30,10 @@ not yet measured says so in the table below.
 | Mutants | 26 of 30, 14 of 20 in control | passed | `signoff --only mutants`, commit a763ee8 |
 | Size | about 48,000 cells | 31,401 after synthesis (29,425 without buffers and ties), 6,971 registers | `signoff --only size` on run P4 |
 | Setup WNS after placement | at least +117.6 ps | +127.1 ps | run P4, frozen RTL |
-| Setup WNS after clock tree | at least +58.8 ps | not met yet | see runs/ |
+| Setup WNS after clock tree | at least +58.8 ps | +64.2 ps (flow session; own stage check not run yet) | run P5 |
 | Setup WNS routed, extracted | 0 or better | not run yet | |
-| Hold at FF | 0 or better | not run yet at sign-off | |
-| Skew | 80 ps | not measured on a final tree yet | |
+| Hold at FF | 0 or better | +14.1 ps after the tree, +14.7 ps at global route (flow session); not yet at sign-off | run P5 |
+| Skew | 80 ps | 71 ps arrival spread after the tree (flow session); `scripts/clock_skew.py` read 99.9 ps on a pre-freeze tree | runs P5 and own_checks |
 | Vt mix | SLVT at most 35% of cells | 0% (31,450 LVT cells) | `scripts/vt_mix.py` on run P3 |
 | Outline | 1.5:1, long side west, from 53% | core 144.288 x 216.000 um (1.497), die 148.608 x 220.320 um (1.483, a miss) | `scripts/outline.py` on run P4 |
 | Static IR drop | 3% per rail | not run yet | |
