@@ -755,6 +755,15 @@ run measures the throughput figures. The design review table lists each finding,
 and each change that the RTL made to the reviewed architecture, with the run and
 case that cover it.
 
+The mutant check draws 30 mutants over all modules and 20 more in control logic.
+On the default draw the bench catches 26 of 30 and 18 of 20. The survivors seen
+over several draws change only what no port can show or what the specification
+leaves free: when a request waiting for a free reload entry wakes up, the
+request queue's room test, the translation buffer's round-robin victim bit 4
+(with 20 entries), a gathering-queue merge flag, and bytes outside the byte
+enables, which L2 ignores. They are listed here as known weaknesses of the
+bench rather than answered with tests.
+
 Model checking
 --------------
 
