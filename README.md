@@ -12,9 +12,9 @@ clock and repair scripts.
 **State: not signed off.** The RTL is frozen at commit a763ee8, and a later RTL change needs a
 reason from a run report, a review finding or a failing test. The frozen RTL has been placed
 with the placement margin met (run P4), its clock tree built with the clock-tree margin met and
-globally routed with no overflow (run P5). Detailed routing, the GDS and the first whole
-`signoff run` are the next work, so no
-sign-off verdict exists yet and `signoff/pending` has no rows. Every target that is not met or
+globally routed with no overflow (run P5). Detailed routing, the GDS and the first
+whole `signoff run` are the next work, so no sign-off verdict exists yet and `signoff/pending`
+has no rows. Every target that is not met or
 not yet measured says so in the table below.
 
 ## Targets and results
@@ -27,14 +27,14 @@ not yet measured says so in the table below.
 | Load-hit latency | at most 4 cycles | 3, or 4 behind a critical beat, asserted on every response | every bench run |
 | Critical quadword latency | at most 3 cycles after the beat | 3, asserted | every bench run |
 | Coverage | 90% lines and branches | 100% and 100% | `signoff --only coverage`, commit a763ee8 |
-| Mutants | 26 of 30, 14 of 20 in control | passed | `signoff --only mutants`, commit a763ee8 |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | `signoff --only mutants`, commit 3ece201 |
 | Size | about 48,000 cells | 31,401 after synthesis (29,425 without buffers and ties), 6,971 registers | `signoff --only size` on run P4 |
 | Setup WNS after placement | at least +117.6 ps | +127.1 ps | run P4, frozen RTL |
 | Setup WNS after clock tree | at least +58.8 ps | +64.2 ps (flow session; own stage check not run yet) | run P5 |
 | Setup WNS routed, extracted | 0 or better | not run yet | |
 | Hold at FF | 0 or better | +14.1 ps after the tree, +14.7 ps at global route (flow session); not yet at sign-off | run P5 |
 | Skew | 80 ps | 71 ps arrival spread after the tree (flow session); `scripts/clock_skew.py` read 99.9 ps on a pre-freeze tree | runs P5 and own_checks |
-| Vt mix | SLVT at most 35% of cells | 0% (31,450 LVT cells) | `scripts/vt_mix.py` on run P3 |
+| Vt mix | SLVT at most 35% of cells | 0% (32,428 LVT cells) | `scripts/vt_mix.py` on run P4 |
 | Outline | 1.5:1, long side west, from 53% | core 144.288 x 216.000 um (1.497), die 148.608 x 220.320 um (1.483, a miss) | `scripts/outline.py` on run P4 |
 | Static IR drop | 3% per rail | not run yet | |
 | RC correlation | 5% mean, 10% worst | not run yet | |
@@ -75,7 +75,7 @@ Verilator, Icarus Verilog, KLayout and the ASAP7 kit as installed on the machine
 
 This is what `.ci/run` calls. It runs signoff's `lock`, `design`, `bench`, `coverage` and
 `mutants` checks, the flow through global placement with its constraint and supply checks,
-`signoff run --early` on the placed database, the floorplan and scan check, and the reference
+`signoff run --early` on the globally placed database, detailed placement, the floorplan and scan check, and the reference
 model's tests.
 
 ## Other targets
