@@ -53,9 +53,19 @@ above.
 Detailed route
 ==============
 
-Detailed routing started at 20:13. Its first pass ended with 12,684 violations, mostly on M2
-(end-of-line keep-out, shorts and spacing, the dense west band), and it was still iterating
-when this record was written. A record of its outcome follows in the next run.
+Detailed routing started at 20:13 on 8 threads. Its first pass took about 32 minutes and
+ended with 12,684 violations, mostly on M2 (end-of-line keep-out, shorts and spacing in the
+dense west band). The second pass was down to 3,896 at 80% of its tiles after another 37
+minutes, at 17.8 GB::
+
+   [INFO DRT-0199]   Number of violations = 12684.
+   [INFO DRT-0195] Start 1st optimization iteration.
+       Completing 80% with 3896 violations.
+
+The run was stopped there, unfinished. Routing converges, but slowly, and the time goes into
+M2 in the west band, where the logic stands at a much higher local density than the 55% over
+the core. The next run should spread the band (lower placement density there, or cell padding
+on the most-connected cells) before it reaches detailed routing.
 
 =============================  =========  =========
 Figure                         P4         P5
