@@ -17,6 +17,7 @@ P2      placement        +57.2      0          n/a       n/a         n/a    see 
 P3      placement        +114.8     0          n/a       n/a         n/a    see record   p3_port_paths.rst
 P4      placement        +127.1     0          n/a       n/a         n/a    5,086        p4_frozen_rtl.rst
 P5      global route     +60.5      0          +14.7     0           n/a    see record   p5_clock_tree_and_global_route.rst
+P6      GDS              +40.9      0          +5.5      0           0      see record   p6_routed.rst
 ======  ===============  =========  =========  ========  ==========  =====  ===========  ============================
 
 The stage margins of the specification are +117.6 ps after placement, +58.8 ps after clock

@@ -12,8 +12,8 @@ clock and repair scripts.
 **State: not signed off.** The RTL is frozen at commit a763ee8, and a later RTL change needs a
 reason from a run report, a review finding or a failing test. The frozen RTL has been placed
 with the placement margin met (run P4), its clock tree built with the clock-tree margin met and
-globally routed with no overflow (run P5). Detailed routing, the GDS and the first
-whole `signoff run` are the next work, so no sign-off verdict exists yet and `signoff/pending`
+routed to GDS with no router markers (run P6). The first whole `signoff run` is the next
+work, so no sign-off verdict exists yet and `signoff/pending`
 has no rows. Every target that is not met or
 not yet measured says so in the table below.
 
@@ -31,7 +31,7 @@ not yet measured says so in the table below.
 | Size | about 48,000 cells | 31,401 after synthesis (29,425 without buffers and ties), 6,971 registers | `signoff --only size` on run P4 |
 | Setup WNS after placement | at least +117.6 ps | +127.1 ps | run P4, frozen RTL |
 | Setup WNS after clock tree | at least +58.8 ps | +64.2 ps (flow session; own stage check not run yet) | run P5 |
-| Setup WNS routed, extracted | 0 or better | not run yet | |
+| Setup WNS routed, extracted | 0 or better | +40.9 ps, hold +5.5 ps (ORFS final report, not sign-off) | run P6 |
 | Hold at FF | 0 or better | +14.1 ps after the tree, +14.7 ps at global route (flow session); not yet at sign-off | run P5 |
 | Skew | 80 ps | 71 ps arrival spread after the tree (flow session); `scripts/clock_skew.py` read 99.9 ps on a pre-freeze tree | runs P5 and own_checks |
 | Vt mix | SLVT at most 35% of cells | 0% (32,428 LVT cells) | `scripts/vt_mix.py` on run P4 |
