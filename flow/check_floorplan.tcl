@@ -17,15 +17,12 @@ proc result {ok what} {
   }
 }
 
-proc um {value} {
-  upvar 1 dbu dbu
-  format %.3f [expr {double($value) / $dbu}]
-}
-
 # outline and utilization
+set die_width [expr {double([$die dx]) / $dbu}]
+set die_height [expr {double([$die dy]) / $dbu}]
+result [expr {abs($die_height / $die_width - 1.5) < 0.001}] [format "die %.3f x %.3f um, height to width %.4f (1.5, long side west)" $die_width $die_height [expr {$die_height / $die_width}]]
 set width [expr {double([$core dx]) / $dbu}]
 set height [expr {double([$core dy]) / $dbu}]
-result [expr {abs($height / $width - 1.5) < 0.01}] [format "core %.3f x %.3f um, height to width %.3f (1.5, long side west)" $width $height [expr {$height / $width}]]
 
 set macro_area 0.0
 set cell_area 0.0

@@ -33,6 +33,8 @@ export ABC_AREA = 1
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+# fixed at RTL freeze: the synthesized area at 53%, 1.5:1 (specification, Floorplan)
+export DIE_SIZE = 146.88 220.32
 export CORE_START_UTILIZATION = 53
 export CORE_HEIGHT_TO_WIDTH = 1.5
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
@@ -56,6 +58,7 @@ export SETUP_SLACK_MARGIN = 60
 export HOLD_SLACK_MARGIN = 15
 
 # global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_repair.tcl
 
