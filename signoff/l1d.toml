@@ -30,6 +30,12 @@ sdc = ["flow/l1d.sdc"]
 name = "shift"
 sdc = ["flow/l1d.sdc"]
 
+# L2 requests carry quadword-aligned real addresses (interface, L2 request)
+[[allow]]
+what = "constant_output"
+names = ["l2_req_addr[0]", "l2_req_addr[1]", "l2_req_addr[2]", "l2_req_addr[3]"]
+reason = "every L2 request is for a whole quadword or line, so the low four address bits are zero by definition of the port"
+
 # scan is stitched after placement
 [[inserted]]
 hold = { scan_en = 0 }
