@@ -23,6 +23,8 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 
+# routing layers and adjustments as in the flow
+source [file join [file dirname [info script]] route_layers.tcl]
 global_route -start_incremental
 repair_timing_helper -setup
 unset_dont_use $::env(HOLD_CELLS)
@@ -63,7 +65,9 @@ dict for {name net} $nets {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental
+# The routed nets count as used capacity, so the few nets routed again may
+# report congestion that the detailed router still resolves.
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 puts "ECO: [llength $changed] new or resized cells, [dict size $nets] nets routed again"
 
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
