@@ -44,26 +44,6 @@ proc scan_in_net {block name} {
   return $net
 }
 
-# scan_out is tied low in the RTL. Its port, or the port buffer in front of it,
-# moves to the last flop of the chain, and a tie cell left without loads goes.
-proc scan_out_sink {block name} {
-  set bterm [$block findBTerm $name]
-  if {$bterm eq "NULL"} {
-    error "no port $name"
-  }
-  set net [$bterm getNet]
-  if {$net eq "NULL"} {
-    return $bterm
-  }
-  foreach iterm [$net getITerms] {
-    set driver [$iterm getInst]
-    if {[$iterm isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
-      return [$driver findITerm A]
-    }
-  }
-  return $bterm
-}
-
 proc drop_unloaded_ties {net} {
   if {[llength [$net getBTerms]]} {
     return
@@ -80,6 +60,38 @@ proc drop_unloaded_ties {net} {
     }
   }
   odb::dbNet_destroy $net
+}
+
+# scan_out is tied low in the RTL. Its port buffer moves to the last flop of
+# the chain, and a tie cell left without loads goes. The flow buffers no
+# constant output, so a port without a buffer gets one at its pin, like the
+# other outputs.
+proc scan_out_sink {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      set driver [$iterm getInst]
+      if {[$iterm isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
+        return [$driver findITerm A]
+      }
+    }
+    $bterm disconnect
+    drop_unloaded_ties $net
+  }
+
+  set base [string map {[ _ ] {}} $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "${base}_buffer"]
+  set output [odb::dbNet_create $block "${base}_port"]
+  $bterm connect $output
+  [$buffer findITerm Y] connect $output
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [$box xMax] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  return [$buffer findITerm A]
 }
 
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
