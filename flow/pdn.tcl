@@ -51,7 +51,10 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $pitch -offset $m9_offset -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -max_columns 2
+# pdngen packs stacked cuts at their minimum pitch, which breaks the deck's
+# V6 and V8 spacing (run P6: 1,999 and 1,596 markers), so every stack and
+# array uses the V8 pitch, wide enough for each cut layer below it.
+add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch 0.114
 
 # pdngen takes rails without a strap above them on the next layer for unpowered
 # channels, so the M8 straps, which no rail can reach, form a grid of their own
@@ -61,4 +64,4 @@ add_pdn_connect -grid upper -layers {M8 M9} -cut_pitch 0.114
 
 # macros, from their M4 pins to the M9 straps
 define_pdn_grid -name macros -macro -cells {fakeram_256x128 fakeregfile_64x64} -halo {0 0 0 0}
-add_pdn_connect -grid macros -layers {M4 M9} -max_rows 2
+add_pdn_connect -grid macros -layers {M4 M9} -max_rows 2 -cut_pitch 0.114
