@@ -156,3 +156,4 @@ for {set round 0} {$round < $rounds} {incr round} {
 set means [group_means]
 set spread [expr {[tcl::mathfunc::max {*}[dict values $means]] - [tcl::mathfunc::min {*}[dict values $means]]}]
 puts [format "Clock: %d balancing buffers in %d rounds, group means within %.1f ps" $inserted $round $spread]
+

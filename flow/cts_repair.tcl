@@ -6,6 +6,7 @@ read_sdc $::env(TIMING_SDC)
 estimate_parasitics -placement
 
 source [file join [file dirname [info script]] clock_balance.tcl]
+source [file join [file dirname [info script]] macro_clock.tcl]
 estimate_parasitics -placement
 if {$::env(CTS_SNAPSHOTS)} {
   orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
