@@ -51,7 +51,6 @@ export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export PLACE_SETUP_MARGIN = 150
 
 # clock tree and repair
-export PRE_CTS_TCL = $(FLOW_DIR)/cts_macros.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export SETUP_SLACK_MARGIN = 60
