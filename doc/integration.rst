@@ -21,9 +21,9 @@ Outline and pins
 ================
 
 The outline is a rectangle with the long side west, at a height of 1.5 times
-its width. The flow derives it from the synthesized cell area at 53%
-utilization. In the latest layout run the core was 143.9 x 216.0 um and the
-die, with a 2.16 um margin on every side, 148.2 x 220.3 um. The exact size of
+its width. It was fixed at RTL freeze from the synthesized cell area at 53%
+utilization: the die is 146.880 x 220.320 um and the core, 2.16 um inside it on
+every side, 142.560 x 216.000 um. The exact size of
 the delivered block is in the LEF. Every signal pin is on M4 on the west edge,
 facing the LSU, which sits next to the block there. The L2 buses reach the block through the
 LSU's routing channel.

@@ -505,9 +505,10 @@ in the cycle after the beat. The block takes a beat in every cycle and never
 holds one back.
 
 The flip-flops are swapped for scan flip-flops after floorplanning and stitched
-into 8 chains of balanced length by location after global placement (868 or
-869 flip-flops each in the latest placement). The RTL leaves ``scan_out`` tied
-low and ``scan_in`` unread for that.
+into 8 chains of balanced length by location after global placement (871 or
+872 flip-flops each). The RTL leaves ``scan_out`` tied low and ``scan_in``
+unread for that. Each chain's last flip-flop drives its ``scan_out`` port
+through a buffer at the pin, like every other output.
 
 Clock gates are ICGx4 LVT cells behind a wrapper, with the test enable on
 ``scan_en``. One gate serves each rarely loaded wide register, 46 gates in all
@@ -531,8 +532,17 @@ repair. It treats the registers below each clock gate, the ungated registers
 and each macro as a group, and delays every early group with BUFx4 clock
 buffers where its own part of the tree starts, until its mean arrival is within
 15 ps of the latest group's. For a gated group the buffers go ahead of the
-gate, so the gate's enable keeps its timing. The latest run needed 73 such
-buffers.
+gate, so the gate's enable keeps its timing.
+
+A macro clock pin loads its balancing buffer with about 25 fF, and a BUFx4 that
+drives both pins of a tag macro takes about 90 ps at SS. In run P6 that left
+the tag macro of way 0 62 ps after the registers' mean. The balancing buffer in
+front of each macro is therefore sized among the clock buffers (BUFx4 to
+BUFx24) to bring the macro's mean arrival nearest the registers' mean, once
+after the tree and once more on global-route parasitics, which are closer to
+the routed clock wires. The tree and the balancing use the layer RC fitted to
+extraction (Layer RC, under Timing budgets), which puts a clock wire at 46.9 ohm/um
+against 19 ohm/um for M5 alone.
 
 A clock gate's clock arrives about 100 ps ahead of the clock of the registers
 below it, so its enable has about 100 ps less than a path between registers.
@@ -555,19 +565,38 @@ total                                       17,672
 core at 53% utilization                     33,343
 ==========================================  ==================
 
-The cell area is an estimate. The first synthesis came out near 36,000 cells,
+At 1.5:1 that core would be 149.0 x 224.6 um. The cell area is an estimate. The first synthesis came out near 36,000 cells,
 about a quarter below the planned 48,000, and the frozen RTL synthesizes to
 31,401 cells with the flow's settings (run P4), the 12 macros included. The logic maps
-to fewer and larger cells than the estimate assumed. The flow therefore computes
-the outline from the synthesized area, not from the estimate, and the figures
-below show the method.
+to fewer and larger cells than the estimate assumed, so the outline was fixed at
+RTL freeze from the synthesized area instead.
 
-With the long side west and a 1.5:1 ratio, the width is
-sqrt(33,343 / 1.5) = 149.1 um and the height 223.6 um. The flow rounds the
-width to whole sites and M5 tracks (0.432 um) and the height to 2.16 um, a
-whole number of rows and M4 tracks, which gives a core of 149.0 x 224.6 um. The
-die adds a 2.16 um margin on every side. The outline is fixed at RTL freeze from
-the synthesized cell area in the same way.
+==========================================  ==================
+Item                                        Area (um2)
+==========================================  ==================
+8 data macros and 4 tag macros              12,172
+cells of the frozen RTL, synthesized        4,369
+total                                       16,541
+core at 53% utilization                     31,209
+==========================================  ==================
+
+Rows are 0.27 um and M4 tracks 0.048 um, so heights are kept to multiples of
+2.16 um, and widths to 0.432 um (whole sites and M5 tracks). The die adds a
+2.16 um margin on every side. A die on steps of 4.32 um in width and 6.48 um in
+height is then exactly 1.5:1, and its core stays on both grids. The step
+nearest 53% gives:
+
+==============================  ======================  ==============
+Quantity                        Width x height (um)     Area (um2)
+==============================  ======================  ==============
+die                             146.880 x 220.320       32,361
+core                            142.560 x 216.000       30,793
+==============================  ======================  ==============
+
+The core's starting utilization is 53.7%. The next step down would give 57.1%
+and the next up 50.6%. ``flow/config.mk`` holds the die as ``DIE_SIZE``, and
+``flow/outline.tcl`` derives the same die from the synthesized area on every
+run and reports any difference.
 
 The data flow runs from the west edge, where all four buses enter, eastward to
 the macros and back. The floorplan follows it in three parts.
@@ -594,16 +623,16 @@ the macros and back. The floorplan follows it in three parts.
 Across the core, the data field takes 4 x 16.72 + 3 x 5 = 81.9 um, and the
 channel and the tag column 5 + 8.4 = 13.4 um. The rest is the west band. The
 two data rows take 2 x 84 = 168 um of the height, and the gap between them holds
-cells and gives the band room to spread east at mid-height. The latest layout
-run took its outline from the synthesized area of its RTL version, which came
-out smaller than the estimate:
+cells and gives the band room to spread east at mid-height.
+
+With the fixed outline the quantities compare with the estimate as follows:
 
 ==============================  ==================  ==================
-Quantity (um)                   From the estimate   Latest run
+Quantity (um)                   From the estimate   Fixed outline
 ==============================  ==================  ==================
-core, width x height            149.0 x 224.6       143.9 x 216.0
-die, width x height             153.3 x 228.9       148.2 x 220.3
-west band                       53.8                48.6
+core, width x height            149.0 x 224.6       142.6 x 216.0
+die, width x height             153.3 x 228.9       146.9 x 220.3
+west band                       53.8                47.3
 gap between the data rows       56.6                48.0
 ==============================  ==================  ==================
 
@@ -631,6 +660,9 @@ through via stacks, and so do the macros' M4 supply pins. Horizontal M8 straps,
 0.288 um wide at the same pitch, join M9 over the rows. Each is centred on a
 rail of its own net, because an M8 strap over a rail of the other net would
 block that rail's via stacks. The M9 straps are the block's supply pins.
+Every via stack and array uses a cut pitch of 0.114 um, the one that V8 needs.
+At pdngen's default pitch the V6 and V8 cuts of the stacks stood 34 and 57 nm
+apart and broke the deck's spacing rules.
 
 No M8 strap can cross a macro, whose via stacks take that layer, and the tag
 column cuts the rows between the two data rows off from the west band. Those
@@ -713,6 +745,29 @@ added in small steps. With the larger delay cells allowed, the repair put three
 of them (102, 158 and 152 ps at SS) on the path from ``lsu_req_addr`` to a data
 macro's row address, an input with a minimum delay of 0, and that path lost
 nearly all its setup slack.
+
+Layer RC
+--------
+
+Placement and clock-tree estimates use per-layer resistance and capacitance
+fitted to OpenRCX extraction of a routed run (``flow/layer_rc.tcl``, written by
+``make check-rc``). The fit takes the routed length of every net on each layer
+and its vias, and solves for the values that reproduce the extracted totals.
+Layers and vias with less than 2% of the length or the cuts keep the kit's
+values. The estimate is then held to extraction on the arrivals at the 200
+worst setup endpoints, within 5% on average and 10% at worst.
+
+=====================  =============  ==========  ==========
+Figure                 Kit's values   Fitted      Limit
+=====================  =============  ==========  ==========
+signal wire (ohm/um)   32.3           43.1
+clock wire (ohm/um)    51.4           46.9
+mean arrival error                    2.19%       5%
+worst arrival error                   5.03%       10%
+=====================  =============  ==========  ==========
+
+The fitted figures are from run P6's routed database; the run record of the
+latest run gives the correlation of its own database.
 
 Known limitations
 =================
