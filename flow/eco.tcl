@@ -21,6 +21,9 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
+
+# macro clock pins against the registers, on extracted parasitics
+source [file join [file dirname [info script]] macro_clock.tcl]
 remove_fillers
 
 # routing layers and adjustments as in the flow

@@ -58,14 +58,19 @@ check-floorplan: $(PLATFORM_CONFIG)
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_floorplan \
 		ODB_FILE=$(abspath $(CHECKED_ODB)) SYNTH_STAT=$(FLOW_REPORTS)/synth_stat.txt
 
-# ECO round on the routed database
+# ECO round on the routed database. Its result is the flow variant "eco",
+# finished and streamed by ORFS like the base run, for signoff -D results=...
 ECO_ODB ?= $(FLOW_RESULTS)/6_final.odb
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/l1d/eco
 
 eco: $(PLATFORM_CONFIG)
+	mkdir -p $(ECO_RESULTS)
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/extract.tcl) RUN_LOG_NAME_STEM=eco_extract \
-		ECO_ODB=$(abspath $(ECO_ODB)) ECO_SPEF=$(FLOW_RESULTS)/eco_in.spef
+		ECO_ODB=$(abspath $(ECO_ODB)) ECO_SPEF=$(ECO_RESULTS)/eco_in.spef
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=eco \
-		ECO_ODB=$(abspath $(ECO_ODB)) ECO_SPEF=$(FLOW_RESULTS)/eco_in.spef ECO_OUT=$(FLOW_RESULTS)/7_eco.odb
+		ECO_ODB=$(abspath $(ECO_ODB)) ECO_SPEF=$(ECO_RESULTS)/eco_in.spef ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb
+	cp $(basename $(ECO_ODB)).sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 flow-clean:
 	rm -rf $(FLOW_WORK)

@@ -33,6 +33,17 @@ proc mean_arrival {pins} {
   expr {$sum / [llength $pins]}
 }
 
+# the clock buffers of the technology set-up, since later stages of the flow
+# do not carry the tree's buffer list
+set sizes {}
+set cells [open [file join [file dirname [info script]] cells clock.txt]]
+foreach line [split [read $cells] "\n"] {
+  if {[string match BUF* $line]} {
+    lappend sizes $line
+  }
+}
+close $cells
+
 set reference [mean_arrival $register_pins]
 dict for {name sinks} $macro_pins {
   set pins [lmap sink $sinks {lindex $sink 1}]
@@ -52,7 +63,7 @@ dict for {name sinks} $macro_pins {
   }
   set best_master ""
   set best_error 0.0
-  foreach size $::env(CTS_BUF_LIST) {
+  foreach size $sizes {
     set master [[ord::get_db] findMaster $size]
     foreach driver $drivers {
       $driver swapMaster $master
