@@ -538,11 +538,13 @@ A macro clock pin loads its balancing buffer with about 25 fF, and a BUFx4 that
 drives both pins of a tag macro takes about 90 ps at SS. In run P6 that left
 the tag macro of way 0 62 ps after the registers' mean. The balancing buffer in
 front of each macro is therefore sized among the clock buffers (BUFx4 to
-BUFx24) to bring the macro's mean arrival nearest the registers' mean, once
-after the tree and once more on global-route parasitics, which are closer to
-the routed clock wires. The tree and the balancing use the layer RC fitted to
-extraction (Layer RC, under Timing budgets), which puts a clock wire at 46.9 ohm/um
-against 19 ohm/um for M5 alone.
+BUFx24) to bring the macro's mean arrival nearest the registers' mean, after
+the tree and again in the ECO round on extracted parasitics. In the ECO round
+a macro that is more than 20 ps early behind the slowest size also gets one
+more BUFx4 in front of its pins. After the tree the placement estimate puts the
+long clock wires to the far data macros too slow to add delay on them: in run
+P7 it placed the data macros of ways 2 and 3 within 8 ps of the registers'
+mean, and global-route parasitics about 50 ps before it.
 
 A clock gate's clock arrives about 100 ps ahead of the clock of the registers
 below it, so its enable has about 100 ps less than a path between registers.
@@ -749,9 +751,12 @@ nearly all its setup slack.
 Layer RC
 --------
 
-Placement and clock-tree estimates use per-layer resistance and capacitance
-fitted to OpenRCX extraction of a routed run (``flow/layer_rc.tcl``, written by
-``make check-rc``). The fit takes the routed length of every net on each layer
+Placement and clock-tree estimates are to use per-layer resistance and
+capacitance fitted to OpenRCX extraction of a routed run (``flow/layer_rc.tcl``,
+written by ``make check-rc``). The layout runs so far still used the kit's
+values, because ORFS reads the platform's ``setRC.tcl`` and not ``SET_RC_TCL``,
+which the flow had set. The fitted file is checked by the project's own scripts
+and is the flow's next change. The fit takes the routed length of every net on each layer
 and its vias, and solves for the values that reproduce the extracted totals.
 Layers and vias with less than 2% of the length or the cuts keep the kit's
 values. The estimate is then held to extraction on the arrivals at the 200

@@ -23,6 +23,7 @@ foreach inst [$block getInsts] {
 }
 
 # macro clock pins against the registers, on extracted parasitics
+set ::macro_clock_insert 1
 source [file join [file dirname [info script]] macro_clock.tcl]
 remove_fillers
 

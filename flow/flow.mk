@@ -12,7 +12,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: platform synth floorplan place cts route gds flow-ci check-floorplan eco flow-clean
 
-$(PLATFORM_CONFIG): flow/platform.py flow/layer_rc.tcl $(wildcard flow/cells/*.txt)
+$(PLATFORM_CONFIG): flow/platform.py $(wildcard flow/cells/*.txt)
 	python3 flow/platform.py --out $(dir $@)
 
 platform: $(PLATFORM_CONFIG)

@@ -1,7 +1,6 @@
 # Repair on global-route parasitics, with delay cells for hold
 
 estimate_parasitics -global_routing
-source [file join [file dirname [info script]] macro_clock.tcl]
 repair_design_helper
 
 estimate_parasitics -global_routing

@@ -4,7 +4,9 @@
 # there is slow and the macro ended 62 ps behind the registers in run P6.
 # The balancing buffer in front of each macro is sized to bring the macro's
 # mean late arrival at the slow corner nearest the registers' mean. This runs
-# after the tree and again on global-route parasitics.
+# after the tree and in the ECO round on extracted parasitics. On
+# global-route parasitics any cell change here stops the next repair with
+# EST-0104, so it does not run there.
 set block [ord::get_db_block]
 
 set register_pins {}
@@ -44,39 +46,66 @@ foreach line [split [read $cells] "\n"] {
 }
 close $cells
 
+# Buffers are added only in the ECO round, on extracted parasitics. After
+# the tree the placement estimate of the long clock wires to the far data
+# macros is too pessimistic to add delay on.
+if {![info exists ::macro_clock_insert]} {
+  set ::macro_clock_insert 0
+}
 set reference [mean_arrival $register_pins]
+set inserted 0
 dict for {name sinks} $macro_pins {
   set pins [lmap sink $sinks {lindex $sink 1}]
-  set drivers {}
-  foreach sink $sinks {
-    set iterm [lindex $sink 0]
-    foreach driver [[$iterm getNet] getITerms] {
-      if {[$driver isOutputSignal] && [string match clock_balance_* [[$driver getInst] getName]]} {
-        lappend drivers [$driver getInst]
+  for {set round 0} {$round < 3} {incr round} {
+    set drivers {}
+    foreach sink $sinks {
+      set iterm [lindex $sink 0]
+      foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal] && [string match clock_balance_* [[$driver getInst] getName]]} {
+          lappend drivers [$driver getInst]
+        }
       }
     }
-  }
-  set drivers [lsort -unique $drivers]
-  if {![llength $drivers]} {
-    puts [format "Clock: macro %s unbuffered, %+.1f ps from the registers' mean" $name [expr {[mean_arrival $pins] - $reference}]]
-    continue
-  }
-  set best_master ""
-  set best_error 0.0
-  foreach size $sizes {
-    set master [[ord::get_db] findMaster $size]
+    set drivers [lsort -unique $drivers]
+
+    # A macro that is early even behind the slowest size, or that has no
+    # balancing buffer yet, gets one more BUFx4 in front of its pins.
+    set early [expr {$reference - [mean_arrival $pins]}]
+    if {![llength $drivers] || ($early > 20.0 && [[[lindex $drivers 0] getMaster] getName] eq [lindex $sizes 0])} {
+      if {$early <= 20.0 || !$::macro_clock_insert} {
+        break
+      }
+      set loads {}
+      foreach sink $sinks {
+        dict lappend loads [[[lindex $sink 0] getNet] getName] [lindex $sink 1]
+      }
+      dict for {net_name net_pins} $loads {
+        insert_buffer -buffer_cell [lindex $sizes 0] -net [get_nets $net_name] -load_pins $net_pins \
+          -buffer_name clock_balance_macro_$inserted -net_name clock_balance_macro_net_$inserted
+        incr inserted
+      }
+      continue
+    }
+
+    set best_master ""
+    set best_error 0.0
+    foreach size $sizes {
+      foreach driver $drivers {
+        replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells $size] 0]
+      }
+      set error [expr {abs([mean_arrival $pins] - $reference)}]
+      if {$best_master eq "" || $error < $best_error} {
+        set best_master $size
+        set best_error $error
+      }
+    }
     foreach driver $drivers {
-      $driver swapMaster $master
+      replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells $best_master] 0]
     }
-    set error [expr {abs([mean_arrival $pins] - $reference)}]
-    if {$best_master eq "" || $error < $best_error} {
-      set best_master $master
-      set best_error $error
+    if {$best_master ne [lindex $sizes 0] || $reference - [mean_arrival $pins] <= 20.0} {
+      break
     }
   }
-  foreach driver $drivers {
-    $driver swapMaster $best_master
-  }
-  puts [format "Clock: macro %s with %s, %+.1f ps from the registers' mean" $name [$best_master getName] \
-    [expr {[mean_arrival $pins] - $reference}]]
+  puts [format "Clock: macro %s, %+.1f ps from the registers' mean" $name [expr {[mean_arrival $pins] - $reference}]]
 }
+puts "Clock: $inserted buffers added in front of macros"

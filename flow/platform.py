@@ -96,12 +96,6 @@ def main():
     config = set_variable(config, "CLOCK_CELLS", " ".join(clock))
     config = set_variable(config, "HOLD_CELLS", " ".join(lists["hold"]))
 
-    # layer RC fitted to OpenRCX extraction of a routed run, for placement and clock-tree estimates
-    layer_rc = Path(__file__).resolve().parent / "layer_rc.tcl"
-    if not layer_rc.is_file():
-        sys.exit(f"platform: no fitted layer RC {layer_rc}")
-    config = set_variable(config, "SET_RC_TCL", str(layer_rc))
-
     # fakeregfile has no GDS view
     config = set_variable(config, "GDS_ALLOW_EMPTY", "fake.*")
 
