@@ -98,11 +98,18 @@ foreach line [split [read $report] \n] {
   if {![string match " *" $line]} {
     continue
   }
-  set net [[sta::get_port_pin_error pin [string trim $line]] net]
+  set pin [string trim $line]
+  set slash [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    puts "views.tcl: driver $pin is not in the database"
+    incr missing
+    continue
+  }
+  set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
   if {$net eq "NULL"} {
     continue
   }
-  set net [$block findNet [get_full_name $net]]
   if {[has_load $net]} {
     puts "views.tcl: no parasitics on [$net getName]"
     incr missing
