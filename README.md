@@ -7,46 +7,58 @@ flat block, `l1d`, with 12 SRAM macros (8 data, 4 tag), built for 850 MHz (1.176
 SS corner of ASAP7 with OpenROAD-flow-scripts and the project's own floorplan, power grid,
 clock and repair scripts.
 
-![placed layout of the frozen RTL, run P4](runs/p4_placed.png)
+![routed layout, run P7](runs/p7_routed.png)
 
 **State: not signed off.** The RTL is frozen at commit a763ee8, and a later RTL change needs a
-reason from a run report, a review finding or a failing test. The frozen RTL has been placed
-with the placement margin met (run P4), its clock tree built with the clock-tree margin met and
-routed to GDS with no router markers (run P6). The first whole `signoff run` is the next
-work, so no sign-off verdict exists yet and `signoff/pending`
-has no rows. Every target that is not met or
-not yet measured says so in the table below.
+reason from a run report, a review finding or a failing test. The outline was fixed at RTL
+freeze at 1.5:1 from the synthesized area (die 146.880 x 220.320 um, core 142.560 x 216.000
+um, 53.7% at the start). Run P7 built the block from an empty build folder to GDS, and the
+whole `signoff run` on it gave `SIGNOFF FAIL` on one check, DRC, with 1,648 V8
+spacing markers in the power grid. Timing at SS and FF in both modes, IR drop, LVS, routing,
+equivalence, gate-level simulation, power and the bench passed. Every miss stands in `signoff/pending` with its
+figure and cause, and in the table below.
 
 ## Targets and results
 
+Figures come from run P7 (flow of commit fdcdcfe, RTL of commit a763ee8) unless the source says
+otherwise.
+
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Load hits, load-only stream | 1000 per kcycle | 1000 | bench `test=workload`, commit a763ee8 |
-| Store hits, store-only stream | 1000 per kcycle | 1000 | bench `test=workload`, commit a763ee8 |
-| 32-byte-stride stores | one per two cycles (specification) | 503 per kcycle | bench `test=streams`, commit a763ee8 |
+| Load hits, load-only stream | 1000 per kcycle | 1000 | bench `test=workload` |
+| Store hits, store-only stream | 1000 per kcycle | 1000 | bench `test=workload` |
+| 32-byte-stride stores | one per two cycles (specification) | 503 per kcycle | bench `test=streams` |
 | Load-hit latency | at most 4 cycles | 3, or 4 behind a critical beat, asserted on every response | every bench run |
 | Critical quadword latency | at most 3 cycles after the beat | 3, asserted | every bench run |
-| Coverage | 90% lines and branches | 100% and 100% | `signoff --only coverage`, commit a763ee8 |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | `signoff --only mutants`, commit 3ece201 |
-| Size | about 48,000 cells | 31,401 after synthesis (29,425 without buffers and ties), 6,971 registers | `signoff --only size` on run P4 |
-| Setup WNS after placement | at least +117.6 ps | +127.1 ps | run P4, frozen RTL |
-| Setup WNS after clock tree | at least +58.8 ps | +64.2 ps (flow session; own stage check not run yet) | run P5 |
-| Setup WNS routed, extracted | 0 or better | +40.9 ps, hold +5.5 ps (ORFS final report, not sign-off) | run P6 |
-| Hold at FF | 0 or better | +14.1 ps after the tree, +14.7 ps at global route (flow session); not yet at sign-off | run P5 |
-| Skew | 80 ps | 71 ps arrival spread after the tree (flow session); `scripts/clock_skew.py` read 99.9 ps on a pre-freeze tree | runs P5 and own_checks |
-| Vt mix | SLVT at most 35% of cells | 0% (32,428 LVT cells) | `scripts/vt_mix.py` on run P4 |
-| Outline | 1.5:1, long side west, from 53% | core 144.288 x 216.000 um (1.497), die 148.608 x 220.320 um (1.483, a miss) | `scripts/outline.py` on run P4 |
-| Static IR drop | 3% per rail | not run yet | |
-| RC correlation | 5% mean, 10% worst | not run yet | |
+| Coverage | 90% lines and branches | 100% and 100% | `signoff` coverage, in CI |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | `signoff` mutants, in CI |
+| Size | about 48,000 cells | 31,401 after synthesis (29,425 without buffers and ties), 6,971 registers | `signoff` size |
+| Setup WNS after placement | at least +117.6 ps | +139.9 ps in the flow's session (kit's layer RC); +118.7 ps on the fitted layer RC | flow log; `scripts/stage_margins.py` |
+| Setup WNS after clock tree | at least +58.8 ps | +62.8 ps in the flow's session (kit's layer RC); +42.5 ps on the fitted layer RC, a miss | flow log; `scripts/stage_margins.py` |
+| Setup WNS routed, extracted | 0 or better | +54.0 ps at SS (`gather_addr[15]` to a gathering-queue clock gate) | `signoff` slack |
+| Hold | 0 or better, FF and SS | +4.5 ps at FF, +30.6 ps at SS | `signoff` slack |
+| Skew | 80 ps | 83.8 ps at SS, 60.4 ps at FF over 6,971 registers and 16 macro clock pins, a miss | `scripts/clock_skew.py` |
+| Vt mix | SLVT at most 35% of cells | 0% (42,413 LVT cells) | `scripts/vt_mix.py` |
+| Outline | 1.5:1, long side west, from 53% | die 146.880 x 220.320 um (1.500), core 142.560 x 216.000 um, 53.7% at the start, 56.0% placed | `scripts/outline.py` |
+| Static IR drop | 3% per rail | 2.41% VDD, 1.88% VSS (macro power from the specification, an estimate) | `signoff` ir |
+| Power | none | 88.5 mW on the workload at TT | `signoff` power |
+| RC correlation | 5% mean, 10% worst, 200 worst endpoints | 2.12% and 6.02% | `scripts/rc_correlation.py` |
+| DRC | no class beyond a stock block's | 1,648 V8 spacing markers in the grid's via arrays, a miss | `signoff` drc |
+| LVS, routing | clean | pass, 0 opens, 0 shorts | `signoff` lvs, routing |
+| Scan | 8 chains, shift through each | 871 or 872 flops a chain, every bit right | `scripts/scan_shift_sim.py` |
+| Four-state reset | no control output unknown after reset | pass | `scripts/four_state_reset.py` |
 
 The planned size of 48,000 cells was an estimate. With `TLB_ENTRIES` at 20, the top of its
 range and the value nearest the plan, synthesis gives 31,401 cells (4,369 um2 of standard
 cells beside 12,172 um2 of macros), because the area-oriented mapping uses fewer and larger
-complex gates. Nothing was added or removed to move the count. At the starting utilization
-of 53% this gives a core of 144.288 x 216.000 um (31,166 um2, 53.1% at the start, 55.4%
-placed). The die adds a 2.16 um margin on each side, 148.608 x 220.320 um, and that makes the
-die's ratio 1.483 where the specification asks for 1.5; the floorplan script will size the die
-itself at 1.5:1.
+complex gates. Nothing was added or removed to move the count. At 53% that area needs a core
+of 31,209 um2. A die on steps of 4.32 x 6.48 um is exactly 1.5:1 with its core on the row and
+track grids, and the nearest step gives a die of 146.880 x 220.320 um (32,361 um2) around a
+core of 142.560 x 216.000 um (30,793 um2), 53.7% at the start. That outline is fixed in
+`flow/config.mk` (specification, Floorplan).
+
+The block is one level, so flat timing across a hierarchy does not apply: `signoff` times the
+whole block flat at every corner.
 
 ## Repository
 
@@ -84,7 +96,8 @@ model's tests.
 |---|---|
 | `make signoff` | rebuilds the block from a clean checkout to GDS, runs `signoff` and the own checks |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | one stage of the flow, saving its database |
-| `make eco` | the scripted ECO round on the routed database |
+| `make eco` | the scripted ECO round on the routed database, finished as the flow variant `eco` |
 | `make checks` | Vt mix, skew, stage margins, RC correlation, scan shift, four-state reset, outline |
+| `make views` | the hand-off views: GDS, LEF, Liberty at SS and FF, netlists, SPEF and SDC |
 | `make model` | the Murphi models (outside CI, about five minutes) |
 | `make picture` | a layout picture of a database |
