@@ -45,13 +45,16 @@ Every script also fails on a missing file, for example
 ``python3 scripts/outline.py build/checks/missing.odb`` prints
 ``outline: FAIL: missing file build/checks/missing.odb``.
 
-Results on our own design so far:
+Results on our own design, run P7 unless stated:
 
 * ``four_state_reset`` passes on the RTL and on the synthesized netlist.
-* ``vt_mix`` passes: every cell is LVT.
-* ``scan_shift_sim`` passes on a placed database: 8 chains, every bit right over 1,621 cycles.
-* ``clock_skew`` misses on a clock-tree snapshot of the RTL before the freeze: 99.9 ps at SS
-  and 99.4 ps at FF over 6,945 register and 16 macro clock pins, against 80 ps.
-* ``outline`` misses on run P4: the die's ratio is 1.483.
-* ``stage_margins`` and ``rc_correlation`` need a routed database and have not run on the
-  design yet.
+* ``vt_mix`` passes: every one of the 42,413 standard cells is LVT.
+* ``scan_shift_sim`` passes on the routed netlist: 8 chains of 871 or 872, every bit right
+  over 1,745 shift cycles at 10 ns.
+* ``outline`` passes: die 146.880 x 220.320 um (1.500), 53.7% at the start.
+* ``rc_correlation`` passes: 2.12% mean and 6.02% worst on the 200 worst setup endpoints, with
+  the layer RC fitted to P7 (and 2.88% and 6.88% with the fit to P6).
+* ``clock_skew`` misses: 83.8 ps at SS and 60.4 ps at FF over 6,971 register and 16 macro
+  clock pins, against 80 ps.
+* ``stage_margins`` misses after the clock tree: +42.5 ps against +58.8 ps on the fitted layer
+  RC. Placement (+118.7 ps) and the routed, extracted database (+54.0 ps) meet their bars.
