@@ -664,7 +664,11 @@ rail of its own net, because an M8 strap over a rail of the other net would
 block that rail's via stacks. The M9 straps are the block's supply pins.
 Every via stack and array uses a cut pitch of 0.114 um, the one that V8 needs.
 At pdngen's default pitch the V6 and V8 cuts of the stacks stood 34 and 57 nm
-apart and broke the deck's spacing rules.
+apart and broke the deck's spacing rules. Because each M8 strap lies on a rail
+of its own net, the M8-M9 array of the upper grid and the rail's M2-M9 stack
+land on the same M9 crossing, and their cuts stand 17 nm apart. The flow's
+final step removes each such array (``flow/pdn_vias.tcl``, 251 of 270 in run
+P7), since the stack already joins the strap to M9 there.
 
 No M8 strap can cross a macro, whose via stacks take that layer, and the tag
 column cuts the rows between the two data rows off from the west band. Those

@@ -77,5 +77,4 @@ puts "ECO: [llength $changed] new or resized cells, [dict size $nets] nets route
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
-source [file join [file dirname [info script]] pdn_vias.tcl]
 write_db $::env(ECO_OUT)

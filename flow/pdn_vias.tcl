@@ -4,6 +4,7 @@
 # the M2-M9 stack of the rail grid and the M8-M9 array of the upper grid land
 # on one spot, and their V8 cuts break the deck's spacing (run P7: 1,648
 # markers). The stack already joins the strap to M9 there, so the array goes.
+# This runs before ORFS writes the final database.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {round(0.057 * $dbu)}]
