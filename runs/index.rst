@@ -20,9 +20,11 @@ P5      global route     +60.5      0          +14.7     0           n/a    see 
 P6      GDS              +40.9      0          +5.5      0           0      see record   p6_routed.rst
 P6s     sign-off         +32.8      0          +9.6      n/a         3,595  6,018        p6_signoff.rst
 P7      sign-off         +54.0      0          +4.5      0           1,648  6,097        p7_fixed_outline.rst
+P7v     sign-off         +54.0      0          +4.5      0           0      6,097        p7_fixed_outline.rst
+P7e     ECO, stopped     n/a        n/a        n/a       n/a         694    n/a          p7_fixed_outline.rst
 ======  ===============  =========  =========  ========  ==========  =====  ===========  ============================
 
-P6s and P7 are whole ``signoff run`` results: setup at SS and hold at FF on extracted
+P6s, P7 and P7v are whole ``signoff run`` results: setup at SS and hold at FF on extracted
 parasitics, and the DRC count of the sign-off deck (on 69 of 345 windows). Runs up to P6 give
 the flow's own figures and the router's markers.
 

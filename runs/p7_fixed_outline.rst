@@ -120,3 +120,32 @@ M8-M9 array land on one spot, and their cuts stand 17 nm apart (markers such as
 ``29.665 61.4855 29.682 61.5775``). The cut pitch of each array alone was not the cause.
 ``flow/pdn_vias.tcl`` removes the 251 of 270 arrays that collide with a stack, since the
 stack already joins the strap to M9 there. It runs in the ECO round.
+
+P7v: the grid via fix on P7's database
+======================================
+
+``flow/pdn_vias.tcl`` was run on P7's final database (251 arrays removed), and ORFS's final
+report and GDS steps wrote the variant ``vias`` from it. ``signoff run --only drc,grid,lvs``
+then found no V8 marker on the same 69 windows, the supply nets still in one piece and LVS
+clean; the only failing item was the pending V8 row itself, with nothing left under it. The
+script now runs in the flow's final report step (``PRE_FINAL_REPORT_TCL``), before ORFS
+writes the final database, so ``make gds`` builds this database.
+
+The whole ``signoff run signoff/l1d.toml -j 12 --record -D results=...`` of P7v took 17
+minutes and ended ``SIGNOFF PASS l1d: 28 passed``, with the same figures as P7: setup +54.0
+ps at SS, hold +4.5 ps at FF, IR drop 2.41% on VDD and 1.88% on VSS, 88.5 mW. P7v was made
+from P7's database by the steps above, not by a fresh ``make gds``. The project's own
+skew and clock-tree margin checks read P7's clock tree, which P7v keeps, and still miss.
+
+P7e: the ECO round, stopped
+===========================
+
+``make eco`` on P7's database first sized and added macro clock buffers on extracted
+parasitics (8 BUFx4 in front of the data macros of ways 2 and 3, after which every macro was
+within 10 ps of the registers' mean), then repaired one setup path and added 72 hold buffers
+(the flow's own view, which times shift paths with the functional clock, read -6.9 ps of
+hold). That made 163 new or resized cells and 319 nets to route again. Detailed routing
+still walks the whole die, and it had 829 markers after its first pass (27 minutes on a
+shared machine) and 694 at 30% of the second when it was stopped after 54 minutes, to free
+the machine for the sign-off of P7v. Its skew and timing are therefore unchecked, and the
+skew miss stands.

@@ -12,16 +12,19 @@ clock and repair scripts.
 **State: not signed off.** The RTL is frozen at commit a763ee8, and a later RTL change needs a
 reason from a run report, a review finding or a failing test. The outline was fixed at RTL
 freeze at 1.5:1 from the synthesized area (die 146.880 x 220.320 um, core 142.560 x 216.000
-um, 53.7% at the start). Run P7 built the block from an empty build folder to GDS, and the
-whole `signoff run` on it gave `SIGNOFF FAIL` on one check, DRC, with 1,648 V8
-spacing markers in the power grid. Timing at SS and FF in both modes, IR drop, LVS, routing,
-equivalence, gate-level simulation, power and the bench passed. Every miss stands in `signoff/pending` with its
-figure and cause, and in the table below.
+um, 53.7% at the start). Run P7 built the block from an empty build folder to GDS; its whole
+`signoff run` failed only on 1,648 V8 spacing markers in the power grid. With the grid's
+colliding via arrays removed in the flow's final step (run P7v, which is what `make gds` now
+builds), the whole `signoff run` gave `SIGNOFF PASS` (28 checks passed). Two of the project's own checks still miss,
+clock skew (83.8 ps at SS against 80 ps) and the clock-tree stage margin on the fitted layer
+RC (+42.5 ps against +58.8 ps), so the block is not signed off. Both stand in
+`signoff/pending` with their figures and causes, and in the table below.
 
 ## Targets and results
 
-Figures come from run P7 (flow of commit fdcdcfe, RTL of commit a763ee8) unless the source says
-otherwise.
+Figures come from runs P7 and P7v (flow of commit fdcdcfe plus the via fix, RTL of commit
+a763ee8) unless the source says otherwise. P7v is P7's database with the grid via fix, so
+its timing, skew and margins are P7's.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
@@ -43,7 +46,7 @@ otherwise.
 | Static IR drop | 3% per rail | 2.41% VDD, 1.88% VSS (macro power from the specification, an estimate) | `signoff` ir |
 | Power | none | 88.5 mW on the workload at TT | `signoff` power |
 | RC correlation | 5% mean, 10% worst, 200 worst endpoints | 2.12% and 6.02% | `scripts/rc_correlation.py` |
-| DRC | no class beyond a stock block's | 1,648 V8 spacing markers in the grid's via arrays, a miss | `signoff` drc |
+| DRC | no class beyond a stock block's | none beyond a stock block's on P7v (P7: 1,648 V8 spacing markers) | `signoff` drc |
 | LVS, routing | clean | pass, 0 opens, 0 shorts | `signoff` lvs, routing |
 | Scan | 8 chains, shift through each | 871 or 872 flops a chain, every bit right | `scripts/scan_shift_sim.py` |
 | Four-state reset | no control output unknown after reset | pass | `scripts/four_state_reset.py` |
@@ -94,9 +97,9 @@ model's tests.
 
 | Target | What it does |
 |---|---|
-| `make signoff` | rebuilds the block from a clean checkout to GDS, runs `signoff` and the own checks |
+| `make signoff` | rebuilds the block from a clean checkout to GDS, runs `signoff`, the own checks and the views; the ECO round is not part of it yet, since its first run (P7e) was stopped in detailed routing |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | one stage of the flow, saving its database |
-| `make eco` | the scripted ECO round on the routed database, finished as the flow variant `eco` |
+| `make eco` | the scripted ECO round on the routed database (macro clock buffers, setup and hold repair), finished as the flow variant `eco` |
 | `make checks` | Vt mix, skew, stage margins, RC correlation, scan shift, four-state reset, outline |
 | `make views` | the hand-off views: GDS, LEF, Liberty at SS and FF, netlists, SPEF and SDC |
 | `make model` | the Murphi models (outside CI, about five minutes) |
