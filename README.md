@@ -14,9 +14,9 @@ reason from a run report, a review finding or a failing test. The outline was fi
 freeze at 1.5:1 from the synthesized area (die 146.880 x 220.320 um, core 142.560 x 216.000
 um, 53.7% at the start). Run P7 built the block from an empty build folder to GDS; its whole
 `signoff run` failed only on 1,648 V8 spacing markers in the power grid. With the grid's
-colliding via arrays removed in the flow's final step (run P7v, which is what `make gds` now
-builds), the whole `signoff run` gave `SIGNOFF PASS` (28 checks passed). Two of the project's own checks still miss,
-clock skew (83.8 ps at SS against 80 ps) and the clock-tree stage margin on the fitted layer
+colliding via arrays removed in the flow's final step (run P7v, made from P7's database by
+the steps that `make gds` now ends with), the whole `signoff run` gave `SIGNOFF PASS` (28
+checks passed). Two of the project's own checks still miss, clock skew (83.8 ps at SS against 80 ps) and the clock-tree stage margin on the fitted layer
 RC (+42.5 ps against +58.8 ps), so the block is not signed off. Both stand in
 `signoff/pending` with their figures and causes, and in the table below.
 
