@@ -36,8 +36,10 @@ signoff: gds
 	$(MAKE) checks
 	$(MAKE) views
 
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j 8
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS)
 
 # Murphi models of the ordering rules, outside CI
 model:

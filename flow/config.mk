@@ -7,6 +7,9 @@ export DESIGN_NAME = l1d
 export DESIGN_NICKNAME = l1d
 export PLATFORM = asap7
 export PLATFORM_DIR = $(PROJECT_DIR)/build/platform/asap7
+# parasitic estimates before extraction: the fitted layer RC, clock wires on M5
+# (the generated platform's setRC.tcl sources the same file)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
 
 # design
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))

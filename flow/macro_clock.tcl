@@ -4,9 +4,9 @@
 # there is slow and the macro ended 62 ps behind the registers in run P6.
 # The balancing buffer in front of each macro is sized to bring the macro's
 # mean late arrival at the slow corner nearest the registers' mean. This runs
-# after the tree and in the ECO round on extracted parasitics. On
-# global-route parasitics any cell change here stops the next repair with
-# EST-0104, so it does not run there.
+# after the tree on placement estimates and in the ECO round on extracted
+# parasitics. On global-route parasitics any cell change here stops the next
+# repair with EST-0104, so it does not run there.
 set block [ord::get_db_block]
 
 set register_pins {}
@@ -46,11 +46,12 @@ foreach line [split [read $cells] "\n"] {
 }
 close $cells
 
-# Buffers are added only in the ECO round, on extracted parasitics. After
-# the tree the placement estimate of the long clock wires to the far data
-# macros is too pessimistic to add delay on.
+# Buffers are added after the tree and in the ECO round. They are not added
+# where the caller sets ::macro_clock_insert to 0. After the tree the clock
+# wires are estimated with M5's RC (parasitics.tcl); with the fitted mean
+# clock wire the long wires to the far data macros read about 60 ps slow.
 if {![info exists ::macro_clock_insert]} {
-  set ::macro_clock_insert 0
+  set ::macro_clock_insert 1
 }
 set reference [mean_arrival $register_pins]
 set inserted 0

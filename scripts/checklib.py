@@ -113,8 +113,8 @@ def design_env(db, corner, sdc=None, parasitics="none", rc=None, propagated=Fals
 
 
 def default_rc():
-    """The flow's own layer RC if it has one, else the platform's."""
-    own = ROOT / "flow" / "layer_rc.tcl"
+    """The flow's own parasitic estimate if it has one, else the platform's."""
+    own = ROOT / "flow" / "parasitics.tcl"
     return own if own.is_file() else PLATFORM / "setRC.tcl"
 
 

@@ -3,7 +3,7 @@
 CHECK_RESULTS ?= $(if $(FLOW_RESULTS),$(FLOW_RESULTS),build/flow/results/asap7/l1d/base)
 CHECK_PLACED ?= $(CHECK_RESULTS)/3_place.odb
 CHECK_ROUTED ?= $(CHECK_RESULTS)/6_final.odb
-CHECK_RC ?= $(firstword $(wildcard flow/layer_rc.tcl) $(FLOW_HOME)/platforms/asap7/setRC.tcl)
+CHECK_RC ?= $(firstword $(wildcard flow/parasitics.tcl) $(FLOW_HOME)/platforms/asap7/setRC.tcl)
 
 .PHONY: checks check-vt check-skew check-margins check-rc check-scan check-reset check-outline
 
@@ -20,10 +20,10 @@ check-skew:
 check-margins:
 	python3 scripts/stage_margins.py --results $(CHECK_RESULTS) --route $(CHECK_ROUTED) --rc $(CHECK_RC)
 
-# A fresh fit first, then the layer RC that the flow used, when the flow has its own
+# A fresh fit first, then the estimate that the flow used, when the flow has its own
 check-rc:
 	python3 scripts/rc_correlation.py $(CHECK_ROUTED)
-	$(if $(wildcard flow/layer_rc.tcl),python3 scripts/rc_correlation.py $(CHECK_ROUTED) --rc flow/layer_rc.tcl --out build/checks/rc_correlation_flow)
+	$(if $(wildcard flow/parasitics.tcl),python3 scripts/rc_correlation.py $(CHECK_ROUTED) --rc flow/parasitics.tcl --out build/checks/rc_correlation_flow)
 
 check-scan:
 	python3 scripts/scan_shift_sim.py $(CHECK_ROUTED)
