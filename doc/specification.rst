@@ -755,28 +755,39 @@ nearly all its setup slack.
 Layer RC
 --------
 
-Placement and clock-tree estimates are to use per-layer resistance and
-capacitance fitted to OpenRCX extraction of a routed run (``flow/layer_rc.tcl``,
-written by ``make check-rc``). The layout runs so far still used the kit's
-values, because ORFS reads the platform's ``setRC.tcl`` and not ``SET_RC_TCL``,
-which the flow had set. The fitted file is checked by the project's own scripts
-and is the flow's next change. The fit takes the routed length of every net on each layer
-and its vias, and solves for the values that reproduce the extracted totals.
-Layers and vias with less than 2% of the length or the cuts keep the kit's
-values. The estimate is then held to extraction on the arrivals at the 200
-worst setup endpoints, within 5% on average and 10% at worst.
+Every estimate before extraction, in the flow and in the project's own checks,
+comes from ``flow/parasitics.tcl``. The generated platform's ``setRC.tcl`` sources
+it, and so does ``LAYER_PARASITICS_FILE``, because ORFS reads one or the other
+depending on the step. It takes the per-layer resistance and capacitance and the
+signal wire fitted to OpenRCX extraction of a routed run (``flow/layer_rc.tcl``,
+written by ``make check-rc``). The fit takes the routed length of every net on
+each layer and its vias, and solves for the values that reproduce the extracted
+totals. Layers and vias with less than 2% of the length or the cuts keep the
+kit's values.
+
+Clock wires are estimated with M5's fitted values, not with the fit's mean clock
+wire. That mean is dominated by short leaf nets on M2 and M3, but the delay that
+matters is on the trunk nets to the far data macros, 80 to 160 um long, which the
+router puts on M5 to M7. On run P7's final placement the mean clock wire put the
+clock of way 2's data macros at 397 ps, extraction at 319 ps, and the tree was
+balanced to the wrong figure. With M5's values the estimate reads 341 ps.
+
+The estimate is held to extraction on the arrivals at the 200 worst setup
+endpoints, within 5% on average and 10% at worst.
 
 =====================  =============  ==========  ==========
-Figure                 Kit's values   Fitted      Limit
+Figure                 Kit's values   Used        Limit
 =====================  =============  ==========  ==========
-signal wire (ohm/um)   32.3           43.1
-clock wire (ohm/um)    51.4           46.9
-mean arrival error                    2.19%       5%
-worst arrival error                   5.03%       10%
+signal wire (ohm/um)   32.3           40.6
+clock wire (ohm/um)    51.4           19.0 (M5)
+mean arrival error                    0.85%       5%
+worst arrival error                   4.54%       10%
 =====================  =============  ==========  ==========
 
-The fitted figures are from run P6's routed database; the run record of the
-latest run gives the correlation of its own database.
+The fitted values and the arrival errors are from run P7's routed database. With
+the fit's mean clock wire in place of M5's, the errors there were 2.12% and
+6.02%. The run record of the latest run gives the correlation of its own
+database.
 
 Known limitations
 =================

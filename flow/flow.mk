@@ -7,8 +7,10 @@ FLOW_LOGS := $(FLOW_WORK)/logs/asap7/l1d/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/l1d/base
 PLATFORM_CONFIG := build/platform/asap7/config.mk
 
+# threads of every flow step; results repeat exactly only at the same count
+FLOW_CORES ?= 8
 ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) NUM_CORES=8
+	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES)
 
 .PHONY: platform synth floorplan place cts route gds flow-ci check-floorplan eco flow-clean
 
