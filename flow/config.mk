@@ -49,6 +49,10 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
+# Slew and load repair aim 10% inside the limits, because the estimate read
+# two 100 um nets under the kit's 320 ps that extraction put at 380 ps (run P8).
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export PLACE_SETUP_MARGIN = 150

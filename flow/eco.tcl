@@ -30,6 +30,11 @@ remove_fillers
 # routing layers and adjustments as in the flow
 source [file join [file dirname [info script]] route_layers.tcl]
 global_route -start_incremental
+
+# Slew on extracted wires. In run P8 two scan flops (SDFHx1) drove about
+# 100 um of wire each, 380 ps at the far pin against the kit's 320 ps,
+# though the estimate at global route had met the limit.
+repair_design_helper
 repair_timing_helper -setup
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing_helper -hold
