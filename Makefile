@@ -30,16 +30,19 @@ ci-flow: flow-ci
 ci-model:
 	/usr/bin/python3 -m pytest -q -p no:cacheprovider model
 
-# whole build from a clean checkout to GDS, then sign-off and the block's own checks
+# Whole build from a clean checkout to GDS and through the ECO round, then sign-off,
+# the block's own checks and the views, all on the ECO round's database.
 signoff: gds
+	$(MAKE) eco
 	$(MAKE) signoff-run
-	$(MAKE) checks
-	$(MAKE) views
+	$(MAKE) checks CHECK_ROUTED=$(ECO_RESULTS)/6_final.odb
+	$(MAKE) views VIEWS_ODB=$(ECO_RESULTS)/6_final.odb VIEWS_GDS=$(ECO_RESULTS)/6_final.gds
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_RESULTS ?= $(ECO_RESULTS)
 SIGNOFF_ARGS ?=
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS)
+	signoff run $(SIGNOFF_CONFIG) -j 8 -D results=$(SIGNOFF_RESULTS) $(SIGNOFF_ARGS)
 
 # Murphi models of the ordering rules, outside CI
 model:

@@ -233,7 +233,7 @@ Second review
        through reset and in the first cycle after it. The four-state reset
        check (``make check-reset``). Placed timing of run P4: ``l2_req_valid``
        +357 ps, ``l2_ret_credit`` +373 ps, ``lsu_req_ready`` +386 ps. Sign-off
-       of run P7, routed and extracted: every output port at least +286 ps at
+       of run P8, routed and extracted: every output port at least +275 ps at
        SS
      - passes
 

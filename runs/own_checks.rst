@@ -45,16 +45,16 @@ Every script also fails on a missing file, for example
 ``python3 scripts/outline.py build/checks/missing.odb`` prints
 ``outline: FAIL: missing file build/checks/missing.odb``.
 
-Results on our own design, run P7 unless stated:
+Results on our own design, run P8 unless stated:
 
-* ``four_state_reset`` passes on the RTL and on the synthesized netlist.
-* ``vt_mix`` passes: every one of the 42,413 standard cells is LVT.
+* ``four_state_reset`` passes on the RTL (``make checks`` runs it on the RTL only).
+* ``vt_mix`` passes: every one of the 41,542 standard cells is LVT.
 * ``scan_shift_sim`` passes on the routed netlist: 8 chains of 871 or 872, every bit right
   over 1,745 shift cycles at 10 ns.
 * ``outline`` passes: die 146.880 x 220.320 um (1.500), 53.7% at the start.
-* ``rc_correlation`` passes: 2.12% mean and 6.02% worst on the 200 worst setup endpoints, with
-  the layer RC fitted to P7 (and 2.88% and 6.88% with the fit to P6).
-* ``clock_skew`` misses: 83.8 ps at SS and 60.4 ps at FF over 6,971 register and 16 macro
-  clock pins, against 80 ps.
-* ``stage_margins`` misses after the clock tree: +42.5 ps against +58.8 ps on the fitted layer
-  RC. Placement (+118.7 ps) and the routed, extracted database (+54.0 ps) meet their bars.
+* ``rc_correlation`` passes: 1.82% mean and 6.27% worst on the 200 worst setup endpoints with
+  a fresh fit to P8, and 1.04% and 5.03% with the flow's own estimate (``flow/parasitics.tcl``).
+* ``clock_skew`` passes: 57.7 ps at SS and 49.8 ps at FF over 6,971 register and 16 macro
+  clock pins, against 80 ps (P7: 83.8 ps at SS, a miss).
+* ``stage_margins`` passes: +150.1 ps placed, +61.8 ps after the clock tree and +66.5 ps
+  routed and extracted (P7: +42.5 ps after the tree, a miss).

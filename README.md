@@ -7,24 +7,24 @@ flat block, `l1d`, with 12 SRAM macros (8 data, 4 tag), built for 850 MHz (1.176
 SS corner of ASAP7 with OpenROAD-flow-scripts and the project's own floorplan, power grid,
 clock and repair scripts.
 
-![routed layout, run P7](runs/p7_routed.png)
+![routed layout, run P8](runs/p8_routed.png)
 
 **State: not signed off.** The RTL is frozen at commit a763ee8, and a later RTL change needs a
 reason from a run report, a review finding or a failing test. The outline was fixed at RTL
 freeze at 1.5:1 from the synthesized area (die 146.880 x 220.320 um, core 142.560 x 216.000
-um, 53.7% at the start). Run P7 built the block from an empty build folder to GDS; its whole
-`signoff run` failed only on 1,648 V8 spacing markers in the power grid. With the grid's
-colliding via arrays removed in the flow's final step (run P7v, made from P7's database by
-the steps that `make gds` now ends with), the whole `signoff run` gave `SIGNOFF PASS` (28
-checks passed). Two of the project's own checks still miss, clock skew (83.8 ps at SS against 80 ps) and the clock-tree stage margin on the fitted layer
-RC (+42.5 ps against +58.8 ps), so the block is not signed off. Both stand in
-`signoff/pending` with their figures and causes, and in the table below.
+um, 53.7% at the start). Run P8 built the block with `make signoff` in a fresh clone, from an
+empty build folder to GDS, with the flow estimating parasitics on its own fitted layer RC. Its
+whole `signoff run` passed every check but one: 10 pins on two nets driven by scan flops are
+over the kit's 320 ps slew limit at SS (380 ps at worst). Every own check passed on P8,
+including clock skew (57.7 ps) and the stage margins. The ECO round, which now repairs slew on
+extracted parasitics, is now part of `make signoff`, but its run on P8 (P8e) had not been
+signed off when this was written. The two slew rows stand in `signoff/pending`, and the
+block is not signed off.
 
 ## Targets and results
 
-Figures come from runs P7 and P7v (flow of commit fdcdcfe plus the via fix, RTL of commit
-a763ee8) unless the source says otherwise. P7v is P7's database with the grid via fix, so
-its timing, skew and margins are P7's.
+Figures come from run P8 (flow of commit 1381c38, RTL of commit a763ee8) unless the source
+says otherwise.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
@@ -36,20 +36,21 @@ its timing, skew and margins are P7's.
 | Coverage | 90% lines and branches | 100% and 100% | `signoff` coverage, in CI |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | `signoff` mutants, in CI |
 | Size | about 48,000 cells | 31,401 after synthesis (29,425 without buffers and ties), 6,971 registers | `signoff` size |
-| Setup WNS after placement | at least +117.6 ps | +139.9 ps in the flow's session (kit's layer RC); +118.7 ps on the fitted layer RC | flow log; `scripts/stage_margins.py` |
-| Setup WNS after clock tree | at least +58.8 ps | +62.8 ps in the flow's session (kit's layer RC); +42.5 ps on the fitted layer RC, a miss | flow log; `scripts/stage_margins.py` |
-| Setup WNS routed, extracted | 0 or better | +54.0 ps at SS (`gather_addr[15]` to a gathering-queue clock gate) | `signoff` slack |
-| Hold | 0 or better, FF and SS | +4.5 ps at FF, +30.6 ps at SS | `signoff` slack |
-| Skew | 80 ps | 83.8 ps at SS, 60.4 ps at FF over 6,971 registers and 16 macro clock pins, a miss | `scripts/clock_skew.py` |
-| Vt mix | SLVT at most 35% of cells | 0% (42,413 LVT cells) | `scripts/vt_mix.py` |
-| Outline | 1.5:1, long side west, from 53% | die 146.880 x 220.320 um (1.500), core 142.560 x 216.000 um, 53.7% at the start, 56.0% placed | `scripts/outline.py` |
+| Setup WNS after placement | at least +117.6 ps | +150.1 ps | `scripts/stage_margins.py` (flow session +151.0 ps) |
+| Setup WNS after clock tree | at least +58.8 ps | +61.8 ps | `scripts/stage_margins.py` (flow session the same) |
+| Setup WNS routed, extracted | 0 or better | +69.5 ps at SS (`gather_addr[22]` to a gathering-queue clock gate) | `signoff` slack |
+| Hold | 0 or better, FF and SS | +5.3 ps at FF, +15.7 ps at SS | `signoff` slack |
+| Slew | the kit's 320 ps | 380 ps at SS on 10 pins, a miss (pending) | `signoff` electrical |
+| Skew | 80 ps | 57.7 ps at SS, 49.8 ps at FF over 6,971 registers and 16 macro clock pins | `scripts/clock_skew.py` |
+| Vt mix | SLVT at most 35% of cells | 0% (41,542 LVT cells) | `scripts/vt_mix.py` |
+| Outline | 1.5:1, long side west, from 53% | die 146.880 x 220.320 um (1.500), core 142.560 x 216.000 um, 53.7% at the start, 56.1% placed | `scripts/outline.py` |
 | Static IR drop | 3% per rail | 2.41% VDD, 1.88% VSS (macro power from the specification, an estimate) | `signoff` ir |
-| Power | none | 88.5 mW on the workload at TT | `signoff` power |
-| RC correlation | 5% mean, 10% worst, 200 worst endpoints | 2.12% and 6.02% | `scripts/rc_correlation.py` |
-| DRC | no class beyond a stock block's | none beyond a stock block's on P7v (P7: 1,648 V8 spacing markers) | `signoff` drc |
+| Power | none | 88.6 mW on the workload at TT | `signoff` power |
+| RC correlation | 5% mean, 10% worst, 200 worst endpoints | 1.04% and 5.03% with the flow's estimate, 1.82% and 6.27% with a fresh fit | `scripts/rc_correlation.py` |
+| DRC | no class beyond a stock block's | none beyond a stock block's | `signoff` drc |
 | LVS, routing | clean | pass, 0 opens, 0 shorts | `signoff` lvs, routing |
 | Scan | 8 chains, shift through each | 871 or 872 flops a chain, every bit right | `scripts/scan_shift_sim.py` |
-| Four-state reset | no control output unknown after reset | pass | `scripts/four_state_reset.py` |
+| Four-state reset | no control output unknown after reset | pass on the RTL | `scripts/four_state_reset.py` |
 
 The planned size of 48,000 cells was an estimate. With `TLB_ENTRIES` at 20, the top of its
 range and the value nearest the plan, synthesis gives 31,401 cells (4,369 um2 of standard
@@ -97,9 +98,9 @@ model's tests.
 
 | Target | What it does |
 |---|---|
-| `make signoff` | rebuilds the block from a clean checkout to GDS, runs `signoff`, the own checks and the views; the ECO round is not part of it yet, since its first run (P7e) was stopped in detailed routing |
+| `make signoff` | rebuilds the block from a clean checkout to GDS, runs the ECO round, then `signoff`, the own checks and the views on the ECO round's database |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | one stage of the flow, saving its database |
-| `make eco` | the scripted ECO round on the routed database (macro clock buffers, setup and hold repair), finished as the flow variant `eco` |
+| `make eco` | the scripted ECO round on the routed database (macro clock buffers, slew, setup and hold repair), finished as the flow variant `eco` |
 | `make checks` | Vt mix, skew, stage margins, RC correlation, scan shift, four-state reset, outline |
 | `make views` | the hand-off views: GDS, LEF, Liberty at SS and FF, netlists, SPEF and SDC |
 | `make model` | the Murphi models (outside CI, about five minutes) |
