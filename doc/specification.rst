@@ -539,12 +539,14 @@ drives both pins of a tag macro takes about 90 ps at SS. In run P6 that left
 the tag macro of way 0 62 ps after the registers' mean. The balancing buffer in
 front of each macro is therefore sized among the clock buffers (BUFx4 to
 BUFx24) to bring the macro's mean arrival nearest the registers' mean, after
-the tree and again in the ECO round on extracted parasitics. In the ECO round
-a macro that is more than 20 ps early behind the slowest size also gets one
-more BUFx4 in front of its pins. After the tree the placement estimate puts the
-long clock wires to the far data macros too slow to add delay on them: in run
-P7 it placed the data macros of ways 2 and 3 within 8 ps of the registers'
-mean, and global-route parasitics about 50 ps before it.
+the tree and again in the ECO round on extracted parasitics. A macro that is
+more than 20 ps early behind the slowest size also gets one more BUFx4 in front
+of its pins. Both steps rest on the estimate of the long clock wires to the far
+data macros, which is why clock wires are estimated with M5's values (Layer RC
+below). In run P7, estimated with the mean clock wire, the data macros of ways
+2 and 3 were placed within 8 ps of the registers' mean and arrived 51 to 56 ps
+before it once extracted. In run P8 every macro was within 12 ps of the mean
+after routing.
 
 A clock gate's clock arrives about 100 ps ahead of the clock of the registers
 below it, so its enable has about 100 ps less than a path between registers.

@@ -47,7 +47,8 @@ Every script also fails on a missing file, for example
 
 Results on our own design, run P8 unless stated:
 
-* ``four_state_reset`` passes on the RTL (``make checks`` runs it on the RTL only).
+* ``four_state_reset`` passes on the RTL (``make checks``) and on P8's synthesized netlist
+  (``--netlist``, run by hand).
 * ``vt_mix`` passes: every one of the 41,542 standard cells is LVT.
 * ``scan_shift_sim`` passes on the routed netlist: 8 chains of 871 or 872, every bit right
   over 1,745 shift cycles at 10 ns.
