@@ -73,6 +73,7 @@ eco: $(PLATFORM_CONFIG)
 		ECO_ODB=$(abspath $(ECO_ODB)) ECO_SPEF=$(ECO_RESULTS)/eco_in.spef ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb
 	cp $(basename $(ECO_ODB)).sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(basename $(ECO_ODB)).sdc $(ECO_RESULTS)/6_final.sdc
 	cp $(dir $(ECO_ODB))1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
 
 flow-clean:

@@ -128,4 +128,15 @@ resized one cell (163 cells, 321 nets routed again). Detailed routing took 162 m
 went from 855 markers after its first pass to 367, 364, 81 and 0. The ORFS run then stopped
 after the database was written, because ``flow/eco.tcl`` was edited while it ran and the
 tool read the changed file's tail; the final report and GDS steps were run by hand on the
-written database.
+written database. The ECO target did not copy the SDC to ``6_final.sdc``, which the own
+checks read, and now does. On P7e's extracted parasitics the own skew script read:
+
+.. code-block:: text
+
+   corner   registers macro pins   min ps  mean ps   max ps  skew ps  result
+   slow          6971         16    338.1    370.6    398.5     60.4  met
+   fast          6971         16    211.9    233.1    256.3     44.5  met
+
+So the ECO round alone took P7's skew from 83.8 to 60.4 ps at SS, with every data macro
+within 10 ps of the registers' mean. P7e was not signed off. P7's clock-tree stage margin
+miss is not changed by an ECO round.
