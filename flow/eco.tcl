@@ -69,6 +69,45 @@ foreach inst $changed {
     }
   }
 }
+set changed_nets [dict size $nets]
+
+# A pin beside a new or moved cell can lose every access point to the old
+# wires around it. In run P8e the router stopped with DRT-1231 on such a pin,
+# on a net that the round had not touched, so the nets of every cell within
+# 2 um and one row of a changed cell are routed again as well.
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+set reach [expr {2 * $units}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set near {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  set row [expr {[$box yMin] / $row_height}]
+  foreach r [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+    dict lappend near $r [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set row [expr {[$box yMin] / $row_height}]
+  if {![dict exists $near $row]} {
+    continue
+  }
+  foreach span [dict get $near $row] {
+    if {[$box xMax] >= [lindex $span 0] && [$box xMin] <= [lindex $span 1]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+          dict set nets [$net getName] $net
+        }
+      }
+      break
+    }
+  }
+}
+
 dict for {name net} $nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -77,7 +116,7 @@ dict for {name net} $nets {
 # The routed nets count as used capacity, so the few nets routed again may
 # report congestion that the detailed router still resolves.
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-puts "ECO: [llength $changed] new or resized cells, [dict size $nets] nets routed again"
+puts "ECO: [llength $changed] new or resized cells, $changed_nets of their nets and [expr {[dict size $nets] - $changed_nets}] nets beside them routed again"
 
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)

@@ -24,12 +24,14 @@ P7v     sign-off         +54.0      0          +4.5      0           0      6,09
 P7e     ECO, stopped     n/a        n/a        n/a       n/a         694    n/a          p7_fixed_outline.rst
 P7e     ECO, GDS         n/a        n/a        n/a       n/a         0      n/a          p8_flow_rc.rst
 P8      sign-off         +69.5      0          +5.3      0           0      6,042        p8_flow_rc.rst
+P8e     ECO, stopped     n/a        n/a        n/a       n/a         393    n/a          p8_flow_rc.rst
 ======  ===============  =========  =========  ========  ==========  =====  ===========  ============================
 
 P6s, P7, P7v and P8 are whole ``signoff run`` results: setup at SS and hold at FF on extracted
 parasitics, and the DRC count of the sign-off deck (on 69 of 345 windows). Runs up to P6 give
 the flow's own figures and the router's markers. P8 failed sign-off only on 10 pins over the
-slew limit, which the ECO round repairs. The second P7e row is the ECO round run again to its
+slew limit, which the ECO round repairs; its ECO round (P8e) stopped in detailed routing with
+DRT-1231. The second P7e row is the ECO round run again to its
 end, with the router's markers.
 
 The stage margins of the specification are +117.6 ps after placement, +58.8 ps after clock

@@ -103,6 +103,28 @@ stock block's), LVS, routing, IR drop 2.41% on VDD and 1.88% on VSS at the tag m
 3, and 88.6 mW on the workload at TT. The lock check had nothing to compare in the clone,
 since it has no locked limits beside it.
 
+P8e: the ECO round on P8, stopped
+=================================
+
+``make eco`` on P8's database, with the ECO round of commit b725db9, first found every macro
+within 11 ps of the registers' mean on extracted parasitics and added no clock buffer. Slew
+repair found 9 nets over the limit less its 10% margin, inserted 16 buffers on them and
+resized 2 cells, and hold repair added 137 buffers (the flow's own view, with its 15 ps
+margin): 194 new or resized cells and 378 nets to route again. Detailed routing went from
+960 markers after its first pass to 393 after its second, and 6 minutes into the third
+(83 minutes after the round began) it stopped:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_gather_queue.entry\[2\].data_q\[54\]$_DFFE_PP_/D does not have access point
+
+That pin's net was not among the 378. The router computes access points again for the cells
+around the change, and a pin boxed in by the old wires of its neighbours can be left with
+none. The ECO round now also routes again the signal nets of every cell within 2 um and one
+row of a changed cell. On P7's database that step added 4,632 nets to the 323 of the changed
+cells (the round up to global routing was run to check it). The round has not yet been run
+through detailed routing with it, so P8e is unchecked and the slew rows stay pending.
+
 Own checks on this database
 ===========================
 

@@ -17,9 +17,10 @@ empty build folder to GDS, with the flow estimating parasitics on its own fitted
 whole `signoff run` passed every check but one: 10 pins on two nets driven by scan flops are
 over the kit's 320 ps slew limit at SS (380 ps at worst). Every own check passed on P8,
 including clock skew (57.7 ps) and the stage margins. The ECO round, which now repairs slew on
-extracted parasitics, is now part of `make signoff`, but its run on P8 (P8e) had not been
-signed off when this was written. The two slew rows stand in `signoff/pending`, and the
-block is not signed off.
+extracted parasitics, is now part of `make signoff`. Its run on P8 (P8e) stopped in detailed
+routing with DRT-1231 on a pin beside the change. The round now also routes again the nets of
+the cells around each change, which has not yet been run through detailed routing. The two
+slew rows stand in `signoff/pending`, and the block is not signed off.
 
 ## Targets and results
 
