@@ -75,3 +75,8 @@ min = 1000
 [[goal]]
 figure = "bench_store_hits_per_kcycle"
 min = 1000
+
+# outline fixed at RTL freeze from a starting utilization of 53%: die 146.880 x 220.320 um, 1.5:1, long side west
+[[goal]]
+figure = "die_area_um2"
+max = 32361
