@@ -32,11 +32,14 @@ ci-model:
 
 # Whole build from a clean checkout to GDS and through the ECO round, then sign-off,
 # the block's own checks and the views, all on the ECO round's database.
+# A failed sign-off run still gives the own checks and the views before make fails.
 signoff: gds
 	$(MAKE) eco
-	$(MAKE) signoff-run
-	$(MAKE) checks CHECK_ROUTED=$(ECO_RESULTS)/6_final.odb
-	$(MAKE) views VIEWS_ODB=$(ECO_RESULTS)/6_final.odb VIEWS_GDS=$(ECO_RESULTS)/6_final.gds
+	status=0; \
+	$(MAKE) signoff-run || status=1; \
+	$(MAKE) checks CHECK_ROUTED=$(ECO_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) views VIEWS_ODB=$(ECO_RESULTS)/6_final.odb VIEWS_GDS=$(ECO_RESULTS)/6_final.gds || status=1; \
+	exit $$status
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_RESULTS ?= $(ECO_RESULTS)

@@ -49,15 +49,19 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
-# Slew and load repair aim 10% inside the limits, because the estimate read
-# two 100 um nets under the kit's 320 ps that extraction put at 380 ps (run P8).
-export SLEW_MARGIN = 10
-export CAP_MARGIN = 10
+# Slew and load repair aim inside the limits by the error of the estimate. On run
+# P8's routed database the extracted slew was up to 1.41 times the global-route
+# estimate (median 1.09 on pins above 200 ps), mostly on long M5 to M7 runs whose
+# wire capacitance extraction put 20 to 25% higher, so repair aims at 70% of the
+# slew limit and 80% of the load limit.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export PLACE_SETUP_MARGIN = 150
 
 # clock tree and repair
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_constraints.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export SETUP_SLACK_MARGIN = 60

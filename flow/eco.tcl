@@ -2,8 +2,8 @@
 
 # Inputs: ECO_ODB (routed database), ECO_SPEF (its extracted parasitics; the kit
 # has one set of extraction rules, used at both corners), ECO_OUT (database
-# written). Only new and resized cells move; the rest stay LOCKED around
-# legalization.
+# written when something is repaired) and ECO_UNCHANGED (a file written instead
+# when nothing fails, so that the database is left as it is).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design [file tail $::env(ECO_ODB)] [file rootname [file tail $::env(ECO_ODB)]].sdc
 set ::clock_tree_built 1
@@ -11,34 +11,46 @@ read_sdc $::env(TIMING_SDC)
 read_spef -corner slow $::env(ECO_SPEF)
 read_spef -corner fast $::env(ECO_SPEF)
 
-set block [ord::get_db_block]
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+# what fails against the limits
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+set slew [sta::max_slew_violation_count]
+set capacitance [sta::max_capacitance_violation_count]
+set fanout [sta::max_fanout_violation_count]
+puts [format "ECO: setup WNS %.1f ps, hold WNS %.1f ps, %d slew, %d capacitance and %d fanout violations" \
+  $setup $hold $slew $capacitance $fanout]
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+if {$setup >= 0 && $hold >= 0 && $slew + $capacitance + $fanout == 0} {
+  puts "ECO: nothing fails on extracted parasitics, so the database is left as it is"
+  set marker [open $::env(ECO_UNCHANGED) w]
+  puts $marker "nothing to repair: setup WNS $setup ps, hold WNS $hold ps, no electrical violation"
+  close $marker
+  exit
+}
 
 # state before the round
+set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# macro clock pins against the registers, on extracted parasitics
-set ::macro_clock_insert 1
-source [file join [file dirname [info script]] macro_clock.tcl]
 remove_fillers
-
-# routing layers and adjustments as in the flow
 source [file join [file dirname [info script]] route_layers.tcl]
 global_route -start_incremental
 
-# Slew on extracted wires. In run P8 two scan flops (SDFHx1) drove about
-# 100 um of wire each, 380 ps at the far pin against the kit's 320 ps,
-# though the estimate at global route had met the limit.
-repair_design_helper
-repair_timing_helper -setup
-unset_dont_use $::env(HOLD_CELLS)
-repair_timing_helper -hold
-set_dont_use $::env(DONT_USE_CELLS)
+# Repair works to the limits themselves, so that only what fails is changed.
+if {$slew + $capacitance + $fanout > 0} {
+  repair_design -slew_margin 0 -cap_margin 0
+}
+if {$setup < 0} {
+  repair_timing -setup -setup_margin 0
+}
+if {$hold < 0} {
+  unset_dont_use $::env(HOLD_CELLS)
+  repair_timing -hold -hold_margin 0
+  set_dont_use $::env(DONT_USE_CELLS)
+}
 
 # cells that kept their master stay where they are
 set changed {}
@@ -59,7 +71,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# wires of every net on a new or resized cell are routed again
+# nets on new or resized cells are routed again
 set nets {}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
@@ -69,45 +81,6 @@ foreach inst $changed {
     }
   }
 }
-set changed_nets [dict size $nets]
-
-# A pin beside a new or moved cell can lose every access point to the old
-# wires around it. In run P8e the router stopped with DRT-1231 on such a pin,
-# on a net that the round had not touched, so the nets of every cell within
-# 2 um and one row of a changed cell are routed again as well.
-set units [[ord::get_db_tech] getDbUnitsPerMicron]
-set reach [expr {2 * $units}]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set near {}
-foreach inst $changed {
-  set box [$inst getBBox]
-  set row [expr {[$box yMin] / $row_height}]
-  foreach r [list [expr {$row - 1}] $row [expr {$row + 1}]] {
-    dict lappend near $r [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
-  }
-}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set row [expr {[$box yMin] / $row_height}]
-  if {![dict exists $near $row]} {
-    continue
-  }
-  foreach span [dict get $near $row] {
-    if {[$box xMax] >= [lindex $span 0] && [$box xMin] <= [lindex $span 1]} {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
-          dict set nets [$net getName] $net
-        }
-      }
-      break
-    }
-  }
-}
-
 dict for {name net} $nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -116,9 +89,68 @@ dict for {name net} $nets {
 # The routed nets count as used capacity, so the few nets routed again may
 # report congestion that the detailed router still resolves.
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-puts "ECO: [llength $changed] new or resized cells, $changed_nets of their nets and [expr {[dict size $nets] - $changed_nets}] nets beside them routed again"
+puts "ECO: [llength $changed] new or resized cells, [dict size $nets] nets to route"
 
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+# The detailed router works over the whole die and would route every net again.
+# Every other routed net is therefore held as special wiring of its own shapes,
+# which the router keeps as fixed, and its own wiring is restored afterwards.
+# Pin access is found first with every net as it is, because the router
+# crashes when it writes access points back to pins of special nets.
+pin_access
+set held {}
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL" || [dict exists $nets [$net getName]]} {
+    continue
+  }
+  set special [odb::dbSWire_create $net ROUTED]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      set box [$shape getBox]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set origin [$via getBBox]
+        odb::dbSBox_create $special $via [expr {[$box xMin] - [$origin xMin]}] \
+          [expr {[$box yMin] - [$origin yMin]}] NONE
+      } else {
+        odb::dbSBox_create $special [$shape getTechLayer] [$box xMin] [$box yMin] \
+          [$box xMax] [$box yMax] NONE
+      }
+    }
+  }
+  $net setSpecial
+  $net clearGuides
+  lappend held $net
+}
+puts "ECO: [llength $held] routed nets held as fixed wiring"
+
+detailed_route -no_pin_access -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+
+foreach net $held {
+  foreach special [$net getSWires] {
+    odb::dbSWire_destroy $special
+  }
+  $net clearSpecial
+}
+set unrouted 0
+dict for {name net} $nets {
+  if {[$net getWire] eq "NULL"} {
+    puts "ECO: $name has no wiring"
+    incr unrouted
+  }
+}
+if {$unrouted} {
+  error "eco.tcl: $unrouted nets were not routed"
+}
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 write_db $::env(ECO_OUT)

@@ -18,6 +18,20 @@ if {$mode eq "shift"} {
 }
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Sign-off sets clock_tree_built. A flow session decides it from the database:
+# the tree is built once the clock port drives no register, clock gate or macro.
+if {![info exists ::clock_tree_built] && [info commands ::ord::get_db_block] ne ""
+    && [ord::get_db_block] ne "NULL"} {
+  set ::clock_tree_built 1
+  foreach iterm [[[[ord::get_db_block] findBTerm clk] getNet] getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isSequential] || [$master isBlock]} {
+      set ::clock_tree_built 0
+      break
+    }
+  }
+}
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [get_clocks clk]
 }

@@ -3,13 +3,14 @@
 CHECK_RESULTS ?= $(if $(FLOW_RESULTS),$(FLOW_RESULTS),build/flow/results/asap7/l1d/base)
 CHECK_PLACED ?= $(CHECK_RESULTS)/3_place.odb
 CHECK_ROUTED ?= $(CHECK_RESULTS)/6_final.odb
+CHECK_NETLIST ?= $(dir $(CHECK_ROUTED))6_final.v
 CHECK_RC ?= $(firstword $(wildcard flow/parasitics.tcl) $(FLOW_HOME)/platforms/asap7/setRC.tcl)
 
-.PHONY: checks check-vt check-skew check-margins check-rc check-scan check-reset check-outline
+.PHONY: checks check-vt check-skew check-margins check-rc check-scan check-reset check-reset-netlist check-outline
 
 # each check runs up to four threads, so they run one after another
 checks:
-	$(MAKE) -k check-reset check-vt check-outline check-scan check-skew check-margins check-rc
+	$(MAKE) -k check-reset check-reset-netlist check-vt check-outline check-scan check-skew check-margins check-rc
 
 check-vt:
 	python3 scripts/vt_mix.py $(CHECK_ROUTED)
@@ -30,6 +31,9 @@ check-scan:
 
 check-reset:
 	python3 scripts/four_state_reset.py
+
+check-reset-netlist:
+	python3 scripts/four_state_reset.py --netlist $(CHECK_NETLIST)
 
 check-outline:
 	python3 scripts/outline.py $(CHECK_PLACED) --netlist $(CHECK_RESULTS)/1_2_yosys.v

@@ -36,7 +36,7 @@ def main():
     source.add_argument("--rtl", type=Path, nargs="+", help="simulate these RTL files instead of the design's")
     args = parser.parse_args()
 
-    out = checklib.BUILD / NAME
+    out = checklib.BUILD / (f"{NAME}_netlist" if args.netlist else NAME)
     out.mkdir(parents=True, exist_ok=True)
     command = ["iverilog", "-g2012", "-o", str(out / "four_state.vvp"), "-s", "four_state_reset_tb"]
     try:
