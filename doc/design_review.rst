@@ -15,12 +15,17 @@ is safe.
 A row stays open until every run that covers it exists and passes. The runs are
 the testbench's twelve runs, named by their plusargs. Each case named below is a
 directed case of its run as listed in ``tests/cases/directed_cases.txt``, and
-the checks that every run makes on every request (data and pointer tag, L2
-write order, latency, ready, reset and credits) apply to it as well. The states
-are those of ``signoff run signoff/l1d.toml --only design,bench`` on the frozen
-RTL, in which the design checks and all twelve runs passed. The model results
-are those given in the specification's Model checking section. Port timing has
-not been run yet.
+the checks that every run makes on every request (data and pointer tag, L2 write
+order, latency, ready, reset and credits) apply to it as well. The states are
+those of ``signoff run signoff/l1d.toml --only design,bench`` on the frozen RTL,
+in which the design checks and all twelve runs passed, and of the whole sign-off
+of run P8, in which all twelve runs passed again on the RTL, on the synthesized
+netlist and on the final netlist. The model results are those given in the
+specification's Model checking section. Port timing was run in the sign-off of
+run P8, routed and with extracted parasitics. Every port path met its budget at
+SS and FF in both modes, the closest being ``rst_n`` to a clock gate enable
+(+71.5 ps setup at SS) and ``lsu_req_op[1]`` to the request queue (+5.3 ps hold
+at FF), and every output port had at least +275 ps of setup at SS.
 
 First review
 ============

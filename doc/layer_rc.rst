@@ -1,0 +1,246 @@
+==============================================
+Zumbrota-L1D layer RC and correlation report
+==============================================
+
+Before extraction, every wire of the block is estimated from a resistance and a
+capacitance per micron of each routing layer and a resistance per via. The kit
+ships such values, fitted to other designs. We fit our own to OpenRCX extraction
+of a routed run of this block, because the block's wire runs differently: a
+third of it on M3, nearly a third on M5, and long buses over the macros. The
+flow uses these values for placement, the clock tree and every repair before
+extraction, and the project's own checks use them for the placed and clock-tree
+databases. Extraction itself, in the flow's final report, in the own checks and
+in sign-off, always uses the kit's extraction rules unchanged.
+
+The values in use were fitted to run P7. They are judged here on run P8, a
+later full build that used them in every stage before extraction, so the run
+that the figures below come from is not the run that the values were fitted
+on.
+
+Values
+======
+
+``flow/layer_rc.tcl`` holds the fit script's output for run P7, with a first
+line that names the run. ``flow/parasitics.tcl`` sources it and then sets the
+clock wire (see Clock wires). Resistances are in ohm/um and capacitances in
+fF/um. "Kit" is the kit's ``setRC.tcl``.
+
+=====  ===========  ===========  ==========  ==========  ===============
+Layer  R, used      R, kit       C, used     C, kit      Source
+=====  ===========  ===========  ==========  ==========  ===============
+M1     70.42        70.42        0           0           kit, no wire
+M2     29.74        46.23        0.1749      0.1845      fit
+M3     31.29        36.33        0.1573      0.1540      fit
+M4     18.01        20.31        0.1720      0.1894      fit
+M5     19.00        19.30        0.1799      0.1716      fit
+M6     11.93        11.86        0.1492      0.1761      fit
+M7     12.52        12.53        0.1835      0.1470      fit
+=====  ===========  ===========  ==========  ==========  ===============
+
+=====  ===========  ===========  ===============================
+Via    R (ohm)      R, kit       Source
+=====  ===========  ===========  ===============================
+V1     17.37        17.2         fit
+V2     17.76        17.2         fit
+V3     17.68        17.2         fit
+V4     12.12        11.8         fit
+V5     11.80        11.8         kit, under 2% of the cuts
+V6     8.20         8.2          kit, under 2% of the cuts
+V7     8.20         8.2          kit, no signal via
+V8     6.30         6.3          kit, no signal via
+=====  ===========  ===========  ===============================
+
+The kit gives M1 a capacitance of 1e-10 fF/um, and so do we. No signal is routed
+on M1 in this block.
+
+Placement estimates do not know the layers yet, so they use one wire for all
+signal nets and one for all clock nets:
+
+============  ===========  ===========  ==========  ==========
+Wire          R, used      R, kit       C, used     C, kit
+============  ===========  ===========  ==========  ==========
+signal        40.58        32.32        0.1727      0.1733
+clock         19.00 (M5)   51.40        0.1799      0.1445
+============  ===========  ===========  ==========  ==========
+
+The signal wire is a quarter more resistive than the kit's, although our layer
+values are mostly lower. The difference is in the vias. Our nets have about one
+via per micron of wire, and on run P8 the vias made up 41% of the extracted
+resistance, which the signal wire spreads over the Steiner length.
+
+How the values are fitted
+=========================
+
+``scripts/rc_correlation.py`` (``make check-rc``) fits a routed database in
+three steps.
+
+#. OpenRCX extracts the database with the kit's rules. For every routed signal
+   and clock net, the script records the extracted wire resistance and
+   capacitance, the routed length on each metal layer and the number of vias on
+   each cut layer.
+#. Each net gives one equation: the extracted capacitance is the sum of its
+   lengths times the capacitance per micron of each layer, and the extracted
+   resistance likewise over lengths and vias. The script solves all nets at
+   once by non-negative least squares, one fit for capacitance and one for
+   resistance. A layer with less than 2% of the routed length, or a cut layer
+   with less than 2% of the vias, is not fitted and keeps the kit's value. V7
+   and V8 are not fitted either, since signals stop at M7.
+#. For the placement wires, the same nets are estimated once more with unit
+   resistance and capacitance, which gives each net's Steiner length. The
+   extracted totals over the Steiner lengths, per kind of net, give the signal
+   and clock wires.
+
+On run P8's database the fit covered 42,752 nets with 440,761 um of wire and
+414,578 vias. The lengths show why M1, V5 and V6 keep the kit's values:
+
+=====  ============  =======  ============
+Layer  Length (um)   Share    Vias below
+=====  ============  =======  ============
+M1     0             0%
+M2     49,891        11.3%    117,466 (V1)
+M3     153,005       34.7%    221,880 (V2)
+M4     57,557        13.1%    49,364 (V3)
+M5     130,991       29.7%    18,845 (V4)
+M6     30,700        7.0%     5,860 (V5)
+M7     18,617        4.2%     1,163 (V6)
+=====  ============  =======  ============
+
+The fit is stable from one run to the next. Fitted afresh to run P8, the metal
+resistances move by less than 0.1%, the capacitances by at most 2.5% (M6, 0.1492
+to 0.1530 fF/um) and the via resistances by at most about 3% (V2, 17.76 to 18.30
+ohm). The flow therefore keeps run P7's values.
+
+Clock wires
+===========
+
+``flow/parasitics.tcl`` replaces the fit's clock wire with M5's values
+(``set_wire_rc -clock -layer M5``). The fit's clock wire is a mean over all
+clock nets (45.0 ohm/um in the P7 fit, 45.4 in the P8 fit), and most of those
+are short leaf nets on M2 and M3. The delay that matters for balancing is on the
+trunk nets to the far data macros, 80 to 160 um long, which the router puts on
+M5 to M7. On run P7's final placement the fit's mean clock wire put the clock of
+way 2's data macros at 397 ps, extraction at 319 ps, and M5's values at 341 ps.
+A balancing step tuned to the mean clock wire would delay the macros by the
+wrong amount.
+
+Correlation on run P8
+=====================
+
+The specification holds the estimate to extraction on the arrivals at the 200
+worst setup endpoints: within 5% on average and 10% at worst.
+
+The script times run P8's routed database (``6_final.odb``) at the slow corner
+with propagated clocks, first with the flow's own extraction
+(``6_final.spef``), and takes the 200 endpoints with the least setup slack, each
+endpoint once. It then times the same database again with the placement
+estimate from the values under test and reads the data arrival at those 200
+endpoints. The arrival includes the launching clock, so the comparison covers
+clock and data wires together. The error of an endpoint is the estimated
+arrival less the extracted one, over the extracted one. The mean error is taken
+over the absolute errors, and the signed mean shows the bias.
+
+=================================  ===========  ===========  ============  =======
+Values under test                  Mean error   Worst error  Mean, signed  Result
+=================================  ===========  ===========  ============  =======
+``flow/parasitics.tcl`` (P7 fit)   1.04%        +5.03%       +0.45%        met
+fresh fit to run P8                1.82%        +6.27%       +1.79%        met
+limit                              5%           10%
+=================================  ===========  ===========  ============  =======
+
+The first row is the estimate that the flow used to build run P8, and it is the
+one held to the specification's limits. The second row is a fresh fit to
+P8's own extraction, which keeps the fit's mean clock wire. Its errors lean
+further to the late side, which is what the mean clock wire does on the long
+trunks. On run P7, the run that it was fitted on, the first estimate agreed
+within 0.85% on average and 4.54% at worst.
+
+The report lines of run P8:
+
+.. code-block:: text
+
+   Layer RC under test: flow/parasitics.tcl
+   Arrivals at the 200 worst setup endpoints, slow corner, placement estimate against OpenRCX extraction of 6_final.odb
+     mean |error| 1.04% (limit 5%), worst +5.03% at u_data_way3_bank1.u_ram/we_in (limit 10%), mean +0.45%
+
+The 200 endpoints have an extracted slack of +66.5 to +156.8 ps. Only one of
+them is estimated more than 5% off. The endpoints with the largest errors are
+the data macro inputs of ways 2 and 3, at the east end of the block, where the
+request address and write strobes arrive over the longest wires:
+
+.. list-table:: Largest errors of the flow's estimate, run P8 (arrivals in ps)
+   :header-rows: 1
+
+   * - Endpoint
+     - Extracted
+     - Estimated
+     - Error
+     - Fresh fit
+     - Slack
+   * - ``u_data_way3_bank1.u_ram/we_in``
+     - 1,266.1
+     - 1,329.8
+     - +5.03%
+     - +6.27%
+     - +151.2
+   * - ``u_data_way3_bank1.u_ram/addr_in[4]``
+     - 1,274.5
+     - 1,324.2
+     - +3.90%
+     - +5.13%
+     - +142.8
+   * - ``u_data_way3_bank1.u_ram/addr_in[5]``
+     - 1,278.4
+     - 1,328.2
+     - +3.90%
+     - +4.82%
+     - +138.9
+   * - ``u_data_way3_bank1.u_ram/addr_in[2]``
+     - 1,268.0
+     - 1,312.7
+     - +3.52%
+     - +4.46%
+     - +149.4
+   * - ``u_data_way2_bank1.u_ram/we_in``
+     - 1,277.2
+     - 1,320.1
+     - +3.36%
+     - +4.59%
+     - +140.8
+   * - ``u_data_way3_bank0.u_ram/we_in``
+     - 1,269.5
+     - 1,311.1
+     - +3.27%
+     - +4.50%
+     - +147.4
+   * - ``u_gather_queue.entry[2].u_gate.u_icg/ENA``
+     - 1,160.7
+     - 1,198.5
+     - +3.26%
+     - +5.41%
+     - +105.5
+   * - ``u_pipeline.lsu_req_ready$_SDFF_PN0_/D``
+     - 1,357.2
+     - 1,400.2
+     - +3.17%
+     - +4.32%
+     - +101.7
+
+The slack column is the extracted setup slack. The estimate errs late on these
+endpoints, so it is pessimistic where it errs most. On the endpoints with the
+least slack it is close: the worst endpoint (the clock gate enable of
+``u_l2_port.u_write_gate``, +66.5 ps extracted) is estimated 0.39% early.
+
+What this does not cover
+========================
+
+The correlation is made at the slow corner only, and on data arrivals, not on
+slews or on hold. The kit has one set of extraction rules, so there is no
+separate best and worst extraction to compare. The estimate is taken on the
+routed placement, so the figures judge the wire model alone and not the changes
+that the later stages make to the placement. Arrivals at the data macros rest on
+a typical-only macro timing model and are estimates.
+
+The figures are those of ``make check-rc`` on run P8's database, in
+``build/checks/rc_correlation_flow`` (the flow's estimate) and
+``build/checks/rc_correlation`` (the fresh fit). A new run gives new figures in
+the same form.
