@@ -264,8 +264,10 @@ free cycles of the bank are those in which ready is low, so the stream settles
 at one store per two cycles without a single replay. Without the rule, load
 hits to that bank could keep it read in every cycle, the buffer could never
 drain and a store waiting for an entry would starve. Consecutive streams never
-trigger it. The queue itself cannot fill in practice, but ready also requires
-room for one more entry.
+trigger it. Ready also requires room for one more entry in the request queue.
+The count keeps an entry until the head passes it, so after a replay the room
+test alone can hold ready low for a cycle (326 cycles over the twelve bench
+runs, counted by a probe in a copy of the RTL).
 
 Loads
 -----
@@ -532,7 +534,10 @@ repair. It treats the registers below each clock gate, the ungated registers
 and each macro as a group, and delays every early group with BUFx4 clock
 buffers where its own part of the tree starts, until its mean arrival is within
 15 ps of the latest group's. For a gated group the buffers go ahead of the
-gate, so the gate's enable keeps its timing.
+gate, so the gate's enable keeps its timing. The latest group is taken once,
+before the first buffer, and a buffered group can end later than it. In run P8
+the step added 59 buffers in 4 rounds and left the group means within 30.7 ps
+of each other.
 
 A macro clock pin loads its balancing buffer with about 25 fF, and a BUFx4 that
 drives both pins of a tag macro takes about 90 ps at SS. In run P6 that left
@@ -552,6 +557,120 @@ A clock gate's clock arrives about 100 ps ahead of the clock of the registers
 below it, so its enable has about 100 ps less than a path between registers.
 An enable should therefore come straight from a register or through a few gates
 after one.
+
+Technology set-up
+=================
+
+The flow does not read the installed ASAP7 platform directly.
+``flow/platform.py`` builds the block's own platform in ``build/platform/asap7``
+from the installed kit (``make platform``, which every flow target runs first in
+a clean build and again whenever the script or a cell list changes). Every file
+of the kit is linked there unchanged, except ``config.mk``, which is the kit's
+with three settings replaced and three added, and ``setRC.tcl``, which is
+written anew. The block's own choices are the three cell lists in
+``flow/cells``. The set-up may only remove or tighten. The table gives each item
+and its reason, and the notes below it say where an item does more than that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 28 32
+
+   * - Item
+     - Kit
+     - Block
+     - Reason
+   * - Signal layers (``MAX_ROUTING_LAYER``)
+     - M2 to M7, clocks M4 to M7, as a default
+     - the same, with M7 fixed as the top
+     - M8 and M9 carry the power grid. The top layer is written so that no
+       command line can raise it, and the script stops if the kit's top layer
+       is below M7, where M7 would raise it.
+   * - Cells that no tool may choose (``DONT_USE_CELLS``)
+     - ``*x1p*``, ``*xp*``, ``SDF*`` and ``ICG*``
+     - the kit's four patterns and eight more (``dont_use.txt``)
+     - flip-flops that the scan swap cannot replace, latches, and delay cells
+       outside hold repair (below)
+   * - Clock tree buffers (``CTS_BUF_LIST``)
+     - not set, so the tree builder may use any buffer
+     - BUFx4, BUFx8, BUFx12f, BUFx16f and BUFx24, LVT
+     - The tree uses only LVT cells of drive 4 and up.
+   * - Clock cells (``clock.txt``, ``CLOCK_CELLS``)
+     - none
+     - 27 LVT buffers, inverters and clock gates of drive 4 and up
+     - The tree buffers above and the macro clock sizing take their cells
+       from this list. The script rejects an entry that is not LVT, drives
+       less than 4 or is on the don't-use list.
+   * - Hold cells (``hold.txt``, ``HOLD_CELLS``)
+     - BUFx2 (``HOLD_BUF_CELL``)
+     - HB1xp67, HB2xp67 and BUFx2
+     - Delay cells are used for hold alone, and only the two smallest, so
+       that delay is added in small steps (Hold).
+   * - Layer RC (``setRC.tcl``)
+     - a fit to four other designs
+     - one line that sources ``flow/parasitics.tcl``
+     - Estimates before extraction use the block's own fit (Layer RC).
+   * - Macros without layout (``GDS_ALLOW_EMPTY``)
+     - ``fakeram.*``
+     - ``fake.*``
+     - The kit has no layout for the regfile macro either.
+
+The patterns that ``dont_use.txt`` adds are these:
+
+- ``DFFHQx4``, ``DFFLQx4``, ``DFFLQN*``, ``DFFASRHQN*`` and ``SDFL*``.
+  The scan swap replaces every ``DFFHQN`` flip-flop with the ``SDFH`` of its
+  drive, and ASAP7's scan flip-flops have an inverted output only. Synthesis
+  therefore gets no flip-flop without such a twin: none with a true output,
+  on the falling edge or with an asynchronous set or reset.
+- ``DHL*`` and ``DLL*``, the latches. The block has none.
+- ``HB*``, the delay cells. Hold repair releases ``hold.txt`` for its own run
+  and sets the don't-use list back at once, after the tree, after global
+  routing and in the ECO round.
+
+The don't-use list keeps the kit's patterns and adds to them. The clock, tree
+and hold lists are sets of the kit's cells, and the script stops on an entry
+that matches no cell of the kit. The top routing layer stays at the kit's own
+M7. These items only narrow what the kit allows. Three more need a closer look,
+and the last two of them widen a default of the kit.
+
+- The kit bars ``SDF*`` and ``ICG*``, and the set-up keeps them barred, so no
+  tool picks either on its own. The block still contains 6,971 SDFHx1 and 46
+  ICGx4 (run P8), because the scan swap places each SDFH by name and the clock
+  gate wrapper instantiates ICGx4, for the full scan and clock gating that the
+  block needs. A don't-use setting does not stop a cell that is named.
+- The kit's ``*xp*`` pattern also bars HB1xp67 and HB2xp67. Hold repair lifts
+  that bar for the cells of ``hold.txt`` alone while it runs. This is the one
+  place where a tool may choose a cell that the kit's list bars, and hold is
+  the one use that the requirements allow delay cells. HB3xp67 and HB4xp67
+  stay barred.
+- ``GDS_ALLOW_EMPTY`` widens the kit's ``fakeram.*`` to ``fake.*``. Neither
+  fake macro has a layout in the kit, and the kit's own setting already lets the
+  data macro stand as an empty cell in the GDS. The wider pattern lets the
+  regfile macro do the same. It applies to the GDS merge alone.
+
+The layer RC file neither removes nor tightens. It changes the estimates that
+placement, the clock tree and repair work from, not a rule or a limit. Every
+extraction, in the flow's final report, in the own checks and in sign-off, uses
+the kit's extraction rules unchanged, so an estimate that is too optimistic
+shows as a miss there. The estimate is also held to extraction on the worst
+setup endpoints (Layer RC). One more value is set outside the platform. The
+kit gives M8 and M9 no resistance, which stops the flow's own final grid report,
+so ``flow/final_rc.tcl`` gives them the extraction rules' values for that report
+alone. Sign-off's grid analysis takes its resistances from the kit, whatever the
+flow sets.
+
+The design settings narrow the kit further. ``ASAP7_USE_VT = LVT`` in
+``flow/config.mk`` reads the LVT libraries only, so no SLVT cell can be placed.
+
+To check these statements we compared the platform that run P8 generated with
+the kit. Its ``config.mk`` differs from the kit's in ``DONT_USE_CELLS``,
+``MAX_ROUTING_LAYER`` and ``GDS_ALLOW_EMPTY`` and adds ``CTS_BUF_LIST``,
+``CLOCK_CELLS`` and ``HOLD_CELLS``, and every other file but ``setRC.tcl`` is a
+link into the kit. The kit's LVT library has five more buffers of drive 4 and
+up (BUFx4f, BUFx5, BUFx6f, BUFx10 and BUFx12), which the clock list leaves out.
+In P8's final netlist every one of the 41,542 standard cells is LVT, and the
+clock nets are driven by BUFx24 (862), BUFx4 (54), BUFx8 (5) and ICGx4 (46)
+alone. The only cells that match a don't-use pattern are the 6,971 SDFHx1, the
+46 ICGx4 and 7,443 HB2xp67 placed by hold repair.
 
 Floorplan
 =========
@@ -651,8 +770,9 @@ that wire runs over macros and channels where no buffer can stand.
 
 All 709 signal pins (690 bus pins and 19 for clock, reset and scan) are on M4
 on the west edge, north to south in the order lsu request, lsu response, clock,
-reset and scan, L2 request, L2 return. Over about 220 um that is one pin per
-0.31 um, or one on every sixth or seventh M4 track.
+reset and scan, L2 request, L2 return. The pin script spreads them evenly over
+the usable M4 tracks of the edge, which puts one pin on every sixth track,
+0.288 um apart (run P8), so the pins take 204 um of the 220 um edge.
 
 Power grid
 ==========
@@ -669,8 +789,8 @@ At pdngen's default pitch the V6 and V8 cuts of the stacks stood 34 and 57 nm
 apart and broke the deck's spacing rules. Because each M8 strap lies on a rail
 of its own net, the M8-M9 array of the upper grid and the rail's M2-M9 stack
 land on the same M9 crossing, and their cuts stand 17 nm apart. The flow's
-final step removes each such array (``flow/pdn_vias.tcl``, 251 of 270 in run
-P7), since the stack already joins the strap to M9 there.
+final step removes each such array (``flow/pdn_vias.tcl``, 251 of 270 in runs
+P7 and P8), since the stack already joins the strap to M9 there.
 
 No M8 strap can cross a macro, whose via stacks take that layer, and the tag
 column cuts the rows between the two data rows off from the west band. Those
@@ -679,9 +799,16 @@ rows reach the rest of the grid only through the M9 pair that stands in the
 tag column, so that one pair crosses the tag macros and the next lands in that
 strip.
 
-The static drop limit is 3% per rail, which is 18.9 mV at 0.63 V. The macros
-alone draw 8 x 4 mW + 4 x 1.5 mW = 38 mW, about 60 mA at 0.63 V. The cell power
-comes from sign-off's power check on the workload run.
+The static drop limit is 3% per rail. Sign-off judges it with the power of the
+workload run at the typical corner, against that corner's 0.70 V supply, so
+the limit is 21.0 mV. At the assumed 4 mW for each data macro and 1.5 mW for
+each tag macro, the macros draw 8 x 4 mW + 4 x 1.5 mW = 38 mW. In run P8
+sign-off counted 88.6 mW in all, 76.5 mW of it in the macros from their Liberty
+views and those figures, and the drop from
+the M9 pins was 16.9 mV (2.41%) on VDD and 13.1 mV (1.88%) on VSS, both worst
+at the tag macro of way 3. The macro power is an estimate, so the drop is one
+too. The share that this leaves for the chip's grid is given in the
+integration notes.
 
 Timing budgets
 ==============
@@ -694,8 +821,10 @@ at SS.
 
 Setup slack must be at least +117.6 ps (10% of the period) after placement,
 +58.8 ps (5%) after clock tree synthesis and zero or better when routed and
-extracted. The placement figure is the one that sizes the logic, so the budgets
-below are the nominal delay that a path may use at placement:
+extracted. Run P8 met all three (+150.1, +61.8 and +69.5 ps), and the
+stage-margin table gives each stage's worst path. The placement figure is the
+one that sizes the logic, so the budgets below are the nominal delay that a
+path may use at placement:
 
     budget = (1,176 - outside - 35 - setup - 117.6 - macro output) / 1.05
 
@@ -752,7 +881,8 @@ Hold repair may insert only HB1 and HB2 delay cells and BUFx2, so that delay is
 added in small steps. With the larger delay cells allowed, the repair put three
 of them (102, 158 and 152 ps at SS) on the path from ``lsu_req_addr`` to a data
 macro's row address, an input with a minimum delay of 0, and that path lost
-nearly all its setup slack.
+nearly all its setup slack. In run P8 hold repair placed 7,443 HB2xp67 and 2
+BUFx2, and no HB1xp67.
 
 Layer RC
 --------
@@ -762,10 +892,10 @@ comes from ``flow/parasitics.tcl``. The generated platform's ``setRC.tcl`` sourc
 it, and so does ``LAYER_PARASITICS_FILE``, because ORFS reads one or the other
 depending on the step. It takes the per-layer resistance and capacitance and the
 signal wire fitted to OpenRCX extraction of a routed run (``flow/layer_rc.tcl``,
-written by ``make check-rc``). The fit takes the routed length of every net on
-each layer and its vias, and solves for the values that reproduce the extracted
-totals. Layers and vias with less than 2% of the length or the cuts keep the
-kit's values.
+written by ``make check-rc``, at present the fit to run P7). The fit takes the
+routed length of every net on each layer and its vias, and solves for the
+values that reproduce the extracted totals. Layers and vias with less than 2%
+of the length or the cuts keep the kit's values.
 
 Clock wires are estimated with M5's fitted values, not with the fit's mean clock
 wire. That mean is dominated by short leaf nets on M2 and M3, but the delay that
@@ -777,19 +907,20 @@ balanced to the wrong figure. With M5's values the estimate reads 341 ps.
 The estimate is held to extraction on the arrivals at the 200 worst setup
 endpoints, within 5% on average and 10% at worst.
 
-=====================  =============  ==========  ==========
-Figure                 Kit's values   Used        Limit
-=====================  =============  ==========  ==========
-signal wire (ohm/um)   32.3           40.6
-clock wire (ohm/um)    51.4           19.0 (M5)
-mean arrival error                    0.85%       5%
-worst arrival error                   4.54%       10%
-=====================  =============  ==========  ==========
+=============================  =============  ==========  ==========
+Figure                         Kit's values   Used        Limit
+=============================  =============  ==========  ==========
+signal wire (ohm/um)           32.3           40.6
+clock wire (ohm/um)            51.4           19.0 (M5)
+mean arrival error, run P8                    1.04%       5%
+worst arrival error, run P8                   +5.03%      10%
+=============================  =============  ==========  ==========
 
-The fitted values and the arrival errors are from run P7's routed database. With
-the fit's mean clock wire in place of M5's, the errors there were 2.12% and
-6.02%. The run record of the latest run gives the correlation of its own
-database.
+The values were fitted to run P7, and the errors are those of run P8, which was
+built with them, so the fit is judged on a run that it was not fitted on. On P7
+itself they were 0.85% and 4.54%. A fresh fit to P8, with the fit's mean clock
+wire in place of M5's, gives 1.82% and 6.27%. The layer RC and correlation
+report gives every layer's values and the endpoints with the largest errors.
 
 Known limitations
 =================
@@ -833,13 +964,56 @@ and each change that the RTL made to the reviewed architecture, with the run and
 case that cover it.
 
 The mutant check draws 30 mutants over all modules and 20 more in control logic.
-On the default draw the bench catches 26 of 30 and 18 of 20. The survivors seen
-over several draws change only what no port can show or what the specification
-leaves free: when a request waiting for a free reload entry wakes up, the
-request queue's room test, the translation buffer's round-robin victim bit 4
-(with 20 entries), a gathering-queue merge flag, and bytes outside the byte
-enables, which L2 ignores. They are listed here as known weaknesses of the
-bench rather than answered with tests.
+On the default draw the bench catches 29 of 30 and 19 of 20 in the function
+sign-off run of the frozen RTL with the current testbench (``signoff run
+signoff/l1d.toml --only lock,design,bench,coverage,mutants``). The same check on
+the testbench before the four cases below were added caught 26 of 30 and 18 of
+20 and left six survivors. Four of them change behaviour that the specification
+fixes, and each now has a directed case that fails on it. The numbers are those
+of the check's report.
+
+===  ======================================  ==============  ====================================
+No.  Mutant                                  Run             Case that catches it
+===  ======================================  ==============  ====================================
+0    A load waiting for its beat in a line   test=streams    Both reloads busy and a load of each
+     being reloaded reads the reload number                  line waiting for its own beat in
+     of the neighbouring queue entry, so it                  neighbouring queue entries, each
+     wakes on the other line's beat and                      answered exactly 5 cycles after its
+     answers late.                                           beat enters.
+10   Entry 2 of the gathering queue stops    test=pipeline   Ten stores to four quadwords while
+     being the youngest of its quadword in                   L2 holds off give exactly five
+     every cycle without an allocation, so                   writes.
+     a later store takes a new entry.
+26   Bit 4 of the translation buffer's       test=translate  A store waiting for its line's
+     victim is inverted where the entry                      reload is reissued as a younger
+     replaced at the install edge drops out                  load's walk installs over the
+     of the match, so a request keeps that                   store's entry.
+     match and takes the new page.
+95   The FM copy of the victim way is        test=pipeline   A miss displaced from FM by a
+     loaded in every cycle, so an                            critical beat, then two more misses
+     allocation held in FM by a critical                     in its set.
+     beat makes the sibling way the most
+     recent.
+===  ======================================  ==============  ====================================
+
+Two survivors remain. Mutant 21 compares the request queue's count with 5
+instead of 4 in the room test. The count keeps an entry until the head pointer
+passes it, so after a replay the room test alone can hold ``lsu_req_ready`` low
+for a cycle. A probe in a copy of the RTL counted 76 such cycles in
+``test=pipeline`` and 326 in all twelve runs of the current testbench. The
+mutant raises ready in those cycles and puts the request into the entry that the
+head frees at the same edge. The interface lists the cycles in which ready must
+be low and leaves the others free, so no test may pin these cycles. The mutant
+is not proved equivalent. It would overwrite a live entry only at the head of
+the queue, behind a request that is cancelled at least three times with another
+request accepted in three of the cycles in which it is cancelled. We know of no
+sequence that does this, and in the same twelve runs the mutant accepted 2,165
+requests with four entries counted, every one into a free entry. Mutant 103 lets
+entry 1 of the gathering queue take only the enabled bytes of a new store, so
+the bytes of its WRITE_QW outside the byte enables keep older data. The
+interface lets those bytes hold any value and L2 ignores them, so the mutant is
+equivalent at the ports. With those bytes masked, the port traces of all twelve
+runs match the RTL's in every cycle.
 
 Model checking
 --------------

@@ -98,6 +98,8 @@ module l1d_tb;
   longint  last_beat_cycle;
   bit      config_in_flight;
   longint  marked_response_cycle;
+  longint  marked_cycle_of [logic [63:0]];
+  bit      marked_displaced;
   longint  critical_beat_cycle;
 
   // ports
@@ -528,6 +530,10 @@ module l1d_tb;
                 translated: 1'b0, real_addr: '0, exempt: 1'b0,
                 displaced: critical_beat_cycle == cycle, beat_present: 1'b0, remap: 1'b0, marked: request.marked, deadline: 0};
 
+      if (request.marked) begin
+        marked_displaced = entry.displaced;
+      end
+
       if (request.measure) begin
         if (measure_count == 0) begin
           measure_first = cycle;
@@ -679,6 +685,7 @@ module l1d_tb;
       end
       if (entry.marked) begin
         marked_response_cycle = cycle;
+        marked_cycle_of[entry.addr] = cycle;
       end
       if (entry.op == OP_CONFIG) begin
         config_in_flight = 1'b0;
@@ -1523,8 +1530,10 @@ module l1d_tb;
     static task test_streams();
       logic [50:0] base_tag;
       logic [50:0] tag;
+      logic [50:0] other;
       logic [63:0] base;
       logic [63:0] neighbour;
+      logic [63:0] waiting [2];
       longint      mark;
       longint      rate;
       longint      reads_before;
@@ -1692,6 +1701,34 @@ module l1d_tb;
                                  marked_response_cycle - mark));
         end
       end
+
+      // Both reloads busy, and a load of each line waiting for its own beat, taken back to back
+      // into adjacent request queue entries, one entry further on in each round. With two idle
+      // cycles between beats, each load is reissued in the cycle after its beat's write cycle and
+      // answered 5 cycles after the beat entered, while the other line is still due.
+      for (int rep = 0; rep < 4; rep++) begin
+        fresh_tag(tag, 1'b0);
+        fresh_tag(other, 1'b0);
+        for (int i = 0; i < rep; i++) begin
+          load(base + 64'(16 * i), 1'b1);
+        end
+        load(line_address(tag, 42 + rep, 0), 1'b1);
+        load(line_address(other, 46 + rep, 0), 1'b1);
+        waiting[0] = line_address(tag, 42 + rep, 2);
+        waiting[1] = line_address(other, 46 + rep, 1);
+        for (int k = 0; k < 2; k++) begin
+          push(OP_LOAD, waiting[k], random128(), 16'(random64()), 1'b1, 0, 1'b0);
+          pending[pending.size() - 1].marked = 1'b1;
+        end
+        wait_idle();
+        for (int k = 0; k < 2; k++) begin
+          mark = beat_cycle_of[waiting[k][49:4]];
+          if (marked_cycle_of[waiting[k]] != mark + 5) begin
+            report_error($sformatf("load of reload %0d waiting for its beat answered %0d cycles after the beat entered, expected 5",
+                                   k, marked_cycle_of[waiting[k]] - mark));
+          end
+        end
+      end
       l2_beat_spacing = 1;
     endtask
 
@@ -1709,6 +1746,8 @@ module l1d_tb;
       logic [7:0]  pattern;
       logic [49:0] real_addr;
       longint      reads_before;
+      longint      writes_before;
+      longint      mark;
       int          target;
 
       translation_on(20'h3f);
@@ -1843,6 +1882,43 @@ module l1d_tb;
         wait_idle();
         load(line_address(tag, 20, round % 4), 1'b1);
         wait_idle();
+      end
+
+      // R2: while L2 holds off, the write in the L2 request register has been sent and the entry
+      // behind it is the next to be sent, so the merge rule fixes every other merge: a store to
+      // the next entry's quadword takes a new entry, and each later store to a quadword merges
+      // into its youngest unsent entry, back to back or cycles apart. Ten stores give exactly
+      // five writes. The stores ahead of each round move the queue one entry further on.
+      for (int round = 0; round < 8; round++) begin
+        for (int i = 0; i <= round; i++) begin
+          store_sized(line_address(tag, 20, 4 + i % 4), 16);
+        end
+        wait_idle();
+        wait_cycles(20);
+        writes_before = l2_writes;
+        mark = accepted_count;
+        l2_ready_percent = 0;
+        store(line_address(tag, 20, 0), random128(), 16'h00ff, 1'(chance(50)));
+        store(line_address(tag, 20, 1), random128(), 16'h0f0f, 1'(chance(50)));
+        store(line_address(tag, 20, 1), random128(), 16'hf000, 1'(chance(50)), 4);
+        store(line_address(tag, 20, 2), random128(), 16'h000f, 1'(chance(50)));
+        store(line_address(tag, 20, 2), random128(), 16'h0ff0, 1'(chance(50)));
+        store(line_address(tag, 20, 1), random128(), 16'h0ff0, 1'(chance(50)), 2);
+        store(line_address(tag, 20, 3), random128(), 16'h00ff, 1'(chance(50)));
+        store(line_address(tag, 20, 3), random128(), 16'hff00, 1'(chance(50)));
+        store(line_address(tag, 20, 3), random128(), 16'h0f00, 1'(chance(50)));
+        store(line_address(tag, 20, 2), random128(), 16'hf000, 1'(chance(50)), 3);
+        while (accepted_count < mark + 10) begin
+          @(posedge clk);
+        end
+        wait_cycles(8);
+        l2_ready_percent = 100;
+        wait_idle();
+        wait_cycles(20);
+        if (l2_writes - writes_before != 5) begin
+          report_error($sformatf("ten stores to four quadwords while L2 held off gave %0d writes, expected 5",
+                                 l2_writes - writes_before));
+        end
       end
 
       // R6: a zero store over ones, and reloads into used ways
@@ -2101,6 +2177,7 @@ module l1d_tb;
       store_latency_limit = 0;
 
       replacement_case();
+      displaced_allocation_case();
       protocol_model_cases();
       drain_tag_cases();
       write_buffer_full_cases();
@@ -2232,6 +2309,79 @@ module l1d_tb;
       end
       l2_latency_min = 4;
       l2_latency_max = 12;
+    endtask
+
+    // A miss displaced from FM by another line's critical beat allocates reload entry 0 while that
+    // line holds entry 1, and its victim way still becomes the most recent when it leaves FM a
+    // cycle late, although its own reload now names that way. Each round starts from a set that
+    // the tag walk left empty, and two more misses then follow the tree. The miss comes 14 to 25
+    // idle cycles behind the one that takes entry 1, so that some round meets the critical beat.
+    static task displaced_allocation_case();
+      logic [50:0] first;
+      logic [50:0] second;
+      logic [50:0] lines [3];
+      int          set;
+      int          displaced;
+      int          victim;
+      int          expected;
+      longint      reads_before;
+
+      configure(CFG_TABLE_BASE, {14'b0, table_base});
+      wait_idle();
+      displaced = 0;
+      for (int round = 0; round < 12; round++) begin
+        set = 4 + 4 * round;
+        fresh_tag(first);
+        fresh_tag(second);
+        for (int i = 0; i < 3; i++) begin
+          fresh_tag(lines[i]);
+          store_sized(line_address(lines[i], set ^ 1, 0), 8);
+        end
+        store_sized(line_address(first, 60, 0), 8);
+        store_sized(line_address(second, 62, 0), 8);
+        wait_idle();
+        for (int w = 0; w < 4; w++) begin
+          tree_line_in[w] = -1;
+        end
+        for (int i = 0; i < 3; i++) begin
+          tree_way_of[i] = -1;
+        end
+        tree_root = 1'b0;
+        tree_left = 1'b0;
+        tree_right = 1'b0;
+
+        l2_latency_min = 16;
+        l2_latency_max = 16;
+        reads_before = l2_line_reads;
+        load(line_address(first, 60, 1), 1'b1);
+        load(line_address(second, 62, 2), 1'b1, 12);
+        push(OP_LOAD, line_address(lines[0], set, 3), random128(), 16'(random64()), 1'b1, 14 + round, 1'b0);
+        pending[pending.size() - 1].marked = 1'b1;
+        wait_idle();
+        displaced += marked_displaced;
+        for (int i = 0; i < 3; i++) begin
+          if (i > 0) begin
+            load(line_address(lines[i], set, i), 1'b1);
+            wait_idle();
+          end
+          victim = tree_victim();
+          tree_place(i, victim);
+          tree_touch(victim);
+        end
+        expected = 5;
+        for (int i = 0; i < 3; i++) begin
+          load_line(lines[i], set);
+          expected += tree_way_of[i] < 0;
+        end
+        wait_idle();
+        expect_reloads(reads_before, expected, $sformatf("three misses in set %0d behind the line reads of reloads 0 and 1, then loads of the three lines", set));
+      end
+      l2_latency_min = 4;
+      l2_latency_max = 12;
+      $display("displaced allocation: the miss met the critical beat in %0d of 12 rounds", displaced);
+      if (displaced == 0) begin
+        report_error("bench: no miss met a critical beat in the displaced allocation case");
+      end
     endtask
 
     // Counterexamples of the pipeline model (P1 to P7), as request sequences. L2 holds off and
@@ -2610,6 +2760,10 @@ module l1d_tb;
       longint      reads_before;
       logic [51:0] entry_page;
       logic [51:0] anchor_page;
+      logic [51:0] filled [20];
+      logic [51:0] oldest;
+      logic [51:0] walked;
+      longint      mark;
       qword_t      value;
 
       l2_latency_min = 3;
@@ -2911,6 +3065,57 @@ module l1d_tb;
       build_mask = 20'h0f;
       set_table(TABLE_A, 20'h0f);
 
+      // A store waiting for its line's reload is reissued in the very cycle in which a walk for a
+      // younger load installs that load's page over the store's own entry, the oldest in the
+      // buffer. The store must not take the new page's translation. L2 holds off while two older
+      // stores, the miss, the store and the load enter, so that the walker's first read and then
+      // the line read leave once the stores have gone, and with an L2 latency of 1 to 5 the
+      // walk's last beat comes right behind the line's last beat. Before each round the buffer
+      // is flushed and filled with 20 pages, one walk each, so that with N entries the oldest
+      // holds the (21 - N)th page; N runs over the allowed 12 to 20.
+      table_create(TABLE_B, 20'hff);
+      for (int i = 0; i < 20; i++) begin
+        filled[i] = vpn_with_hash(20'(16 + i), 32'h8000 + 32'(i));
+        map_page(filled[i], new_rpn(), 1'b1);
+      end
+      walked = vpn_with_hash(20'h50, 32'h8100);
+      map_page(walked, new_rpn(), 1'b1);
+      for (int entries = 20; entries >= SMALLEST_TLB; entries--) begin
+        for (int latency = 1; latency <= 5; latency++) begin
+          l2_latency_min = 3;
+          l2_latency_max = 8;
+          configure(CFG_TABLE_BASE, {14'b0, TABLE_B});
+          configure(CFG_HASH_MASK, 64'hff);
+          for (int i = 0; i < 20; i++) begin
+            store_sized({filled[i], 12'h0f0}, 8);
+            wait_idle();
+          end
+          oldest = filled[20 - entries];
+          l2_latency_min = latency;
+          l2_latency_max = latency;
+          l2_ready_percent = 0;
+          mark = accepted_count;
+          store_sized({oldest, 12'h800}, 8);
+          store_sized({oldest, 12'h900}, 8);
+          load({oldest, 12'h100});
+          store_sized({oldest, 12'h110}, 8, 1'(latency % 2));
+          load({walked, 12'h200});
+          while (accepted_count < mark + 5) begin
+            @(posedge clk);
+          end
+          wait_cycles(6);
+          l2_ready_percent = 100;
+          wait_idle();
+          load({oldest, 12'h110}, 1'b1);
+          wait_idle();
+        end
+      end
+      l2_latency_min = 3;
+      l2_latency_max = 8;
+      build_base = TABLE_A;
+      build_mask = 20'h0f;
+      set_table(TABLE_A, 20'h0f);
+
       // illegal requests
       push(2'd3, line_address(pool[0], 6, 0), random128(), 16'hffff, 1'b0, 0, 1'b0);
       configure(8'h18, 64'h7);
@@ -3173,6 +3378,7 @@ module l1d_tb;
       last_beat_cycle = -1;
       config_in_flight = 1'b0;
       marked_response_cycle = -1;
+      marked_displaced = 1'b0;
       upper_bits = 14'h2c1;
       tag_counter = 0;
       serial_count = 0;
