@@ -93,10 +93,8 @@ puts "ECO: [llength $changed] new or resized cells, [dict size $nets] nets to ro
 
 # The detailed router works over the whole die and would route every net again.
 # Every other routed net is therefore held as special wiring of its own shapes,
-# which the router keeps as fixed, and its own wiring is restored afterwards.
-# Pin access is found first with every net as it is, because the router
-# crashes when it writes access points back to pins of special nets.
-pin_access
+# which the router keeps as fixed. Its own wiring is detached meanwhile, since
+# the router clears the wiring of special nets, and attached again afterwards.
 set held {}
 set paths [odb::dbWirePathItr]
 set path [odb::dbWirePath]
@@ -126,19 +124,32 @@ foreach net [$block getNets] {
       }
     }
   }
+  $wire detach
   $net setSpecial
   $net clearGuides
-  lappend held $net
+  lappend held $net $wire
 }
-puts "ECO: [llength $held] routed nets held as fixed wiring"
+puts "ECO: [expr {[llength $held] / 2}] routed nets held as fixed wiring"
 
-detailed_route -no_pin_access -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+# The router crashes when it writes pin access back over the access points
+# that the flow stored, so they are cleared and found again.
+foreach point [$block getAccessPoints] {
+  odb::dbAccessPoint_destroy $point
+}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    $iterm clearPrefAccessPoints
+  }
+}
 
-foreach net $held {
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+
+foreach {net wire} $held {
   foreach special [$net getSWires] {
     odb::dbSWire_destroy $special
   }
   $net clearSpecial
+  $wire attach $net
 }
 set unrouted 0
 dict for {name net} $nets {
