@@ -38,7 +38,8 @@ signoff: gds
 	status=0; \
 	$(MAKE) signoff-run || status=1; \
 	$(MAKE) checks CHECK_ROUTED=$(ECO_RESULTS)/6_final.odb || status=1; \
-	$(MAKE) views VIEWS_ODB=$(ECO_RESULTS)/6_final.odb VIEWS_GDS=$(ECO_RESULTS)/6_final.gds || status=1; \
+	$(MAKE) views VIEWS_ODB=$(ECO_RESULTS)/6_final.odb VIEWS_GDS=$(ECO_RESULTS)/6_final.gds && \
+	$(MAKE) views-check VIEWS_ODB=$(ECO_RESULTS)/6_final.odb || status=1; \
 	exit $$status
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv

@@ -11,11 +11,55 @@ specification.
 Views
 =====
 
-The block is delivered as GDS, LEF, Liberty (slow and fast corners), a
-gate-level netlist, SPEF from the routed layout and the SDC of each mode.
-``make views`` builds them from the repository, and the README gives the
-sign-off state of the build they come from. Instantiate ``l1d`` without overriding
+The block is delivered as the views below. ``make views`` builds them into
+``build/views`` from the database that ``make signoff`` judges, and the README
+gives the sign-off state of that build. Instantiate ``l1d`` without overriding
 ``TLB_ENTRIES``, because the views are built at its default.
+
+==================  ==========================================================
+File                Contents
+==================  ==========================================================
+``l1d.gds``         layout, as streamed by the flow
+``l1d.lef``         abstract with the outline, pins and obstructions
+``l1d_slow.lib``    timing model at SS (0.63 V, 100 C), arcs of both modes
+``l1d_fast.lib``    timing model at FF
+``l1d.v``           netlist for timing, without taps and fillers
+``l1d_physical.v``  netlist of every cell, with supply connections
+``l1d.spef``        parasitics from OpenRCX, one set for both corners
+``l1d_func.sdc``    constraints of the functional mode
+``l1d_shift.sdc``   constraints of scan shift
+==================  ==========================================================
+
+Each SDC is written by the timing tool after it has read the block's
+constraints in that mode, so it needs no script or variable of ours. It holds
+the clock at ``clk``, propagated, ``scan_en`` held by case analysis and every
+port delay as a number. The port delays count from the clock pin of one
+register near the mean clock arrival at both corners (``-reference_pin``), as
+sign-off counts them. The Liberty views leave out the derates, the uncertainty
+and the input drivers, so a top that reads them applies its own. Their arcs
+count from the ``clk`` pin and so include the block's insertion delay.
+
+``make views-check`` reads each view back with the tool that uses it. OpenROAD
+compares the LEF with the database's pins and die, and KLayout's reading of the
+GDS with both. A fresh timing session per mode and corner reads the netlist,
+SPEF and SDC and must give sign-off's worst setup and hold slack within 1 ps,
+and the slow Liberty view's arcs plus the port budgets must fit in the period
+less the setup uncertainty. ``VIEWS_REPORT`` names the sign-off report to
+compare with. In scan shift, OpenSTA passes no clock through a clock gate whose
+``SE`` is held at 1 while the kit's model puts a condition on the gate's clock
+arc, so these sessions read the kit's sequential libraries with that condition
+removed. A top that times scan shift with the kit's own libraries leaves the
+registers behind every clock gate untimed.
+
+On the views of run P8 the timing sessions came within 0.8 ps of sign-off in
+both modes at SS and FF, and the LEF and GDS matched the database's 711 pins.
+The budget check times the slow Liberty view with an ideal clock, so that its
+arcs count from the registers' clock as the port budgets do (see Timing at the
+boundary). Counted so, the worst L2 output (``l2_req_addr[19]``) takes 237.3 ps
+and every group fits. Counted from the ``clk`` pin, with the block's insertion
+delay of about 355 ps at SS in every arc, the same output takes 598.4 ps and 33
+L2 outputs would be over, which is why the chip's tree must bring ``clk`` to the
+block early by that delay.
 
 Outline and pins
 ================
@@ -40,6 +84,28 @@ places the pins. North to south it runs:
 Within a bus, bit 0 is farthest north. The LSU should lay out its own pins in the
 same order, so that the 690 bus wires between the two blocks run straight.
 
+The pins are 0.024 um wide and 0.24 um deep, one on every sixth M4 track,
+0.288 um apart. In run P8 the groups took these stretches of the edge, measured
+from the south side of the die to the pin centres:
+
+=========================  =====  ===================
+Group                      Pins   y (um)
+=========================  =====  ===================
+LSU request                217    212.124 to 149.916
+LSU response               136    149.628 to 110.748
+clock, reset and scan      19     110.460 to 105.276
+L2 request                 201    104.988 to 47.388
+L2 return                  136    47.100 to 8.220
+=========================  =====  ===================
+
+The pin script places the pins from the pin order and the track grid alone, so
+these positions hold for every build of this outline.
+
+The block asks for no halo. Its cells, wires and straps lie inside the die (run
+P8), and the core stands 2.16 um inside the die on every side. The spacing
+between the block and the cells and wires of the chip around it has not been
+checked, because the block is built and signed off on its own.
+
 Clocks
 ======
 
@@ -48,19 +114,33 @@ mode runs it at 1.176 ns (850 MHz). Scan shift runs it at 10 ns (100 MHz). The
 block's tree reaches every register and the macros' clock pins, with a skew
 target of 80 ps. After the tree is built, a balancing step delays the early
 groups of registers (those below each clock gate, and the ungated ones) and the
-macros until every group's mean arrival is within 15 ps of the latest. The
-insertion delay was about 0.5 ns at SS in the latest clock tree run, and the
-delivered value comes with the Liberty view. The chip's tree should balance
-that delay against the LSU's registers, because every port is timed against
-``clk`` at the block's pin.
+macros toward the latest group's mean arrival.
+
+The insertion delay from the ``clk`` pin, routed and extracted, was as follows
+in run P8, over the 6,971 registers and the 16 macro clock pins:
+
+======  ========  =======  ========  ======
+Corner  Earliest  Mean     Latest    Skew
+======  ========  =======  ========  ======
+SS      350.2     380.6    407.9     57.7
+FF      213.9     238.6    263.6     49.8
+======  ========  =======  ========  ======
+
+All figures are in ps. They are late arrivals with the 5% derate, from the
+block's own skew check. Every port is timed against the mean clock arrival at
+the block's registers, which sign-off put at 354.3 ps at SS, 270.0 ps at TT and
+222.3 ps at FF in the same run. The chip's tree should deliver ``clk`` to the
+block's pin that much ahead of the clock of the LSU's and L2's registers. The
+Liberty view carries the delay of the build that it comes from.
 
 Reset
 =====
 
 ``rst_n`` is synchronous and active low. It must reach the block already
 synchronized to ``clk``, within the 470 ps input budget of the functional mode.
-One edge that samples it low resets the block, and it can be held low for any
-number of cycles.
+In run P8 its worst path, to the clock gate of the L2 write path, had +71.5 ps
+of setup at SS. One edge that samples it low resets the block, and it can be
+held low for any number of cycles.
 
 The L2 side of the port must reset with the same ``rst_n``, on the same edges.
 At reset it clears its beat credits and drops every return still owed to the
@@ -75,23 +155,84 @@ Scan
 The block has 8 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, stitched by
 location after placement and balanced in length. In scan shift ``scan_en`` is 1
 and ``clk`` runs at 10 ns. In functional mode ``scan_en`` must be held at 0.
-ASAP7's scan flip-flop has only an inverted output, so a chain can invert the
-data it shifts. The test program takes each chain's length and inversion from
-the stitched netlist. The clock gates let the clock through while ``scan_en`` is
-1.
+The clock gates let the clock through while ``scan_en`` is 1.
+
+The flip-flops are cut into eight bands of equal count from north to south,
+chain 0 in the north. Each chain runs east through the upper half of its band
+and back west through the lower half, so that it starts and ends near the scan
+pins. ASAP7's scan flip-flop has only an inverted output, and each one feeds
+the next through it. A chain of odd length therefore inverts the data that it
+shifts, and one of even length does not. The buffer in front of each
+``scan_out`` does not invert. In run P8 the chains were these:
+
+=====  ==========  =======
+Chain  Flip-flops  Inverts
+=====  ==========  =======
+0      871         yes
+1      871         yes
+2      872         no
+3      871         yes
+4      871         yes
+5      872         no
+6      871         yes
+7      872         no
+=====  ==========  =======
+
+The block's scan shift simulation of the routed netlist shifted a pattern
+through every chain over 1,745 cycles at 10 ns, with every bit right at
+``scan_out``. The lengths follow from the count of flip-flops alone (6,971 in
+8 chains), so they hold for every build of the frozen RTL. The order of the
+flip-flops within a chain follows the placement, so the test program takes it
+from the stitched netlist of the delivered build.
 
 Power
 =====
 
-The block's supply pins are its M9 straps, ``VDD`` and ``VSS``. It uses M1 to
-M7 for signals and M8 and M9 for its own grid, so chip-level signals must route
-around it, not over it. The chip grid connects to the M9 straps.
+The block's supply pins are its M9 straps, ``VDD`` and ``VSS``, 13 of each.
+They are 0.8 um wide and run north to south over the whole core, from 2.151 um
+to 218.169 um above the south edge of the die. They come in pairs at a 10.8 um
+pitch, the VDD strap centred at 6.902 um plus a multiple of 10.8 um from the
+west edge (6.902 to 136.502 um) and the VSS strap 1.2 um east of it. The grid
+script aligns the pairs to the tag column, so the positions hold while the
+macros stay where they are (run P8). The chip grid connects to these straps.
 
-The block holds its static drop to 3% per rail, measured from its M9 pins. The
-drop of the chip's grid down to those pins adds to it, so the chip budget must
-leave room for both. The macros draw 38 mW (4 mW for each data macro and
-1.5 mW for each tag macro), and the block's sign-off reports the total on its
-workload.
+The block uses M1 to M7 for signals and M8 and M9 for its own grid, so no
+routing layer is free over the block. Chip-level signals must route around it.
+
+The specification's limit of 3% per rail holds for the whole path from the
+chip's supply to the cells, and the drop of the chip's grid down to the
+block's M9 pins adds to the block's own. Sign-off measures the block's own
+static drop from its M9 pins, taken as ideal supplies, with the workload's power
+at the typical corner and against that corner's 0.70 V. In run P8:
+
+======  ==================  ========  =======================
+Rail    Block's own drop    Limit     Left for the chip grid
+======  ==================  ========  =======================
+VDD     16.9 mV (2.41%)     21.0 mV   4.1 mV (0.59%)
+VSS     13.1 mV (1.88%)     21.0 mV   7.9 mV (1.12%)
+======  ==================  ========  =======================
+
+Both rails drop most at the tag macro of way 3. The chip's grid must therefore
+hold its own drop down to the block's straps to 4.1 mV on VDD and 7.9 mV on
+VSS at the block's current. These figures are estimates, because the macros'
+power is only what their Liberty views and the specification's 4 mW for each
+data macro and 1.5 mW for each tag macro give.
+
+On the workload run (load and store hit streams at one request a cycle) the
+block drew 88.6 mW at the typical corner in run P8:
+
+=====================  ==========
+Part                   Power (mW)
+=====================  ==========
+macros                 76.55
+clock tree             4.24
+registers              3.02
+logic                  4.75
+total                  88.56
+=====================  ==========
+
+The activity comes from a simulation without cell delays, so glitch power is
+left out.
 
 Timing at the boundary
 ======================
@@ -108,12 +249,19 @@ Ports                  Input delay  Output delay  Driver               Load
 ``rst_n``, scan ports  470 ps       470 ps        BUFx4_ASAP7_75t_L    5 fF
 =====================  ===========  ============  ===================  ========
 
-The delays count from ``clk`` at the block's pin. The LSU's side of a path may
-thus take 470 ps, and the L2 side, including the channel through the LSU,
-590 ps. In scan shift every port has 3 ns on each side. The minimum delays are
-0, so the outside logic must hold each input stable until just after the edge.
-The block meets hold against that with its own delay cells, which matters most
-on the paths from ``lsu_req_addr`` straight to the data macros.
+The delays count from the mean clock arrival at the block's registers, not from
+``clk`` at the block's pin (see Clocks). The LSU's side of a path may thus take
+470 ps, and the L2 side, including the channel through the LSU, 590 ps. In scan
+shift every port has 3 ns on each side. The minimum delays are 0, so the
+outside logic must hold each input stable until just after the edge. The block
+meets hold against that with its own delay cells, which matters most on the
+paths from ``lsu_req_addr`` straight to the data macros.
+
+In the sign-off of run P8, routed and extracted, every port path met these
+budgets. The tightest input path (from ``rst_n``) had +71.5 ps of setup at SS,
+every output at least +275.6 ps, and the tightest hold (``lsu_req_op[1]`` at
+FF) +5.3 ps. The registers on port paths were within 23.4 ps of the mean
+clock arrival at SS, against the 58.8 ps that sign-off allows.
 
 What the LSU must do
 ====================

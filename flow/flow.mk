@@ -71,9 +71,9 @@ eco: $(PLATFORM_CONFIG)
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS)
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/extract.tcl) RUN_LOG_NAME_STEM=eco_extract \
-		ECO_ODB=$(abspath $(ECO_ODB)) ECO_SPEF=$(ECO_RESULTS)/eco_in.spef
+		RESULTS_DIR=$(dir $(abspath $(ECO_ODB))) ECO_ODB=$(abspath $(ECO_ODB)) ECO_SPEF=$(ECO_RESULTS)/eco_in.spef
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=eco \
-		ECO_ODB=$(abspath $(ECO_ODB)) ECO_SPEF=$(ECO_RESULTS)/eco_in.spef \
+		RESULTS_DIR=$(dir $(abspath $(ECO_ODB))) ECO_ODB=$(abspath $(ECO_ODB)) ECO_SPEF=$(ECO_RESULTS)/eco_in.spef \
 		ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_UNCHANGED=$(ECO_RESULTS)/unchanged.txt
 	if [ -f $(ECO_RESULTS)/unchanged.txt ]; then \
 		for view in odb gds v def spef; do cp $(basename $(ECO_ODB)).$$view $(ECO_RESULTS)/; done; \

@@ -5,18 +5,21 @@ set step $::env(VIEWS_STEP)
 set out $::env(VIEWS_DIR)
 set spef $out/$design.spef
 
-# libraries
+# libraries, the sequential ones from the copies that views.mk writes
+proc read_libraries {corner args} {
+  foreach library $::env([string toupper $corner]_LIB_FILES) {
+    set copy $::env(VIEWS_LIBERTY)/[file tail $library]
+    read_liberty {*}$args [expr {[file exists $copy] ? $copy : $library}]
+  }
+}
+
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 if {$step eq "slow" || $step eq "fast"} {
-  foreach library $::env([string toupper $step]_LIB_FILES) {
-    read_liberty $library
-  }
+  read_libraries $step
 } elseif {$step eq "sdc"} {
   define_corners slow fast
   foreach corner {slow fast} {
-    foreach library $::env([string toupper $corner]_LIB_FILES) {
-      read_liberty -corner $corner $library
-    }
+    read_libraries $corner -corner $corner
   }
 } elseif {$step ne "layout"} {
   error "views.tcl: unknown step $step"
@@ -64,6 +67,8 @@ if {$step eq "layout"} {
   write_verilog -remove_cells [lsort -unique $physical] $out/$design.v
   write_verilog -include_pwr_gnd $out/${design}_physical.v
 
+  source [file join [file dirname [info script]] rcx_vias.tcl]
+
   # The rules hold one process model, so one set of parasitics serves both corners.
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -72,10 +77,26 @@ if {$step eq "layout"} {
 }
 
 # constraints
-read_spef $spef
+
+# With both corners loaded, each needs its own read of the parasitics. Read once,
+# they left the fast corner's clock arrivals off and moved the reference register
+# of the port budgets.
+proc read_parasitics {} {
+  global step spef
+  if {$step eq "sdc"} {
+    foreach corner {slow fast} {
+      read_spef -corner $corner $spef
+    }
+  } else {
+    read_spef $spef
+  }
+}
+
+read_parasitics
 set ::clock_tree_built 1
 if {$step eq "sdc"} {
-  set ::env(SIGNOFF_MODE) func
+  set mode $::env(VIEWS_MODE)
+  set ::env(SIGNOFF_MODE) $mode
 } else {
   # The timing views carry both modes' arcs, so scan_en stays free.
   unset -nocomplain ::env(SIGNOFF_MODE)
@@ -87,10 +108,10 @@ if {$step eq "sdc"} {
 source $::env(VIEWS_SDC)
 
 # The SDC's loads reach the reduced net models only once the parasitics are read again.
-read_spef $spef
+read_parasitics
 
 # Every net with a load must have parasitics
-set annotation $out/logs/annotation_$step.txt
+set annotation $out/logs/annotation_$step[expr {$step eq "sdc" ? "_$mode" : ""}].txt
 report_parasitic_annotation -report_unannotated > $annotation
 set report [open $annotation]
 set missing 0
@@ -122,7 +143,17 @@ if {$missing} {
 
 # views
 if {$step eq "sdc"} {
-  write_sdc -no_timestamp $out/$design.sdc
+  set sdc $out/${design}_$mode.sdc
+  write_sdc -no_timestamp $sdc
+
+  # The written file must stand alone, without the mode variable or the port budget helper.
+  set written [open $sdc]
+  set leftovers [regexp -all -inline -line {^.*(?:env\(|::|SIGNOFF|signoff|clock_tree_built|clock_arrival|mean_arrival|\msource\M).*$} [read $written]]
+  close $written
+  if {[llength $leftovers]} {
+    file delete $sdc
+    error "views.tcl: $sdc still refers to the environment or the helper: [lindex $leftovers 0]"
+  }
 } else {
   # The model leaves out the SDC's derates and uncertainty, so a top that reads
   # it must derate the block's arcs itself.
