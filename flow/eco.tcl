@@ -16,11 +16,13 @@ set setup [worst_slack -max]
 set hold [worst_slack -min]
 set slew [sta::max_slew_violation_count]
 set capacitance [sta::max_capacitance_violation_count]
-set fanout [sta::max_fanout_violation_count]
-puts [format "ECO: setup WNS %.1f ps, hold WNS %.1f ps, %d slew, %d capacitance and %d fanout violations" \
-  $setup $hold $slew $capacitance $fanout]
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-if {$setup >= 0 && $hold >= 0 && $slew + $capacitance + $fanout == 0} {
+puts [format "ECO: setup WNS %.1f ps, hold WNS %.1f ps, %d slew and %d capacitance violations" \
+  $setup $hold $slew $capacitance]
+report_check_types -max_slew -max_capacitance -violators
+
+# Neither Liberty nor the SDC limits fanout, and OpenSTA's fanout count crashes
+# without a limit, so fanout is not counted.
+if {$setup >= 0 && $hold >= 0 && $slew + $capacitance == 0} {
   puts "ECO: nothing fails on extracted parasitics, so the database is left as it is"
   set marker [open $::env(ECO_UNCHANGED) w]
   puts $marker "nothing to repair: setup WNS $setup ps, hold WNS $hold ps, no electrical violation"
@@ -40,7 +42,7 @@ source [file join [file dirname [info script]] route_layers.tcl]
 global_route -start_incremental
 
 # Repair works to the limits themselves, so that only what fails is changed.
-if {$slew + $capacitance + $fanout > 0} {
+if {$slew + $capacitance > 0} {
   repair_design -slew_margin 0 -cap_margin 0
 }
 if {$setup < 0} {
