@@ -6,6 +6,11 @@
 # when nothing fails, so that the database is left as it is).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design [file tail $::env(ECO_ODB)] [file rootname [file tail $::env(ECO_ODB)]].sdc
+
+# The port budgets take their reference register from the clock arrivals, so the
+# parasitics are read before the SDC, and again after it for its loads.
+read_spef -corner slow $::env(ECO_SPEF)
+read_spef -corner fast $::env(ECO_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 read_spef -corner slow $::env(ECO_SPEF)
