@@ -7,6 +7,7 @@ estimate_parasitics -placement
 
 source [file join [file dirname [info script]] clock_balance.tcl]
 source [file join [file dirname [info script]] macro_clock.tcl]
+source [file join [file dirname [info script]] scan_restitch.tcl]
 estimate_parasitics -placement
 if {$::env(CTS_SNAPSHOTS)} {
   orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
