@@ -152,18 +152,19 @@ After reset ends the block clears its tags for 64 cycles with
 Scan
 ====
 
-The block has 8 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, stitched by
-location after placement and balanced in length. In scan shift ``scan_en`` is 1
-and ``clk`` runs at 10 ns. In functional mode ``scan_en`` must be held at 0.
-The clock gates let the clock through while ``scan_en`` is 1.
+The block has 8 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, balanced
+in length. In scan shift ``scan_en`` is 1 and ``clk`` runs at 10 ns. In
+functional mode ``scan_en`` must be held at 0. The clock gates let the clock
+through while ``scan_en`` is 1.
 
-The flip-flops are cut into eight bands of equal count from north to south,
-chain 0 in the north. Each chain runs east through the upper half of its band
-and back west through the lower half, so that it starts and ends near the scan
-pins. ASAP7's scan flip-flop has only an inverted output, and each one feeds
-the next through it. A chain of odd length therefore inverts the data that it
-shifts, and one of even length does not. The buffer in front of each
-``scan_out`` does not invert. In run P8 the chains were these:
+The chains are stitched by location after placement and again along the clock
+tree once it is built, so that each hop stays below one branch of the tree or
+runs from a later clock to an earlier one (specification, Clocks, reset and
+test). The walk through the tree is cut into eight chains of equal count.
+ASAP7's scan flip-flop has only an inverted output, and each one feeds the next
+through it. A chain of odd length therefore inverts the data that it shifts,
+and one of even length does not. The buffer in front of each ``scan_out`` does
+not invert. The chains are these:
 
 =====  ==========  =======
 Chain  Flip-flops  Inverts
@@ -178,12 +179,12 @@ Chain  Flip-flops  Inverts
 7      872         no
 =====  ==========  =======
 
-The block's scan shift simulation of the routed netlist shifted a pattern
-through every chain over 1,745 cycles at 10 ns, with every bit right at
-``scan_out``. The lengths follow from the count of flip-flops alone (6,971 in
-8 chains), so they hold for every build of the frozen RTL. The order of the
-flip-flops within a chain follows the placement, so the test program takes it
-from the stitched netlist of the delivered build.
+The lengths follow from the count of flip-flops alone (6,971 in 8 chains), so
+they hold for every build of the frozen RTL. The order of the flip-flops within
+a chain follows the clock tree and the placement, so the test program takes it
+from the stitched netlist of the delivered build. The block's scan shift
+simulation of the routed netlist shifts a pattern through every chain and
+checks every bit at ``scan_out``.
 
 Power
 =====

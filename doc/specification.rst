@@ -512,6 +512,19 @@ into 8 chains of balanced length by location after global placement (871 or
 unread for that. Each chain's last flip-flop drives its ``scan_out`` port
 through a buffer at the pin, like every other output.
 
+Once the clock tree is built, the chains are stitched again
+(``flow/scan_restitch.tcl``), because a hop between flip-flops below different
+clock gates shares only the top of the tree. Its hold check then carries the
+derate of both branches, about 0.1 x 300 ps at FF, on top of the skew between
+the groups, and in run P8 such hops took 6,253 of the 7,445 hold cells. The
+second stitch orders the flip-flops by one walk through the built tree. The
+flip-flops of a leaf net stay together, and among the branches below one net the
+one whose clock arrives latest is taken first (within 5 ps, then the nearest),
+so that a hop between branches runs from a later clock to an earlier one. The
+walk is cut into the same eight chains of 871 or 872. On P8's placement the
+tree stage then needed 1,483 hold cells instead of 7,256, with the same setup,
+hold and skew.
+
 Clock gates are ICGx4 LVT cells behind a wrapper, with the test enable on
 ``scan_en``. One gate serves each rarely loaded wide register, 46 gates in all
 at 20 translation buffer entries: the request queue entries, the TC request
@@ -882,7 +895,11 @@ added in small steps. With the larger delay cells allowed, the repair put three
 of them (102, 158 and 152 ps at SS) on the path from ``lsu_req_addr`` to a data
 macro's row address, an input with a minimum delay of 0, and that path lost
 nearly all its setup slack. In run P8 hold repair placed 7,443 HB2xp67 and 2
-BUFx2, and no HB1xp67.
+BUFx2, and no HB1xp67. Only 11 of them were on macro inputs, because the macros'
+clocks are balanced to the registers (Clocks, reset and test). Most were on scan
+hops, which the second stitch after the tree removes, and about 800 on paths
+from input ports, whose minimum delay is 0, into the gathering-queue and L2-port
+registers, whose clock gates put them later than the registers' mean.
 
 Layer RC
 --------
