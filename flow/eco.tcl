@@ -103,9 +103,9 @@ puts "ECO: [llength $changed] new or resized cells, [dict size $nets] nets to ro
 # which the router keeps as fixed. Its own wiring is detached meanwhile, since
 # the router clears the wiring of special nets, and attached again afterwards.
 # The router checks corner spacing only between routable shapes, so in P8e2 it
-# left four such errors on M3 between new wires and held ones. Nets with a shape
-# within 1 um of a changed cell or of a changed net's guides therefore stay
-# routable, and the router may move them too.
+# left four such errors on M3 between new wires and held ones, next to the pins
+# of a changed net. Nets with a shape within 1 um of a changed cell or of a cell
+# on a changed net therefore stay routable, and the router may move them too.
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 set reach $units
 set tile [expr {10 * $units}]
@@ -115,8 +115,8 @@ foreach inst $changed {
   lappend boxes [$inst getBBox]
 }
 dict for {name net} $nets {
-  foreach guide [$net getGuides] {
-    lappend boxes [$guide getBox]
+  foreach iterm [$net getITerms] {
+    lappend boxes [[$iterm getInst] getBBox]
   }
 }
 foreach box $boxes {
