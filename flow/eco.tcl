@@ -102,54 +102,9 @@ puts "ECO: [llength $changed] new or resized cells, [dict size $nets] nets to ro
 # Every other routed net is therefore held as special wiring of its own shapes,
 # which the router keeps as fixed. Its own wiring is detached meanwhile, since
 # the router clears the wiring of special nets, and attached again afterwards.
-# The router checks corner spacing only between routable shapes, so in P8e2 it
-# left four such errors on M3 between new wires and held ones, next to the pins
-# of a changed net. Nets with a shape within 1 um of a changed cell or of a cell
-# on a changed net therefore stay routable, and the router may move them too.
-set units [[ord::get_db_tech] getDbUnitsPerMicron]
-set reach $units
-set tile [expr {10 * $units}]
-set zone {}
-set boxes {}
-foreach inst $changed {
-  lappend boxes [$inst getBBox]
-}
-dict for {name net} $nets {
-  foreach iterm [$net getITerms] {
-    lappend boxes [[$iterm getInst] getBBox]
-  }
-}
-foreach box $boxes {
-  set x0 [expr {[$box xMin] - $reach}]
-  set y0 [expr {[$box yMin] - $reach}]
-  set x1 [expr {[$box xMax] + $reach}]
-  set y1 [expr {[$box yMax] + $reach}]
-  for {set i [expr {$x0 / $tile}]} {$i <= $x1 / $tile} {incr i} {
-    for {set j [expr {$y0 / $tile}]} {$j <= $y1 / $tile} {incr j} {
-      dict lappend zone $i,$j [list $x0 $y0 $x1 $y1]
-    }
-  }
-}
-proc near_change {x0 y0 x1 y1} {
-  global zone tile
-  for {set i [expr {$x0 / $tile}]} {$i <= $x1 / $tile} {incr i} {
-    for {set j [expr {$y0 / $tile}]} {$j <= $y1 / $tile} {incr j} {
-      if {![dict exists $zone $i,$j]} {
-        continue
-      }
-      foreach box [dict get $zone $i,$j] {
-        lassign $box a b c d
-        if {$x0 <= $c && $x1 >= $a && $y0 <= $d && $y1 >= $b} {
-          return 1
-        }
-      }
-    }
-  }
-  return 0
-}
-
+# Note that the router does not check corner spacing between new wires and held
+# ones (four such errors on M3 in run P8e2, found by sign-off's routing check).
 set held {}
-set nearby 0
 set paths [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
@@ -158,43 +113,31 @@ foreach net [$block getNets] {
   if {[$net isSpecial] || $wire eq "NULL" || [dict exists $nets [$net getName]]} {
     continue
   }
-  set shapes {}
-  set near 0
+  set special [odb::dbSWire_create $net ROUTED]
   $paths begin $wire
-  while {!$near && [$paths getNextPath $path]} {
+  while {[$paths getNextPath $path]} {
     while {[$paths getNextShape $path_shape]} {
       set shape [odb::dbWirePathShape_shape_get $path_shape]
       set box [$shape getBox]
-      if {[near_change [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
-        set near 1
-        break
-      }
       if {[$shape isVia]} {
         set via [$shape getTechVia]
         if {$via eq "NULL"} {
           set via [$shape getVia]
         }
         set origin [$via getBBox]
-        lappend shapes [list $via [expr {[$box xMin] - [$origin xMin]}] [expr {[$box yMin] - [$origin yMin]}]]
+        odb::dbSBox_create $special $via [expr {[$box xMin] - [$origin xMin]}] \
+          [expr {[$box yMin] - [$origin yMin]}] NONE
       } else {
-        lappend shapes [list [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        odb::dbSBox_create $special [$shape getTechLayer] [$box xMin] [$box yMin] \
+          [$box xMax] [$box yMax] NONE
       }
     }
-  }
-  if {$near} {
-    incr nearby
-    continue
-  }
-  set special [odb::dbSWire_create $net ROUTED]
-  foreach shape $shapes {
-    odb::dbSBox_create $special {*}$shape NONE
   }
   $wire detach
   $net setSpecial
   $net clearGuides
   lappend held $net $wire
 }
-puts "ECO: $nearby routed nets near the change left routable"
 puts "ECO: [expr {[llength $held] / 2}] routed nets held as fixed wiring"
 
 # The router crashes when it writes pin access back over the access points
