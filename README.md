@@ -99,10 +99,11 @@ model's tests.
 
 | Target | What it does |
 |---|---|
-| `make signoff` | rebuilds the block from a clean checkout to GDS, runs the ECO round, then `signoff`, the own checks and the views on the ECO round's database |
+| `make signoff` | rebuilds the block from a clean checkout to GDS, runs the ECO round, then `signoff`, the own checks, the views and their read-back on the ECO round's database; a failed `signoff` run still gives every figure before make fails |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | one stage of the flow, saving its database |
-| `make eco` | the scripted ECO round on the routed database (macro clock buffers, slew, setup and hold repair), finished as the flow variant `eco` |
-| `make checks` | Vt mix, skew, stage margins, RC correlation, scan shift, four-state reset, outline |
-| `make views` | the hand-off views: GDS, LEF, Liberty at SS and FF, netlists, SPEF and SDC |
+| `make eco` | the ECO round on the routed database: it repairs only what fails on extracted parasitics (slew, load, setup, hold, to the limits) and routes only the nets that it changed, or leaves the database as it is when nothing fails |
+| `make checks` | Vt mix, skew, stage margins, RC correlation, scan shift, four-state reset on the RTL and on the final netlist, outline |
+| `make views` | the hand-off views: GDS, LEF, Liberty at SS and FF, netlists, SPEF and one SDC per mode |
+| `make views-check` | reads every view back with the tool that uses it and compares it with the database and the sign-off report |
 | `make model` | the Murphi models (outside CI, about five minutes) |
 | `make picture` | a layout picture of a database |
