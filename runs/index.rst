@@ -25,6 +25,9 @@ P7e     ECO, stopped     n/a        n/a        n/a       n/a         694    n/a 
 P7e     ECO, GDS         n/a        n/a        n/a       n/a         0      n/a          p8_flow_rc.rst
 P8      sign-off         +69.5      0          +5.3      0           0      6,042        p8_flow_rc.rst
 P8e     ECO, stopped     n/a        n/a        n/a       n/a         393    n/a          p8_flow_rc.rst
+P8e2    ECO, sign-off    pass       0          pass      n/a         4      n/a          p8e_closure_work.rst
+P8e3    ECO, stopped     n/a        n/a        n/a       n/a         n/a    n/a          p8e_closure_work.rst
+P9      sign-off, PASS   +53.1      0          +7.1      0           0      5,629        p9_release.rst
 ======  ===============  =========  =========  ========  ==========  =====  ===========  ============================
 
 P6s, P7, P7v and P8 are whole ``signoff run`` results: setup at SS and hold at FF on extracted
@@ -33,6 +36,12 @@ the flow's own figures and the router's markers. P8 failed sign-off only on 10 p
 slew limit, which the ECO round repairs; its ECO round (P8e) stopped in detailed routing with
 DRT-1231. The second P7e row is the ECO round run again to its
 end, with the router's markers.
+
+P8e2 is the ECO round on P8 with the reworked script: it repaired the slew and routed to 0
+router markers, and its partial sign-off found 4 corner-spacing errors (the DRC column) and
+was stopped before drc ran. P8e3 tried two ways to leave the nets beside the change routable
+and was stopped because the router's first pass slowed to over 30 minutes. P9 is the release
+build: a clean ``make signoff`` that gave ``SIGNOFF PASS``, with 0 sign-off DRC errors.
 
 The stage margins of the specification are +117.6 ps after placement, +58.8 ps after clock
 tree synthesis and zero or better when routed and extracted.

@@ -40,22 +40,33 @@ depend on the state of our own layout. ``G`` below is its results folder.
    * - ``flow/check_floorplan.tcl``
      - ``MAX_ROUTING_LAYER=M8``
      - ``top signal routing layer M8 (M7)``
+   * - ``scripts/hold_cells.py``
+     - P8's placed database, which has no hold cells
+     - ``no hold cells (instances named hold*) in the database``
+   * - ``make views-check``
+     - P8's views with one LEF pin moved 0.072 um, a GDS label removed, a sign-off
+       figure shifted by 2 ps, or ``l1d_shift.sdc`` missing
+     - the check named in ``views-check: FAIL:`` (layout, gds, signoff_timing), or the
+       missing view
 
 Every script also fails on a missing file, for example
 ``python3 scripts/outline.py build/checks/missing.odb`` prints
 ``outline: FAIL: missing file build/checks/missing.odb``.
 
-Results on our own design, run P8 unless stated:
+Results on our own design, run P9 (the release build) unless stated:
 
-* ``four_state_reset`` passes on the RTL (``make checks``) and on P8's synthesized netlist
-  (``--netlist``, run by hand).
-* ``vt_mix`` passes: every one of the 41,542 standard cells is LVT.
+* ``four_state_reset`` passes on the RTL and on P9's final netlist (``make checks``, both).
+* ``vt_mix`` passes: every one of the 35,834 standard cells is LVT.
 * ``scan_shift_sim`` passes on the routed netlist: 8 chains of 871 or 872, every bit right
   over 1,745 shift cycles at 10 ns.
 * ``outline`` passes: die 146.880 x 220.320 um (1.500), 53.7% at the start.
-* ``rc_correlation`` passes: 1.82% mean and 6.27% worst on the 200 worst setup endpoints with
-  a fresh fit to P8, and 1.04% and 5.03% with the flow's own estimate (``flow/parasitics.tcl``).
-* ``clock_skew`` passes: 57.7 ps at SS and 49.8 ps at FF over 6,971 register and 16 macro
-  clock pins, against 80 ps (P7: 83.8 ps at SS, a miss).
-* ``stage_margins`` passes: +150.1 ps placed, +61.8 ps after the clock tree and +66.5 ps
-  routed and extracted (P7: +42.5 ps after the tree, a miss).
+* ``rc_correlation`` passes: 1.16% mean and 4.45% worst on the 200 worst setup endpoints with
+  the flow's own estimate (``flow/parasitics.tcl``, fitted to P7), and 1.46% and 5.43% with a
+  fresh fit to P9.
+* ``clock_skew`` passes: 47.6 ps at SS and 39.7 ps at FF over 6,971 register and 16 macro
+  clock pins, against 80 ps (P8: 57.7 ps, P7: 83.8 ps, a miss).
+* ``stage_margins`` passes: +134.0 ps placed, +64.2 ps after the clock tree and +45.5 ps
+  routed on the flow's own extraction (sign-off: +53.1 ps; the difference is explained in
+  the record of P9).
+* ``hold_cells`` counts 1,668 hold cells on P9 (P8: 7,445), most of them on paths from input
+  ports.
