@@ -51,15 +51,39 @@ arc, so these sessions read the kit's sequential libraries with that condition
 removed. A top that times scan shift with the kit's own libraries leaves the
 registers behind every clock gate untimed.
 
-On the views of run P8 the timing sessions came within 0.8 ps of sign-off in
-both modes at SS and FF, and the LEF and GDS matched the database's 711 pins.
+On the views of run P9 the LEF and GDS matched the database's 711 pins and
+its die, but the timing comparison failed, so ``make views-check`` failed on
+this build. Four of the eight figures differ from sign-off by more than 1 ps:
+
+=====  ======  =====  ==========  =============  ==========
+Mode   Corner  Check  Views (ps)  Sign-off (ps)  Difference
+=====  ======  =====  ==========  =============  ==========
+func   SS      setup  53.130      53.130         +0.000
+func   SS      hold   30.819      32.789         -1.970
+func   FF      setup  297.196     299.130        -1.934
+func   FF      hold   6.916       7.130          -0.214
+shift  SS      setup  6347.967    6348.200       -0.233
+shift  SS      hold   30.819      32.789         -1.970
+shift  FF      setup  6604.681    6606.600       -1.919
+shift  FF      hold   6.916       7.130          -0.214
+=====  ======  =====  ==========  =============  ==========
+
+The worst path between two registers agrees exactly, and every figure that
+misses is on a path from an input port (``lsu_req_addr[30]`` for hold at SS,
+``l2_ret_valid`` for setup at FF). The views' SDC counts the port budgets from
+``u_l2_port.beat_data[79]``, where sign-off counted from
+``u_write_buffer.entry[0].data_q[64]``, which points to the choice of reference
+register as the cause. That has not been confirmed, and until the check
+passes the timing views of run P9 stand unverified against sign-off. On the
+missed figures the views show 1.9 to 2.0 ps less slack than sign-off, not more.
+
 The budget check times the slow Liberty view with an ideal clock, so that its
 arcs count from the registers' clock as the port budgets do (see Timing at the
-boundary). Counted so, the worst L2 output (``l2_req_addr[19]``) takes 237.3 ps
-and every group fits. Counted from the ``clk`` pin, with the block's insertion
-delay of about 355 ps at SS in every arc, the same output takes 598.4 ps and 33
-L2 outputs would be over, which is why the chip's tree must bring ``clk`` to the
-block early by that delay.
+boundary). Counted so on run P9, the worst L2 output (``l2_req_addr[26]``) takes
+229.7 ps and every group fits. Counted from the ``clk`` pin, with the block's
+insertion delay of about 372 ps at SS in every arc, the same output takes
+601.8 ps and 49 L2 outputs would be over, which is why the chip's tree must
+bring ``clk`` to the block early by that delay.
 
 Outline and pins
 ================
@@ -85,7 +109,7 @@ Within a bus, bit 0 is farthest north. The LSU should lay out its own pins in th
 same order, so that the 690 bus wires between the two blocks run straight.
 
 The pins are 0.024 um wide and 0.24 um deep, one on every sixth M4 track,
-0.288 um apart. In run P8 the groups took these stretches of the edge, measured
+0.288 um apart. In run P9 the groups took these stretches of the edge, measured
 from the south side of the die to the pin centres:
 
 =========================  =====  ===================
@@ -102,7 +126,7 @@ The pin script places the pins from the pin order and the track grid alone, so
 these positions hold for every build of this outline.
 
 The block asks for no halo. Its cells, wires and straps lie inside the die (run
-P8), and the core stands 2.16 um inside the die on every side. The spacing
+P9), and the core stands 2.16 um inside the die on every side. The spacing
 between the block and the cells and wires of the chip around it has not been
 checked, because the block is built and signed off on its own.
 
@@ -117,19 +141,19 @@ groups of registers (those below each clock gate, and the ungated ones) and the
 macros toward the latest group's mean arrival.
 
 The insertion delay from the ``clk`` pin, routed and extracted, was as follows
-in run P8, over the 6,971 registers and the 16 macro clock pins:
+in run P9, over the 6,971 registers and the 16 macro clock pins:
 
 ======  ========  =======  ========  ======
 Corner  Earliest  Mean     Latest    Skew
 ======  ========  =======  ========  ======
-SS      350.2     380.6    407.9     57.7
-FF      213.9     238.6    263.6     49.8
+SS      370.4     394.6    418.0     47.6
+FF      226.1     247.5    265.8     39.7
 ======  ========  =======  ========  ======
 
 All figures are in ps. They are late arrivals with the 5% derate, from the
 block's own skew check. Every port is timed against the mean clock arrival at
-the block's registers, which sign-off put at 354.3 ps at SS, 270.0 ps at TT and
-222.3 ps at FF in the same run. The chip's tree should deliver ``clk`` to the
+the block's registers, which sign-off put at 367.5 ps at SS, 280.0 ps at TT and
+230.6 ps at FF in the same run. The chip's tree should deliver ``clk`` to the
 block's pin that much ahead of the clock of the LSU's and L2's registers. The
 Liberty view carries the delay of the build that it comes from.
 
@@ -138,8 +162,9 @@ Reset
 
 ``rst_n`` is synchronous and active low. It must reach the block already
 synchronized to ``clk``, within the 470 ps input budget of the functional mode.
-In run P8 its worst path, to the clock gate of the L2 write path, had +71.5 ps
-of setup at SS. One edge that samples it low resets the block, and it can be
+In run P9 no path from it was among the five worst setup paths that sign-off
+reports at SS, which end at +63.2 ps, so every path from ``rst_n`` had more
+slack than that. One edge that samples it low resets the block, and it can be
 held low for any number of cycles.
 
 The L2 side of the port must reset with the same ``rst_n``, on the same edges.
@@ -184,7 +209,8 @@ they hold for every build of the frozen RTL. The order of the flip-flops within
 a chain follows the clock tree and the placement, so the test program takes it
 from the stitched netlist of the delivered build. The block's scan shift
 simulation of the routed netlist shifts a pattern through every chain and
-checks every bit at ``scan_out``.
+checks every bit at ``scan_out``. On run P9 it found the lengths and the
+inversions of the table and every bit right over 1,745 shift cycles.
 
 Power
 =====
@@ -195,7 +221,7 @@ to 218.169 um above the south edge of the die. They come in pairs at a 10.8 um
 pitch, the VDD strap centred at 6.902 um plus a multiple of 10.8 um from the
 west edge (6.902 to 136.502 um) and the VSS strap 1.2 um east of it. The grid
 script aligns the pairs to the tag column, so the positions hold while the
-macros stay where they are (run P8). The chip grid connects to these straps.
+macros stay where they are (run P9). The chip grid connects to these straps.
 
 The block uses M1 to M7 for signals and M8 and M9 for its own grid, so no
 routing layer is free over the block. Chip-level signals must route around it.
@@ -204,7 +230,7 @@ The specification's limit of 3% per rail holds for the whole path from the
 chip's supply to the cells, and the drop of the chip's grid down to the
 block's M9 pins adds to the block's own. Sign-off measures the block's own
 static drop from its M9 pins, taken as ideal supplies, with the workload's power
-at the typical corner and against that corner's 0.70 V. In run P8:
+at the typical corner and against that corner's 0.70 V. In run P9:
 
 ======  ==================  ========  =======================
 Rail    Block's own drop    Limit     Left for the chip grid
@@ -213,23 +239,23 @@ VDD     16.9 mV (2.41%)     21.0 mV   4.1 mV (0.59%)
 VSS     13.1 mV (1.88%)     21.0 mV   7.9 mV (1.12%)
 ======  ==================  ========  =======================
 
-Both rails drop most at the tag macro of way 3. The chip's grid must therefore
-hold its own drop down to the block's straps to 4.1 mV on VDD and 7.9 mV on
-VSS at the block's current. These figures are estimates, because the macros'
-power is only what their Liberty views and the specification's 4 mW for each
-data macro and 1.5 mW for each tag macro give.
+Both rails drop most at the tag macro of way 3, as in run P8, and by the same
+figures. The chip's grid must therefore hold its own drop down to the block's
+straps to 4.1 mV on VDD and 7.9 mV on VSS at the block's current. These figures
+are estimates, because the macros' power is only what their Liberty views and
+the specification's 4 mW for each data macro and 1.5 mW for each tag macro give.
 
 On the workload run (load and store hit streams at one request a cycle) the
-block drew 88.6 mW at the typical corner in run P8:
+block drew 88.5 mW at the typical corner in run P9:
 
 =====================  ==========
 Part                   Power (mW)
 =====================  ==========
-macros                 76.55
-clock tree             4.24
-registers              3.02
-logic                  4.75
-total                  88.56
+macros                 76.54
+clock tree             4.21
+registers              3.03
+logic                  4.68
+total                  88.47
 =====================  ==========
 
 The activity comes from a simulation without cell delays, so glitch power is
@@ -258,11 +284,12 @@ outside logic must hold each input stable until just after the edge. The block
 meets hold against that with its own delay cells, which matters most on the
 paths from ``lsu_req_addr`` straight to the data macros.
 
-In the sign-off of run P8, routed and extracted, every port path met these
-budgets. The tightest input path (from ``rst_n``) had +71.5 ps of setup at SS,
-every output at least +275.6 ps, and the tightest hold (``lsu_req_op[1]`` at
-FF) +5.3 ps. The registers on port paths were within 23.4 ps of the mean
-clock arrival at SS, against the 58.8 ps that sign-off allows.
+In the sign-off of run P9, routed and extracted, every port path met these
+budgets. The tightest input path (``lsu_req_addr[22]`` to the translation
+buffer's match register) had +54.2 ps of setup at SS, every output at least
++285.9 ps (``l2_req_addr[26]``), and the tightest hold (``lsu_req_addr[19]`` at
+FF) +7.1 ps. The registers on port paths were within 18.2 ps of the mean clock
+arrival at SS, against the 58.8 ps that sign-off allows.
 
 What the LSU must do
 ====================

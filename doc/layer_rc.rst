@@ -12,8 +12,8 @@ extraction, and the project's own checks use them for the placed and clock-tree
 databases. Extraction itself, in the flow's final report, in the own checks and
 in sign-off, always uses the kit's extraction rules unchanged.
 
-The values in use were fitted to run P7. They are judged here on run P8, a
-later full build that used them in every stage before extraction, so the run
+The values in use were fitted to run P7. They are judged here on run P9, the
+release build, which used them in every stage before extraction, so the run
 that the figures below come from is not the run that the values were fitted
 on.
 
@@ -65,7 +65,7 @@ clock         19.00 (M5)   51.40        0.1799      0.1445
 
 The signal wire is a quarter more resistive than the kit's, although our layer
 values are mostly lower. The difference is in the vias. Our nets have about one
-via per micron of wire, and on run P8 the vias made up 41% of the extracted
+via per micron of wire, and on run P9 the vias made up 40% of the extracted
 resistance, which the signal wire spreads over the Steiner length.
 
 How the values are fitted
@@ -90,32 +90,35 @@ three steps.
    extracted totals over the Steiner lengths, per kind of net, give the signal
    and clock wires.
 
-On run P8's database the fit covered 42,752 nets with 440,761 um of wire and
-414,578 vias. The lengths show why M1, V5 and V6 keep the kit's values:
+On run P9's routed database the fit covered 37,042 nets with 439,948 um of
+wire and 392,482 vias. The lengths show why M1, V5 and V6 keep the kit's
+values:
 
 =====  ============  =======  ============
 Layer  Length (um)   Share    Vias below
 =====  ============  =======  ============
 M1     0             0%
-M2     49,891        11.3%    117,466 (V1)
-M3     153,005       34.7%    221,880 (V2)
-M4     57,557        13.1%    49,364 (V3)
-M5     130,991       29.7%    18,845 (V4)
-M6     30,700        7.0%     5,860 (V5)
-M7     18,617        4.2%     1,163 (V6)
+M2     51,263        11.7%    106,061 (V1)
+M3     150,693       34.3%    214,053 (V2)
+M4     60,417        13.7%    48,793 (V3)
+M5     129,583       29.5%    16,573 (V4)
+M6     30,769        7.0%     5,903 (V5)
+M7     17,223        3.9%     1,099 (V6)
 =====  ============  =======  ============
 
-The fit is stable from one run to the next. Fitted afresh to run P8, the metal
-resistances move by less than 0.1%, the capacitances by at most 2.5% (M6, 0.1492
-to 0.1530 fF/um) and the via resistances by at most about 3% (V2, 17.76 to 18.30
-ohm). The flow therefore keeps run P7's values.
+The fit is stable from one run to the next. Fitted afresh to run P9, the metal
+resistances move by less than 0.1%, the capacitances by at most 2.2% (M6,
+0.1492 to 0.1525 fF/um) and the via resistances by at most about 3% (V2, 17.76
+to 18.30 ohm). A fresh fit to run P8 had moved them by about as much. The flow
+therefore keeps run P7's values.
 
 Clock wires
 ===========
 
 ``flow/parasitics.tcl`` replaces the fit's clock wire with M5's values
 (``set_wire_rc -clock -layer M5``). The fit's clock wire is a mean over all
-clock nets (45.0 ohm/um in the P7 fit, 45.4 in the P8 fit), and most of those
+clock nets (45.0 ohm/um in the P7 fit, 45.4 in the P8 fit and 45.3 in the P9
+fit), and most of those
 are short leaf nets on M2 and M3. The delay that matters for balancing is on the
 trunk nets to the far data macros, 80 to 160 um long, which the router puts on
 M5 to M7. On run P7's final placement the fit's mean clock wire put the clock of
@@ -123,13 +126,13 @@ way 2's data macros at 397 ps, extraction at 319 ps, and M5's values at 341 ps.
 A balancing step tuned to the mean clock wire would delay the macros by the
 wrong amount.
 
-Correlation on run P8
+Correlation on run P9
 =====================
 
 The specification holds the estimate to extraction on the arrivals at the 200
 worst setup endpoints: within 5% on average and 10% at worst.
 
-The script times run P8's routed database (``6_final.odb``) at the slow corner
+The script times run P9's routed database (``6_final.odb``) at the slow corner
 with propagated clocks, first with the flow's own extraction
 (``6_final.spef``), and takes the 200 endpoints with the least setup slack, each
 endpoint once. It then times the same database again with the placement
@@ -142,32 +145,35 @@ over the absolute errors, and the signed mean shows the bias.
 =================================  ===========  ===========  ============  =======
 Values under test                  Mean error   Worst error  Mean, signed  Result
 =================================  ===========  ===========  ============  =======
-``flow/parasitics.tcl`` (P7 fit)   1.04%        +5.03%       +0.45%        met
-fresh fit to run P8                1.82%        +6.27%       +1.79%        met
+``flow/parasitics.tcl`` (P7 fit)   1.16%        +4.45%       +0.08%        met
+fresh fit to run P9                1.46%        +5.43%       +1.06%        met
 limit                              5%           10%
 =================================  ===========  ===========  ============  =======
 
-The first row is the estimate that the flow used to build run P8, and it is the
+The first row is the estimate that the flow used to build run P9, and it is the
 one held to the specification's limits. The second row is a fresh fit to
-P8's own extraction, which keeps the fit's mean clock wire. Its errors lean
+P9's own extraction, which keeps the fit's mean clock wire. Its errors lean
 further to the late side, which is what the mean clock wire does on the long
 trunks. On run P7, the run that it was fitted on, the first estimate agreed
-within 0.85% on average and 4.54% at worst.
+within 0.85% on average and 4.54% at worst, and on run P8 within 1.04% and
+5.03%.
 
-The report lines of run P8:
+The report lines of run P9:
 
 .. code-block:: text
 
    Layer RC under test: flow/parasitics.tcl
    Arrivals at the 200 worst setup endpoints, slow corner, placement estimate against OpenRCX extraction of 6_final.odb
-     mean |error| 1.04% (limit 5%), worst +5.03% at u_data_way3_bank1.u_ram/we_in (limit 10%), mean +0.45%
+     mean |error| 1.16% (limit 5%), worst +4.45% at u_data_way3_bank1.u_ram/addr_in[6] (limit 10%), mean +0.08%
 
-The 200 endpoints have an extracted slack of +66.5 to +156.8 ps. Only one of
-them is estimated more than 5% off. The endpoints with the largest errors are
-the data macro inputs of ways 2 and 3, at the east end of the block, where the
-request address and write strobes arrive over the longest wires:
+The 200 endpoints have an extracted slack of +45.5 to +144.3 ps. None of them
+is estimated more than 5% off, and four are more than 4% off. The largest late
+errors are at the data macro inputs of way 3, at the east end of the block,
+where the request address and write strobes arrive over the longest wires. The
+largest early errors are at three scan enable pins of translation buffer entry
+18:
 
-.. list-table:: Largest errors of the flow's estimate, run P8 (arrivals in ps)
+.. list-table:: Largest errors of the flow's estimate, run P9 (arrivals in ps)
    :header-rows: 1
 
    * - Endpoint
@@ -176,59 +182,59 @@ request address and write strobes arrive over the longest wires:
      - Error
      - Fresh fit
      - Slack
-   * - ``u_data_way3_bank1.u_ram/we_in``
-     - 1,266.1
-     - 1,329.8
-     - +5.03%
-     - +6.27%
-     - +151.2
-   * - ``u_data_way3_bank1.u_ram/addr_in[4]``
-     - 1,274.5
-     - 1,324.2
-     - +3.90%
-     - +5.13%
-     - +142.8
-   * - ``u_data_way3_bank1.u_ram/addr_in[5]``
-     - 1,278.4
-     - 1,328.2
-     - +3.90%
-     - +4.82%
-     - +138.9
-   * - ``u_data_way3_bank1.u_ram/addr_in[2]``
-     - 1,268.0
-     - 1,312.7
-     - +3.52%
-     - +4.46%
-     - +149.4
-   * - ``u_data_way2_bank1.u_ram/we_in``
-     - 1,277.2
-     - 1,320.1
-     - +3.36%
-     - +4.59%
-     - +140.8
+   * - ``u_data_way3_bank1.u_ram/addr_in[6]``
+     - 1,294.4
+     - 1,351.9
+     - +4.45%
+     - +5.43%
+     - +126.5
+   * - ``u_translation.entry[18].vpn_q[29]$_DFF_P_/SE``
+     - 1,282.4
+     - 1,228.9
+     - -4.18%
+     - -3.09%
+     - +144.1
+   * - ``u_translation.entry[18].vpn_q[8]$_DFF_P_/SE``
+     - 1,282.6
+     - 1,229.1
+     - -4.17%
+     - -3.09%
+     - +143.8
+   * - ``u_translation.entry[18].vpn_q[7]$_DFF_P_/SE``
+     - 1,282.3
+     - 1,228.9
+     - -4.17%
+     - -3.09%
+     - +144.3
+   * - ``u_data_way3_bank1.u_ram/addr_in[7]``
+     - 1,290.5
+     - 1,330.0
+     - +3.06%
+     - +4.03%
+     - +130.4
+   * - ``u_reload.complete$_SDFF_PN0_/D``
+     - 1,326.1
+     - 1,366.1
+     - +3.02%
+     - +3.99%
+     - +121.8
    * - ``u_data_way3_bank0.u_ram/we_in``
-     - 1,269.5
-     - 1,311.1
-     - +3.27%
-     - +4.50%
-     - +147.4
-   * - ``u_gather_queue.entry[2].u_gate.u_icg/ENA``
-     - 1,160.7
-     - 1,198.5
-     - +3.26%
-     - +5.41%
-     - +105.5
-   * - ``u_pipeline.lsu_req_ready$_SDFF_PN0_/D``
-     - 1,357.2
-     - 1,400.2
-     - +3.17%
-     - +4.32%
-     - +101.7
+     - 1,281.1
+     - 1,317.8
+     - +2.87%
+     - +3.88%
+     - +141.1
+   * - ``u_data_way3_bank1.u_ram/we_in``
+     - 1,295.1
+     - 1,330.7
+     - +2.75%
+     - +3.77%
+     - +125.8
 
-The slack column is the extracted setup slack. The estimate errs late on these
-endpoints, so it is pessimistic where it errs most. On the endpoints with the
-least slack it is close: the worst endpoint (the clock gate enable of
-``u_l2_port.u_write_gate``, +66.5 ps extracted) is estimated 0.39% early.
+The slack column is the extracted setup slack. The early errors are
+optimistic, but they sit on endpoints with more than +140 ps of slack. On the
+endpoints with the least slack the estimate is close: the worst endpoint
+(``u_translation.matched[3]``, +45.5 ps extracted) is estimated 0.79% early.
 
 What this does not cover
 ========================
@@ -240,7 +246,7 @@ routed placement, so the figures judge the wire model alone and not the changes
 that the later stages make to the placement. Arrivals at the data macros rest on
 a typical-only macro timing model and are estimates.
 
-The figures are those of ``make check-rc`` on run P8's database, in
+The figures are those of ``make check-rc`` on run P9's routed database, in
 ``build/checks/rc_correlation_flow`` (the flow's estimate) and
 ``build/checks/rc_correlation`` (the fresh fit). A new run gives new figures in
 the same form.

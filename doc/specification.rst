@@ -523,7 +523,8 @@ one whose clock arrives latest is taken first (within 5 ps, then the nearest),
 so that a hop between branches runs from a later clock to an earlier one. The
 walk is cut into the same eight chains of 871 or 872. On P8's placement the
 tree stage then needed 1,483 hold cells instead of 7,256, with the same setup,
-hold and skew.
+hold and skew. In run P9, the first full build with the second stitch, 6,383
+of the 6,963 hops stayed within a leaf net and 45 crossed between gate groups.
 
 Clock gates are ICGx4 LVT cells behind a wrapper, with the test enable on
 ``scan_en``. One gate serves each rarely loaded wide register, 46 gates in all
@@ -548,23 +549,25 @@ and each macro as a group, and delays every early group with BUFx4 clock
 buffers where its own part of the tree starts, until its mean arrival is within
 15 ps of the latest group's. For a gated group the buffers go ahead of the
 gate, so the gate's enable keeps its timing. The latest group is taken once,
-before the first buffer, and a buffered group can end later than it. In run P8
-the step added 59 buffers in 4 rounds and left the group means within 30.7 ps
-of each other.
+before the first buffer, and a buffered group can end later than it. In run P9
+the step added 64 buffers in 5 rounds and left the group means within 69.8 ps
+of each other. The routed tree still met the skew target (integration notes,
+Clocks).
 
 A macro clock pin loads its balancing buffer with about 25 fF, and a BUFx4 that
-drives both pins of a tag macro takes about 90 ps at SS. In run P6 that left
-the tag macro of way 0 62 ps after the registers' mean. The balancing buffer in
-front of each macro is therefore sized among the clock buffers (BUFx4 to
-BUFx24) to bring the macro's mean arrival nearest the registers' mean, after
-the tree and again in the ECO round on extracted parasitics. A macro that is
-more than 20 ps early behind the slowest size also gets one more BUFx4 in front
-of its pins. Both steps rest on the estimate of the long clock wires to the far
-data macros, which is why clock wires are estimated with M5's values (Layer RC
-below). In run P7, estimated with the mean clock wire, the data macros of ways
-2 and 3 were placed within 8 ps of the registers' mean and arrived 51 to 56 ps
-before it once extracted. In run P8 every macro was within 12 ps of the mean
-after routing.
+drives both pins of a tag macro takes about 90 ps at SS. In run P6 that left the
+tag macro of way 0 62 ps after the registers' mean. The balancing buffer in
+front of each macro is therefore sized among the clock buffers (BUFx4 to BUFx24)
+to bring the macro's mean arrival nearest the registers' mean after the tree. A
+macro that is more than 20 ps early behind the slowest size also gets one more
+BUFx4 in front of its pins. Both steps rest on the estimate of the long clock
+wires to the far data macros, which is why clock wires are estimated with M5's
+values (Layer RC below). In run P7, estimated with the mean clock wire, the data
+macros of ways 2 and 3 were placed within 8 ps of the registers' mean and
+arrived 51 to 56 ps before it once extracted. In run P9 the sizing found every
+macro within 7 ps of the registers' mean and added no buffer. Routed and
+extracted, every macro clock pin was within 25 ps of that mean at SS, the
+earliest being the data macro of way 2, bank 1 (24.3 ps early).
 
 A clock gate's clock arrives about 100 ps ahead of the clock of the registers
 below it, so its enable has about 100 ps less than a path between registers.
@@ -647,7 +650,7 @@ and the last two of them widen a default of the kit.
 
 - The kit bars ``SDF*`` and ``ICG*``, and the set-up keeps them barred, so no
   tool picks either on its own. The block still contains 6,971 SDFHx1 and 46
-  ICGx4 (run P8), because the scan swap places each SDFH by name and the clock
+  ICGx4 (run P9), because the scan swap places each SDFH by name and the clock
   gate wrapper instantiates ICGx4, for the full scan and clock gating that the
   block needs. A don't-use setting does not stop a cell that is named.
 - The kit's ``*xp*`` pattern also bars HB1xp67 and HB2xp67. Hold repair lifts
@@ -674,16 +677,16 @@ flow sets.
 The design settings narrow the kit further. ``ASAP7_USE_VT = LVT`` in
 ``flow/config.mk`` reads the LVT libraries only, so no SLVT cell can be placed.
 
-To check these statements we compared the platform that run P8 generated with
+To check these statements we compared the platform that run P9 generated with
 the kit. Its ``config.mk`` differs from the kit's in ``DONT_USE_CELLS``,
 ``MAX_ROUTING_LAYER`` and ``GDS_ALLOW_EMPTY`` and adds ``CTS_BUF_LIST``,
 ``CLOCK_CELLS`` and ``HOLD_CELLS``, and every other file but ``setRC.tcl`` is a
 link into the kit. The kit's LVT library has five more buffers of drive 4 and
 up (BUFx4f, BUFx5, BUFx6f, BUFx10 and BUFx12), which the clock list leaves out.
-In P8's final netlist every one of the 41,542 standard cells is LVT, and the
-clock nets are driven by BUFx24 (862), BUFx4 (54), BUFx8 (5) and ICGx4 (46)
-alone. The only cells that match a don't-use pattern are the 6,971 SDFHx1, the
-46 ICGx4 and 7,443 HB2xp67 placed by hold repair.
+In P9's final netlist every one of the 35,834 standard cells is LVT, and the
+clock nets are driven by BUFx24 (856), BUFx4 (61), BUFx8 (2), BUFx16f (1) and
+ICGx4 (46) alone. The only cells that match a don't-use pattern are the 6,971
+SDFHx1, the 46 ICGx4 and 1,665 HB2xp67 placed by hold repair.
 
 Floorplan
 =========
@@ -785,7 +788,7 @@ All 709 signal pins (690 bus pins and 19 for clock, reset and scan) are on M4
 on the west edge, north to south in the order lsu request, lsu response, clock,
 reset and scan, L2 request, L2 return. The pin script spreads them evenly over
 the usable M4 tracks of the edge, which puts one pin on every sixth track,
-0.288 um apart (run P8), so the pins take 204 um of the 220 um edge.
+0.288 um apart (run P9), so the pins take 204 um of the 220 um edge.
 
 Power grid
 ==========
@@ -803,7 +806,7 @@ apart and broke the deck's spacing rules. Because each M8 strap lies on a rail
 of its own net, the M8-M9 array of the upper grid and the rail's M2-M9 stack
 land on the same M9 crossing, and their cuts stand 17 nm apart. The flow's
 final step removes each such array (``flow/pdn_vias.tcl``, 251 of 270 in runs
-P7 and P8), since the stack already joins the strap to M9 there.
+P7, P8 and P9), since the stack already joins the strap to M9 there.
 
 No M8 strap can cross a macro, whose via stacks take that layer, and the tag
 column cuts the rows between the two data rows off from the west band. Those
@@ -813,15 +816,14 @@ tag column, so that one pair crosses the tag macros and the next lands in that
 strip.
 
 The static drop limit is 3% per rail. Sign-off judges it with the power of the
-workload run at the typical corner, against that corner's 0.70 V supply, so
-the limit is 21.0 mV. At the assumed 4 mW for each data macro and 1.5 mW for
-each tag macro, the macros draw 8 x 4 mW + 4 x 1.5 mW = 38 mW. In run P8
-sign-off counted 88.6 mW in all, 76.5 mW of it in the macros from their Liberty
-views and those figures, and the drop from
-the M9 pins was 16.9 mV (2.41%) on VDD and 13.1 mV (1.88%) on VSS, both worst
-at the tag macro of way 3. The macro power is an estimate, so the drop is one
-too. The share that this leaves for the chip's grid is given in the
-integration notes.
+workload run at the typical corner, against that corner's 0.70 V supply, so the
+limit is 21.0 mV. At the assumed 4 mW for each data macro and 1.5 mW for each
+tag macro, the macros draw 8 x 4 mW + 4 x 1.5 mW = 38 mW. In run P9 sign-off
+counted 88.5 mW in all, 76.5 mW of it in the macros from their Liberty views and
+those figures, and the drop from the M9 pins was 16.9 mV (2.41%) on VDD and 13.1
+mV (1.88%) on VSS, both worst at the tag macro of way 3. The macro power is an
+estimate, so the drop is one too. The share that this leaves for the chip's grid
+is given in the integration notes.
 
 Timing budgets
 ==============
@@ -834,7 +836,7 @@ at SS.
 
 Setup slack must be at least +117.6 ps (10% of the period) after placement,
 +58.8 ps (5%) after clock tree synthesis and zero or better when routed and
-extracted. Run P8 met all three (+150.1, +61.8 and +69.5 ps), and the
+extracted. Run P9 met all three (+134.0, +64.2 and +53.1 ps), and the
 stage-margin table gives each stage's worst path. The placement figure is the
 one that sizes the logic, so the budgets below are the nominal delay that a
 path may use at placement:
@@ -899,7 +901,10 @@ BUFx2, and no HB1xp67. Only 11 of them were on macro inputs, because the macros'
 clocks are balanced to the registers (Clocks, reset and test). Most were on scan
 hops, which the second stitch after the tree removes, and about 800 on paths
 from input ports, whose minimum delay is 0, into the gathering-queue and L2-port
-registers, whose clock gates put them later than the registers' mean.
+registers, whose clock gates put them later than the registers' mean. In run
+P9, with the second stitch, the routed block carried 1,668 cells placed by hold
+repair and no HB1xp67: 1,665 HB2xp67, 2 BUFx2 and one that a later repair step
+resized to BUFx3.
 
 Layer RC
 --------
@@ -929,15 +934,16 @@ Figure                         Kit's values   Used        Limit
 =============================  =============  ==========  ==========
 signal wire (ohm/um)           32.3           40.6
 clock wire (ohm/um)            51.4           19.0 (M5)
-mean arrival error, run P8                    1.04%       5%
-worst arrival error, run P8                   +5.03%      10%
+mean arrival error, run P9                    1.16%       5%
+worst arrival error, run P9                   +4.45%      10%
 =============================  =============  ==========  ==========
 
-The values were fitted to run P7, and the errors are those of run P8, which was
+The values were fitted to run P7, and the errors are those of run P9, which was
 built with them, so the fit is judged on a run that it was not fitted on. On P7
-itself they were 0.85% and 4.54%. A fresh fit to P8, with the fit's mean clock
-wire in place of M5's, gives 1.82% and 6.27%. The layer RC and correlation
-report gives every layer's values and the endpoints with the largest errors.
+itself they were 0.85% and 4.54%, and on P8 1.04% and 5.03%. A fresh fit to P9,
+with the fit's mean clock wire in place of M5's, gives 1.46% and 5.43%. The
+layer RC and correlation report gives every layer's values and the endpoints
+with the largest errors.
 
 Known limitations
 =================

@@ -13,7 +13,7 @@ The figures are setup slack at the SS corner (0.63 V, 100 C) in the functional
 mode, with 5% OCV, 10% on the typical-only macros, 35 ps of setup uncertainty
 and the port budgets of the specification.
 
-Run P8
+Run P9
 ======
 
 .. list-table::
@@ -27,83 +27,94 @@ Run P8
      - Source
    * - After placement
      - +117.6
-     - +150.1
-     - ``u_queue.head[0]`` to ``u_translation.matched[1]`` (D)
+     - +134.0
+     - ``l2_ret_valid`` (input) to ``u_pipeline.lsu_req_ready`` (D)
      - stage-margin script
    * - After clock tree synthesis
      - +58.8
-     - +61.8
-     - ``lsu_req_addr[40]`` (input) to ``u_translation.fault`` (D)
+     - +64.2
+     - ``u_pipeline.gather_addr[22]`` to the clock gate of
+       ``u_gather_queue.entry[3]`` (enable)
      - stage-margin script
    * - Routed, extracted
      - 0
-     - +69.5
-     - ``u_pipeline.gather_addr[22]`` to the clock gate of
-       ``u_gather_queue.entry[6]`` (enable)
+     - +53.1
+     - ``u_queue.tc_addr[36]`` to the clock gate of ``u_reload.entry[0]``
+       (enable)
      - sign-off
    * - Routed, extracted
      - 0
-     - +66.5
-     - ``rst_n`` (input) to the clock gate of ``u_l2_port.u_write_gate``
-       (enable)
+     - +45.5
+     - ``lsu_req_addr[22]`` (input) to ``u_translation.matched[3]`` (D)
      - stage-margin script
 
-All figures are in ps. Run P8 meets every margin, and the total negative slack
-is 0 at every stage. The clock-tree stage is the tightest, 3.0 ps above its
+All figures are in ps. Run P9 meets every margin, and the total negative slack
+is 0 at every stage. The clock-tree stage is the tightest, 5.4 ps above its
 margin.
 
 The stage-margin script is ``scripts/stage_margins.py`` (``make check-margins``). It
 times the database that the flow saved after each stage (``3_place.odb``,
-``4_cts.odb`` and ``6_final.odb``) with the SDC that the flow wrote beside it.
+``4_cts.odb`` and the routed ``6_final.odb``) with the SDC that the flow wrote beside it.
 After placement the clocks are ideal. After the clock tree they are propagated,
 and the wires of both stages are estimated from the block's fitted layer RC,
 the same estimate that the flow repairs against (see the layer RC and
 correlation report). The routed database is timed on the flow's own OpenRCX
-extraction. Its lines on run P8:
+extraction. On run P9 the routed database is the one that the ECO round hands
+to sign-off. The round found nothing to repair on extracted parasitics and left
+the routed database of the base flow unchanged. The script's lines on run P9:
 
 .. code-block:: text
 
    stage_margins: slow corner, period 1176 ps
    stage               database      parasitics     WNS ps     TNS ps   bar ps  result
-   placed              3_place.odb   placement       150.1        0.0    117.6  met
-   clock tree          4_cts.odb     placement        61.8        0.0     58.8  met
-   routed, extracted   6_final.odb   spef             66.5        0.0      0.0  met
+   placed              3_place.odb   placement       134.0        0.0    117.6  met
+   clock tree          4_cts.odb     placement        64.2        0.0     58.8  met
+   routed, extracted   6_final.odb   spef             45.5        0.0      0.0  met
    stage_margins: PASS
 
 The routed margin is judged by sign-off, which extracts the layout afresh and
-reads the constraints itself. Its line on run P8:
+reads the constraints itself. Its line on run P9:
 
 .. code-block:: text
 
-   setup/func/SS pass 0.069528 ns (at least 0), u_pipeline.gather_addr[22]$_DFFE_PP_/QN to u_gather_queue.entry[6].u_gate.u_icg/ENA
+   setup/func/SS pass 0.05313 ns (at least 0), u_queue.tc_addr[36]$_DFF_P_/QN to u_reload.entry[0].u_gate.u_icg/ENA
 
-The script's worst routed path, from ``rst_n``, is sign-off's second worst at
-+71.5 ps. Sign-off's worst path reads +69.0 ps on the flow's extraction and SDC
-(in the correlation check's extracted timing). The two differ by up to 5 ps on
-these paths, and both agree that the routed margin is met.
+The script's worst routed path, from ``lsu_req_addr[22]``, is sign-off's second
+worst at +54.2 ps. Sign-off's worst path reads +52.7 ps on the flow's
+extraction and SDC (in the correlation check's extracted timing). The two figures for the port
+path differ by 8.7 ps because of the register that the port budgets count
+from. The flow's SDC names ``u_queue.tc_addr[27]``, whose clock
+arrives at 403.5 ps, and sign-off picks ``u_write_buffer.entry[0].data_q[64]``
+at 394.7 ps from its own extraction, so the input's 470 ps end 8.8 ps earlier
+for sign-off. Both agree that the routed margin is met.
 
-The flow's own sessions read nearly the same figures: +151.0 ps after detailed
-placement, +61.8 ps after the clock tree and its repair, and +62.2 ps after
-global routing and its repair (the record of run P8, Stages).
+The flow's own sessions read nearly the same figures: +134.0 ps after detailed
+placement, +64.2 ps after the clock tree and its repair, and +59.9 ps after
+global routing and its repair (the record of run P9, Stages).
 
 The worst paths
 ===============
 
-After placement, the worst path is the translation buffer's page compare. It
-starts at the request queue's head pointer and ends at a bit of the registered
-match. It takes 967.5 ps of the
-1,117.6 ps available, with ideal clocks.
+After placement, the worst path starts at the L2 return port. ``l2_ret_valid``
+arrives 590 ps after the clock, and the logic that decides
+``lsu_req_ready`` from it takes 386.3 ps of the 520.3 ps left before the
+register's setup, with ideal clocks. On run P8 the worst path at this stage was
+the translation buffer's page compare, at +150.1 ps.
 
-After the clock tree, the worst path starts at the port: ``lsu_req_addr``
-arrives 470 ps after the registers' mean clock and goes through the page compare
-to the fault flag of the translation buffer. A hold buffer (``HB2xp67``, 77 ps)
-sits at the start of this path, since the input's minimum delay is 0.
+After the clock tree, the worst path ends at a clock gate enable of the
+gathering queue. A clock gate takes its clock from high in the tree, ahead of
+the registers (specification, Clocks, reset and test). On this path the gate's
+clock arrives at 218.3 ps and the launching register's at 392.3 ps, so the
+enable has about 174 ps less than a path between two registers.
 
-Routed, the worst path ends at a clock gate enable of the gathering queue. A
-clock gate takes its clock from high in the tree, ahead of the registers
-(specification, Clocks, reset and test). On this path the gate's clock arrives
-at 187.6 ps and the launching register's at 392.2 ps, so the enable has about
-205 ps less than a path between two registers.
+Routed, sign-off's worst path is of the same kind and ends at the clock gate of
+a reload entry. The gate's clock arrives at 219.6 ps and the launching
+register's at 403.3 ps. The script's worst routed path starts at the port:
+``lsu_req_addr`` goes through the page compare to a bit of the translation
+buffer's registered match. A hold buffer (``HB2xp67``, 75 ps) sits at the start
+of this path, since the input's minimum delay is 0, and the match register's
+clock, taken early with the derate, arrives 69.7 ps before the reference
+register's.
 
 Not covered
 ===========

@@ -131,6 +131,29 @@ Run by ``make checks`` on P9's databases::
 
 The layer RC in use was fitted to P7, so P9 judges it on a run that it was not fitted on.
 
+Views
+=====
+
+``make signoff`` then wrote the views and read them back, and failed there::
+
+   views_readback: layout PASS
+   mode   corner check    views ps  signoff ps difference
+   func   SS     setup      53.130      53.130     +0.000
+   func   SS     hold       30.819      32.789     -1.970  MISS
+   func   FF     setup     297.196     299.130     -1.934  MISS
+   func   FF     hold        6.916       7.130     -0.214
+   views_timing: FAIL, 4 figures differ from sign-off by more than 1.0 ps
+   views_readback: budgets PASS
+   views-check: FAIL: signoff_timing
+   make: *** [Makefile:38: signoff] Error 1
+
+The shift mode gave the same differences. Every miss is on a path from an input port, and
+the views show less slack than sign-off there, not more. Each view SDC holds one reference
+register for the port budgets (``u_l2_port.beat_data[79]``) in every corner, while sign-off
+chose ``u_write_buffer.entry[0].data_q[64]`` at SS and its own register at FF, which is the
+likely cause (on P8 the same check came within 0.76 ps). It is not confirmed, and the item
+stays open.
+
 Not covered
 ===========
 
