@@ -41,7 +41,9 @@ P8e2 is the ECO round on P8 with the reworked script: it repaired the slew and r
 router markers, and its partial sign-off found 4 corner-spacing errors (the DRC column) and
 was stopped before drc ran. P8e3 tried two ways to leave the nets beside the change routable
 and was stopped because the router's first pass slowed to over 30 minutes. P9 is the release
-build: a clean ``make signoff`` that gave ``SIGNOFF PASS``, with 0 sign-off DRC errors.
+build: a clean ``make signoff`` that gave ``SIGNOFF PASS``, with 0 sign-off DRC errors. The
+make command itself failed at its last step, the views' timing read-back, which missed
+sign-off by up to 2 ps on two of eight figures.
 
 The stage margins of the specification are +117.6 ps after placement, +58.8 ps after clock
 tree synthesis and zero or better when routed and extracted.

@@ -38,6 +38,12 @@ Result
    PASS  goals        3 of 3 items passed, 0 s
    SIGNOFF PASS l1d: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+``signoff run signoff/l1d.toml --release`` on the same build, with its own output folder,
+passed as well, with the record compared against the figures that the first run wrote::
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS l1d: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 The whole ``signoff run`` passed, with ``signoff/pending`` empty and ``lock`` comparing
 against the locked limits (``PASS lock 2 of 2 items passed``). The figures went to
 ``runs/signoff.csv``.
