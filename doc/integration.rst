@@ -51,31 +51,36 @@ arc, so these sessions read the kit's sequential libraries with that condition
 removed. A top that times scan shift with the kit's own libraries leaves the
 registers behind every clock gate untimed.
 
-On the views of run P9 the LEF and GDS matched the database's 711 pins and
-its die, but the timing comparison failed, so ``make views-check`` failed on
-this build. Four of the eight figures differ from sign-off by more than 1 ps:
+On the views of run P9 the LEF and GDS matched the database's 711 pins and its
+die, but the timing comparison failed, so ``make views-check`` failed on this
+build. Sign-off times each corner in a session of its own and counts the port
+budgets from the register nearest that corner's mean clock arrival
+(``u_write_buffer.entry[0].data_q[64]`` at SS and ``u_l2_port.l2_req_data[4]``
+at FF on P9). A file of one mode serves both corners, so it can name only one
+register. ``make views`` names the register whose early and late arrivals at both
+corners come nearest those two registers', which on P9 is
+``u_write_buffer.entry[1].ptr_q``, still 1.41 ps off at worst. The read-back then
+gives these figures, 5 of 8 more than 1 ps from sign-off:
 
 =====  ======  =====  ==========  =============  ==========
 Mode   Corner  Check  Views (ps)  Sign-off (ps)  Difference
 =====  ======  =====  ==========  =============  ==========
 func   SS      setup  53.130      53.130         +0.000
-func   SS      hold   30.819      32.789         -1.970
-func   FF      setup  297.196     299.130        -1.934
-func   FF      hold   6.916       7.130          -0.214
-shift  SS      setup  6347.967    6348.200       -0.233
-shift  SS      hold   30.819      32.789         -1.970
-shift  FF      setup  6604.681    6606.600       -1.919
-shift  FF      hold   6.916       7.130          -0.214
+func   SS      hold   31.633      32.789         -1.156
+func   FF      setup  297.727     299.130        -1.403
+func   FF      hold   7.469       7.130          +0.339
+shift  SS      setup  6349.540    6348.200       +1.340
+shift  SS      hold   31.633      32.789         -1.156
+shift  FF      setup  6605.213    6606.600       -1.387
+shift  FF      hold   7.469       7.130          +0.339
 =====  ======  =====  ==========  =============  ==========
 
-The worst path between two registers agrees exactly, and every figure that
-misses is on a path from an input port (``lsu_req_addr[30]`` for hold at SS,
-``l2_ret_valid`` for setup at FF). The views' SDC counts the port budgets from
-``u_l2_port.beat_data[79]``, where sign-off counted from
-``u_write_buffer.entry[0].data_q[64]``, which points to the choice of reference
-register as the cause. That has not been confirmed, and until the check
-passes the timing views of run P9 stand unverified against sign-off. On the
-missed figures the views show 1.9 to 2.0 ps less slack than sign-off, not more.
+Every difference is on a path from or to a port, and comes from the register
+that the port budgets count from. With the register of P9's first views
+(``u_l2_port.beat_data[79]``, chosen by sign-off's own rule over both corners)
+the worst difference was 1.97 ps. One file per mode cannot agree with sign-off
+within 1 ps at both corners on this build, so the item stays open. The figures
+that bind the block, setup at SS and hold at FF, differ by 0.000 and 0.339 ps.
 
 The budget check times the slow Liberty view with an ideal clock, so that its
 arcs count from the registers' clock as the port budgets do (see Timing at the

@@ -141,10 +141,88 @@ if {$missing} {
   error "views.tcl: $missing nets have no parasitics"
 }
 
+# Sign-off times each corner in a session of its own and counts the port budgets
+# from the register nearest that corner's mean clock arrival. One file of a mode
+# serves both corners, so it names the register whose early and late arrivals at
+# both corners come nearest those of sign-off's register at each corner.
+proc reference_register {} {
+  sta::worst_slack_cmd max
+  sta::worst_slack_cmd min
+  set skip [::clock_arrival::macros]
+  set corners {slow fast}
+  set arrivals {}
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[[[$pin instance] cell] name] in $skip} {
+      continue
+    }
+    set vertex [lindex [$pin vertices] 0]
+    set early [::clock_arrival::edges $vertex rise min]
+    set late [::clock_arrival::edges $vertex rise max]
+    set times {}
+    foreach corner $corners {
+      set key [list clk $corner rise]
+      if {![dict exists $early $key] || ![dict exists $late $key]} {
+        set times {}
+        break
+      }
+      lappend times [dict get $early $key] [dict get $late $key]
+    }
+    if {[llength $times]} {
+      dict set arrivals [sta::get_full_name $pin] $times
+    }
+  }
+  if {![dict size $arrivals]} {
+    error "views.tcl: no register clock arrival at both corners"
+  }
+  set targets {}
+  foreach corner $corners offset {0 2} {
+    set sum 0.0
+    dict for {pin times} $arrivals {
+      set sum [expr {$sum + ([lindex $times $offset] + [lindex $times $offset+1]) / 2}]
+    }
+    set mean [expr {$sum / [dict size $arrivals]}]
+    set nearest ""
+    dict for {pin times} $arrivals {
+      set off [expr {abs(([lindex $times $offset] + [lindex $times $offset+1]) / 2 - $mean)}]
+      if {$nearest eq "" || $off < $best} {
+        set nearest $pin
+        set best $off
+      }
+    }
+    lappend targets {*}[lrange [dict get $arrivals $nearest] $offset $offset+1]
+    puts [format "views.tcl: %s mean clock arrival %.2f ps, sign-off's register %s" $corner [sta::time_sta_ui $mean] $nearest]
+  }
+  set chosen ""
+  dict for {pin times} $arrivals {
+    set worst 0.0
+    foreach time $times target $targets {
+      set worst [expr {max($worst, abs($time - $target))}]
+    }
+    if {$chosen eq "" || $worst < $chosen_worst} {
+      set chosen $pin
+      set chosen_worst $worst
+    }
+  }
+  puts [format "views.tcl: reference register %s, within %.2f ps of both" $chosen [sta::time_sta_ui $chosen_worst]]
+  return $chosen
+}
+
 # views
 if {$step eq "sdc"} {
   set sdc $out/${design}_$mode.sdc
-  write_sdc -no_timestamp $sdc
+  write_sdc -no_timestamp $sdc.first
+  set chosen [reference_register]
+  set first [open $sdc.first]
+  set text [read $first]
+  close $first
+  file delete $sdc.first
+  set names [lsort -unique [regexp -all -inline {\-reference_pin \[get_pins \{[^\}]+\}\]} $text]]
+  if {[llength $names] != 1} {
+    error "views.tcl: the SDC names [llength $names] reference registers, not one"
+  }
+  set written [open $sdc w]
+  puts -nonewline $written [string map [list [lindex $names 0] "-reference_pin \[get_pins \{$chosen\}\]"] $text]
+  close $written
 
   # The written file must stand alone, without the mode variable or the port budget helper.
   set written [open $sdc]

@@ -19,8 +19,9 @@ after the tree, so that the tree step's stock reports count the port budgets fro
 While the flow ran, the clone was brought to commit bb335f3 before the ECO round started.
 Between the two commits only ``signoff/pending`` (emptied) and two comment lines of
 ``flow/eco.tcl`` differ, so the databases are those that ``make signoff`` builds at bb335f3.
-No file that the build reads has changed since bb335f3; later commits touch documents, run
-records and the README only.
+No file that the flow or sign-off reads has changed since bb335f3. Later commits touch
+documents, run records, the README and the views step (``flow/views.tcl``), and the views
+were rebuilt with it from P9's database (Views, below).
 
 Result
 ======
@@ -154,11 +155,27 @@ Views
    make: *** [Makefile:38: signoff] Error 1
 
 The shift mode gave the same differences. Every miss is on a path from an input port, and
-the views show less slack than sign-off there, not more. Each view SDC holds one reference
+the views showed less slack than sign-off there, not more. Each view SDC held one reference
 register for the port budgets (``u_l2_port.beat_data[79]``) in every corner, while sign-off
-chose ``u_write_buffer.entry[0].data_q[64]`` at SS and its own register at FF, which is the
-likely cause (on P8 the same check came within 0.76 ps). It is not confirmed, and the item
-stays open.
+chose ``u_write_buffer.entry[0].data_q[64]`` at SS and ``u_l2_port.l2_req_data[4]`` at FF.
+
+``make views`` now names the register whose early and late clock arrivals at both corners
+come nearest those of sign-off's two registers. Rebuilt from P9's database at the release
+commit (``make views views-check`` with ``VIEWS_ODB`` on P9's ECO folder)::
+
+   views.tcl: slow mean clock arrival 367.54 ps, sign-off's register u_write_buffer.entry[0].data_q[64]$_DFF_P_/CLK
+   views.tcl: fast mean clock arrival 230.61 ps, sign-off's register u_l2_port.l2_req_data[4]$_DFF_P_/CLK
+   views.tcl: reference register u_write_buffer.entry[1].ptr_q$_DFF_P_/CLK, within 1.41 ps of both
+   func   SS     setup      53.130      53.130     +0.000
+   func   SS     hold       31.633      32.789     -1.156  MISS
+   func   FF     setup     297.727     299.130     -1.403  MISS
+   func   FF     hold        7.469       7.130     +0.339
+   shift  SS     setup    6349.540    6348.200     +1.340  MISS
+   views_timing: FAIL, 5 figures differ from sign-off by more than 1.0 ps
+
+No single register of P9 lies within 1 ps of both of sign-off's, so one SDC per mode cannot
+reproduce sign-off's port timing within 1 ps at both corners on this build. The item stays
+open. The figures that bind the block, setup at SS and hold at FF, agree within 0.34 ps.
 
 Not covered
 ===========

@@ -12,25 +12,28 @@ clock and repair scripts.
 **State: signed off.** Run P9, one `make signoff` from a fresh clone of commit bb335f3 beside
 the locked limits, gave `SIGNOFF PASS l1d` with `signoff/pending` empty, and every own check
 passed on its databases. Its `make signoff` still exited non-zero, because the read-back of
-the hand-off views (`make views-check`) missed sign-off's timing by up to 2 ps on two of
-eight figures (Release 1.0 below). The RTL is frozen at commit a763ee8, and a later RTL change needs a
+the hand-off views (`make views-check`) missed sign-off's timing by up to 2 ps (Release 1.0
+below). The RTL is frozen at commit a763ee8, and a later RTL change needs a
 reason from a run report, a review finding or a failing test. The outline was fixed at RTL
 freeze at 1.5:1 from the synthesized area (die 146.880 x 220.320 um, core 142.560 x 216.000
 um, 53.7% at the start).
 
 ## Release 1.0
 
-Release 1.0 is the commit that adds this section, whose build inputs are those of commit
-bb335f3 that run P9 built (record `runs/p9_release.rst`). Later commits change documents and
-run records only. The repository keeps no tags, so the release is named here. The whole `signoff run` passed, and `signoff run
+Release 1.0 is the commit that last changed this section. Its flow and sign-off inputs are
+those of commit bb335f3, which run P9 built (record `runs/p9_release.rst`). Since then only
+documents, run records and the views step (`flow/views.tcl`, which sign-off does not read)
+have changed, and the views were rebuilt with it from P9's database. The repository keeps no
+tags, so the release is named here. The whole `signoff run` passed, and `signoff run
 signoff/l1d.toml --release` on the same build gave `SIGNOFF PASS l1d: 29 passed`, with the
 record compared against `runs/signoff.csv`. What stays open:
 
-- The timing views of P9 read back within 0.22 ps of sign-off for setup at SS and hold at
-  FF, but 1.9 to 2.0 ps below it for hold at SS and setup at FF, against 1 ps allowed, so
-  `make views-check` and with it `make signoff` fail. Each handed-off SDC holds one
-  reference register for the port budgets in all corners, and sign-off chooses one for each
-  corner; this is the likely cause and is not confirmed (integration notes, Views).
+- The timing views read back within 0.34 ps of sign-off for setup at SS and hold at FF,
+  but up to 1.4 ps off for hold at SS and setup at FF, against 1 ps allowed, so `make
+  views-check` and with it `make signoff` fail. Sign-off counts the port budgets from a
+  different register at each corner, and one SDC per mode can name only one; on P9 the best
+  single register is 1.41 ps from sign-off's two (integration notes, Views). P9's own
+  `make signoff` wrote its views before that choice was added and missed by up to 1.97 ps.
 - The ECO round had nothing to repair on P9. When it does have to route new wires, the
   router does not check corner spacing against the wiring it holds fixed, and on P8 sign-off
   found four such errors beside the new wires (`runs/p8e_closure_work.rst`).
@@ -70,7 +73,7 @@ says otherwise.
 | LVS, routing | clean | pass, 0 router violations | `signoff` lvs, routing |
 | Scan | 8 chains, shift through each | 871 or 872 flops a chain, every bit right | `scripts/scan_shift_sim.py` |
 | Four-state reset | no control output unknown after reset | pass on the RTL and the final netlist | `scripts/four_state_reset.py` |
-| Views | read back by their tools, timing within 1 ps of sign-off | LEF and GDS match the 711 pins and the die, Liberty arcs fit the port budgets; timing a miss: setup at SS and hold at FF within 0.22 ps, but hold at SS and setup at FF 1.9 to 2.0 ps below sign-off | `make views-check` |
+| Views | read back by their tools, timing within 1 ps of sign-off | LEF and GDS match the 711 pins and the die, Liberty arcs fit the port budgets; timing a miss: setup at SS and hold at FF within 0.34 ps, hold at SS and setup at FF up to 1.40 ps off (views rebuilt from P9 at the release commit) | `make views-check` |
 
 The planned size of 48,000 cells was an estimate. With `TLB_ENTRIES` at 20, the top of its
 range and the value nearest the plan, synthesis gives 31,401 cells (4,369 um2 of standard
