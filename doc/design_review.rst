@@ -19,13 +19,13 @@ the checks that every run makes on every request (data and pointer tag, L2 write
 order, latency, ready, reset and credits) apply to it as well. The states are
 those of ``signoff run signoff/l1d.toml --only design,bench`` on the frozen RTL,
 in which the design checks and all twelve runs passed, and of the whole sign-off
-of run P8, in which all twelve runs passed again on the RTL, on the synthesized
-netlist and on the final netlist. The model results are those given in the
-specification's Model checking section. Port timing was run in the sign-off of
-run P8, routed and with extracted parasitics. Every port path met its budget at
-SS and FF in both modes, the closest being ``rst_n`` to a clock gate enable
-(+71.5 ps setup at SS) and ``lsu_req_op[1]`` to the request queue (+5.3 ps hold
-at FF), and every output port had at least +275 ps of setup at SS.
+of the release build, run P9, in which all twelve runs passed again on the RTL,
+on the synthesized netlist and on the final netlist. The model results are
+those given in the specification's Model checking section. Port timing was run
+in the sign-off of run P9, routed and with extracted parasitics. Every port path
+met its budget at SS and FF in both modes, the closest hold being
+``lsu_req_addr[19]`` to the request queue (+7.1 ps at FF), and every output
+port had at least +285.9 ps of setup at SS.
 
 First review
 ============
@@ -238,8 +238,8 @@ Second review
        through reset and in the first cycle after it. The four-state reset
        check (``make check-reset``). Placed timing of run P4: ``l2_req_valid``
        +357 ps, ``l2_ret_credit`` +373 ps, ``lsu_req_ready`` +386 ps. Sign-off
-       of run P8, routed and extracted: every output port at least +275 ps at
-       SS
+       of run P9, routed and extracted: every output port at least +285.9 ps
+       at SS
      - passes
 
 Model checking
