@@ -144,7 +144,8 @@ if {$missing} {
 # Sign-off times each corner in a session of its own and counts the port budgets
 # from the register nearest that corner's mean clock arrival. One file of a mode
 # serves both corners, so it names the register whose early and late arrivals at
-# both corners come nearest those of sign-off's register at each corner.
+# both corners stand at the most even distance from those of sign-off's register
+# at each corner, and moves every referenced delay by that distance.
 proc reference_register {} {
   sta::worst_slack_cmd max
   sta::worst_slack_cmd min
@@ -194,24 +195,26 @@ proc reference_register {} {
   }
   set chosen ""
   dict for {pin times} $arrivals {
-    set worst 0.0
-    foreach time $times target $targets {
-      set worst [expr {max($worst, abs($time - $target))}]
-    }
-    if {$chosen eq "" || $worst < $chosen_worst} {
+    set offsets [lmap time $times target $targets { expr {$time - $target} }]
+    set low [tcl::mathfunc::min {*}$offsets]
+    set high [tcl::mathfunc::max {*}$offsets]
+    if {$chosen eq "" || ($high - $low) / 2 < $chosen_spread} {
       set chosen $pin
-      set chosen_worst $worst
+      set chosen_spread [expr {($high - $low) / 2}]
+      set chosen_offset [expr {($high + $low) / 2}]
     }
   }
-  puts [format "views.tcl: reference register %s, within %.2f ps of both" $chosen [sta::time_sta_ui $chosen_worst]]
-  return $chosen
+  puts [format "views.tcl: reference register %s, %.2f ps %s sign-off's at both corners, within %.2f ps" \
+    $chosen [sta::time_sta_ui [expr {abs($chosen_offset)}]] [expr {$chosen_offset < 0 ? "before" : "after"}] \
+    [sta::time_sta_ui $chosen_spread]]
+  return [list $chosen [sta::time_sta_ui $chosen_offset]]
 }
 
 # views
 if {$step eq "sdc"} {
   set sdc $out/${design}_$mode.sdc
   write_sdc -no_timestamp $sdc.first
-  set chosen [reference_register]
+  lassign [reference_register] chosen offset
   set first [open $sdc.first]
   set text [read $first]
   close $first
@@ -220,8 +223,29 @@ if {$step eq "sdc"} {
   if {[llength $names] != 1} {
     error "views.tcl: the SDC names [llength $names] reference registers, not one"
   }
+
+  # An input's delay counts from the register's arrival and an output's back from it,
+  # so a register later than sign-off's takes the offset off inputs and adds it to outputs.
+  set lines {}
+  set moved 0
+  foreach line [split $text \n] {
+    if {[regexp {^set_(input|output)_delay (-?[0-9.]+) (.*-reference_pin )\[get_pins \{[^\}]+\}\](.*)$} $line -> kind value middle rest]} {
+      set value [expr {$kind eq "input" ? $value - $offset : $value + $offset}]
+      set line [format "set_%s_delay %.4f %s\[get_pins \{%s\}\]%s" $kind $value $middle $chosen $rest]
+      incr moved
+    } elseif {[string match "*-reference_pin*" $line]} {
+      error "views.tcl: unparsed delay with a reference pin: $line"
+    }
+    lappend lines $line
+  }
+  if {!$moved} {
+    error "views.tcl: the SDC has no delay with a reference pin"
+  }
+  set side [expr {$offset < 0 ? "before" : "after"}]
+  set header [format "# Port delays count from the clock pin of %s, which the clock reaches %.4f ps %s\n# the register that sign-off counts the budgets from at each corner, so every delay is moved by that much.\n" \
+    $chosen [expr {abs($offset)}] $side]
   set written [open $sdc w]
-  puts -nonewline $written [string map [list [lindex $names 0] "-reference_pin \[get_pins \{$chosen\}\]"] $text]
+  puts -nonewline $written $header[join $lines \n]
   close $written
 
   # The written file must stand alone, without the mode variable or the port budget helper.

@@ -119,11 +119,9 @@ def default_rc():
 
 
 def routed_spef(db, threads=4):
-    """Parasitics of a routed database: the flow's, else one OpenRCX extraction kept in build/checks."""
+    """One OpenRCX extraction of a routed database, with the kit's via resistance as sign-off
+    uses it, kept in build/checks. The flow's own SPEF gives every via zero resistance."""
     db = need_file(db)
-    flow_spef = db.with_suffix(".spef")
-    if flow_spef.is_file() and flow_spef.stat().st_mtime >= db.stat().st_mtime:
-        return flow_spef
     cache = BUILD / "spef"
     cache.mkdir(parents=True, exist_ok=True)
     spef = cache / (db.parent.name + "_" + db.stem + ".spef")
@@ -135,7 +133,10 @@ def routed_spef(db, threads=4):
         env = {
             "CHECK_DB": db,
             "CHECK_RCX_RULES": need_file(PLATFORM / "rcx_patterns.rules"),
+            "CHECK_RCX_VIAS": need_file(ROOT / "flow" / "rcx_vias.tcl"),
             "CHECK_SPEF": partial,
+            "FLOW_HOME": FLOW_HOME,
+            "PLATFORM": PLATFORM.name,
         }
         run_openroad(SCRIPTS / "extract.tcl", env, cache / (spef.stem + ".log"), threads)
         need_file(partial)

@@ -25,10 +25,11 @@ foreach name [dict keys $macro_masters] {
 }
 puts "CHECK macros [dict size $macro_masters]"
 
-if { [info exists ::env(CHECK_SDC)] } {
+set sdc_last [expr { [info exists ::env(CHECK_SDC_LAST)] && $::env(CHECK_SDC_LAST) }]
+if { [info exists ::env(CHECK_SDC)] && !$sdc_last } {
   read_sdc $::env(CHECK_SDC)
 }
-if { $::env(CHECK_PROPAGATED) } {
+if { $::env(CHECK_PROPAGATED) && !$sdc_last } {
   set_propagated_clock [all_clocks]
 }
 
@@ -44,4 +45,17 @@ switch -glob -- $::env(CHECK_PARASITICS) {
   default {
     error "unknown parasitics $::env(CHECK_PARASITICS)"
   }
+}
+
+# The port budgets count from the registers' clock arrivals on these parasitics, and
+# a load that the SDC sets reaches the reduced nets only once they are read again.
+if { $sdc_last } {
+  if { ![info exists ::env(CHECK_SDC)] || ![string match spef:* $::env(CHECK_PARASITICS)] } {
+    error "CHECK_SDC_LAST needs an SDC and a SPEF"
+  }
+  read_sdc $::env(CHECK_SDC)
+  if { $::env(CHECK_PROPAGATED) } {
+    set_propagated_clock [all_clocks]
+  }
+  read_spef [string range $::env(CHECK_PARASITICS) 5 end]
 }

@@ -21,12 +21,14 @@ STAGES = [
 
 def measure(stage, db, rc, sdc, out):
     if stage == "routed, extracted":
+        # timed as sign-off's functional mode: the committed SDC, read after the parasitics
+        # so that the port budgets count from the routed block's clock arrivals
         parasitics = "spef:" + str(checklib.routed_spef(db, threads=2))
-        propagated = True
+        env = checklib.design_env(db, "slow", sdc or checklib.ROOT / "flow" / "l1d.sdc", parasitics, rc, True)
+        env.update({"CHECK_SDC_LAST": "1", "SIGNOFF_MODE": "func"})
     else:
         parasitics = "placement"
-        propagated = stage == "clock tree"
-    env = checklib.design_env(db, "slow", checklib.stage_sdc(db, sdc), parasitics, rc, propagated)
+        env = checklib.design_env(db, "slow", checklib.stage_sdc(db, sdc), parasitics, rc, stage == "clock tree")
     log = out / (Path(db).stem + ".log")
     figures = {}
     for row in checklib.run_openroad(checklib.SCRIPTS / "stage_wns.tcl", env, log, threads=1):
@@ -48,7 +50,7 @@ def main():
     parser.add_argument("--cts", type=Path, help="database after clock tree synthesis (default: 4_cts.odb)")
     parser.add_argument("--route", type=Path, help="routed database (default: 6_final.odb, else 5_route.odb)")
     parser.add_argument("--rc", type=Path, help="layer RC for placement estimates (default: the flow's, else the platform's)")
-    parser.add_argument("--sdc", type=Path, help="one SDC for every stage (default: the one beside each database)")
+    parser.add_argument("--sdc", type=Path, help="one SDC for every stage (default: the one beside each placed database, the committed one when routed)")
     args = parser.parse_args()
 
     route = args.route or args.results / "6_final.odb"
