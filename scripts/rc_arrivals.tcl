@@ -31,4 +31,7 @@ if { [info exists ::env(CHECK_ENDPOINTS)] } {
     report_endpoint $path_end
   }
 }
+if { [info exists ::env(CHECK_WRITE_SDC)] } {
+  write_sdc -no_timestamp $::env(CHECK_WRITE_SDC)
+}
 puts "CHECK_DONE"

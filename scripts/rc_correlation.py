@@ -141,7 +141,8 @@ def fit_column(nets, names, value_key, priors, prior_index, scale):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("db", nargs="?", type=Path, help="routed database (default: 6_final.odb, else 5_route.odb)")
-    parser.add_argument("--sdc", type=Path, help="SDC (default: the one beside the database)")
+    parser.add_argument("--sdc", type=Path, help="one SDC for every session (default: the committed one for the "
+                        "arrivals, as sign-off reads it, and the one beside the database for the net lengths)")
     parser.add_argument("--rc", type=Path, help="compare this layer RC file instead of fitting one")
     parser.add_argument("--out", type=Path, default=checklib.BUILD / NAME, help="folder for the fitted RC and the report")
     args = parser.parse_args()
@@ -159,10 +160,21 @@ def main():
         spef = "spef:" + str(checklib.routed_spef(db))
         unit_rc = out / "unit_rc.tcl"
         unit_rc.write_text("set_wire_rc -signal -resistance 1 -capacitance 1\nset_wire_rc -clock -resistance 1 -capacitance 1\n")
+        # Unless an SDC is given, the extracted timing reads the committed SDC after the
+        # parasitics, as sign-off does, and the estimate then reads the constraints that it
+        # resolved, so that the port budgets count from the same register in both.
+        timing_sdc = out / "timing.sdc"
+        if timing_sdc.exists():
+            timing_sdc.unlink()
+        if args.sdc:
+            arrivals_env = checklib.design_env(db, "slow", sdc, spef, propagated=True)
+        else:
+            arrivals_env = checklib.design_env(db, "slow", checklib.ROOT / "flow" / "l1d.sdc", spef, propagated=True)
+            arrivals_env.update({"CHECK_SDC_LAST": "1", "SIGNOFF_MODE": "func", "CHECK_WRITE_SDC": timing_sdc})
         with ThreadPoolExecutor(max_workers=3) as pool:
             extracted_env = checklib.design_env(db, "slow", sdc, spef, propagated=True)
             ends_job = pool.submit(checklib.run_openroad, checklib.SCRIPTS / "rc_arrivals.tcl",
-                                   dict(extracted_env, CHECK_ENDPOINT_COUNT=ENDPOINT_COUNT), out / "arrivals_extracted.log", 1)
+                                   dict(arrivals_env, CHECK_ENDPOINT_COUNT=ENDPOINT_COUNT), out / "arrivals_extracted.log", 1)
             if not args.rc:
                 nets_job = pool.submit(checklib.run_openroad, checklib.SCRIPTS / "rc_nets.tcl",
                                        dict(extracted_env, CHECK_NETS=out / "nets_extracted.csv"),
@@ -198,7 +210,8 @@ def main():
 
         endpoint_list = out / "endpoints.txt"
         endpoint_list.write_text("".join(name + "\n" for name, _ in worst))
-        estimated_env = checklib.design_env(db, "slow", sdc, "placement", rc_file, propagated=True)
+        estimated_env = checklib.design_env(db, "slow", sdc if args.sdc else timing_sdc, "placement", rc_file,
+                                            propagated=True)
         estimated_env["CHECK_ENDPOINTS"] = endpoint_list
         estimated_rows = checklib.run_openroad(checklib.SCRIPTS / "rc_arrivals.tcl", estimated_env,
                                                out / "arrivals_estimated.log", 2)
