@@ -20,11 +20,17 @@ depend on the state of our own layout. ``G`` below is its results folder.
      - the ``gcd`` tree with one register's clock delayed by ``tests/checks/skew_late_register.tcl``
      - ``slow: skew 343.1 ps over 35 clock pins, limit 80 ps``
    * - ``scripts/stage_margins.py``
-     - the ``gcd`` databases, whose setup slack is negative
-     - ``placed: setup WNS -694.2 ps, bar +117.6 ps``
+     - the ``gcd`` databases, whose setup slack is negative, with ``--sdc G/6_final.sdc``
+       (the block's own SDC names ports that ``gcd`` lacks)
+     - ``placed: setup WNS -699.6 ps, bar +117.6 ps`` and the same for the other two stages
    * - ``scripts/rc_correlation.py``
-     - ``tests/checks/rc_tenfold_cap.tcl`` as the layer RC
+     - ``tests/checks/rc_tenfold_cap.tcl`` as the layer RC, on ``gcd`` with ``--sdc
+       G/6_final.sdc``
      - ``mean arrival error 67.10%, limit 5%``
+   * - ``scripts/rc_correlation.py``
+     - ``tests/checks/rc_tenfold_cap.tcl`` as the layer RC, on P9's routed database with
+       the committed SDC
+     - ``mean arrival error 203.65%, limit 5%``
    * - ``scripts/scan_shift_sim.py``
      - ``tests/checks/scan_gated_chain.v``
      - ``scan_in[1]: 65 of 65 bits wrong``
