@@ -19,10 +19,10 @@ the checks that every run makes on every request (data and pointer tag, L2 write
 order, latency, ready, reset and credits) apply to it as well. The states are
 those of ``signoff run signoff/l1d.toml --only design,bench`` on the frozen RTL,
 in which the design checks and all twelve runs passed, and of the whole sign-off
-of the release build, run P9, in which all twelve runs passed again on the RTL,
+of the release build, run P10, in which all twelve runs passed again on the RTL,
 on the synthesized netlist and on the final netlist. The model results are
 those given in the specification's Model checking section. Port timing was run
-in the sign-off of run P9, routed and with extracted parasitics. Every port path
+in the sign-off of run P10, routed and with extracted parasitics. Every port path
 met its budget at SS and FF in both modes, the closest hold being
 ``lsu_req_addr[19]`` to the request queue (+7.1 ps at FF), and every output
 port had at least +285.9 ps of setup at SS.
@@ -238,7 +238,7 @@ Second review
        through reset and in the first cycle after it. The four-state reset
        check (``make check-reset``). Placed timing of run P4: ``l2_req_valid``
        +357 ps, ``l2_ret_credit`` +373 ps, ``lsu_req_ready`` +386 ps. Sign-off
-       of run P9, routed and extracted: every output port at least +285.9 ps
+       of run P10, routed and extracted: every output port at least +285.9 ps
        at SS
      - passes
 

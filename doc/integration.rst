@@ -6,7 +6,8 @@ Zumbrota-L1D is one core's L1 data cache, hardened as the block ``l1d``, and the
 chip places one instance beside each core's load-store unit (LSU). These notes
 give what chip integration needs to place, connect, clock, test and time it. The
 behaviour at the ports is in the interface specification and the design in the
-specification.
+specification. Figures come from run P10, the release build, whose databases
+equal those of run P9.
 
 Views
 =====
@@ -34,8 +35,8 @@ Each SDC is written by the timing tool after it has read the block's
 constraints in that mode, so it needs no script or variable of ours. It holds
 the clock at ``clk``, propagated, ``scan_en`` held by case analysis and every
 port delay as a number. The port delays count from the clock pin of one
-register near the mean clock arrival at both corners (``-reference_pin``), as
-sign-off counts them. The Liberty views leave out the derates, the uncertainty
+register (``-reference_pin``), moved so that they end where sign-off's do at
+both corners (see below). The Liberty views leave out the derates, the uncertainty
 and the input drivers, so a top that reads them applies its own. Their arcs
 count from the ``clk`` pin and so include the block's insertion delay.
 
@@ -51,40 +52,40 @@ arc, so these sessions read the kit's sequential libraries with that condition
 removed. A top that times scan shift with the kit's own libraries leaves the
 registers behind every clock gate untimed.
 
-On the views of run P9 the LEF and GDS matched the database's 711 pins and its
-die, but the timing comparison failed, so ``make views-check`` failed on this
-build. Sign-off times each corner in a session of its own and counts the port
-budgets from the register nearest that corner's mean clock arrival
-(``u_write_buffer.entry[0].data_q[64]`` at SS and ``u_l2_port.l2_req_data[4]``
-at FF on P9). A file of one mode serves both corners, so it can name only one
-register. ``make views`` names the register whose early and late arrivals at both
-corners come nearest those two registers', which on P9 is
-``u_write_buffer.entry[1].ptr_q``, still 1.41 ps off at worst. The read-back then
-gives these figures, 5 of 8 more than 1 ps from sign-off:
+Sign-off times each corner in a session of its own and counts the port budgets
+from the register nearest that corner's mean clock arrival. On run P10 these
+are ``u_write_buffer.entry[0].data_q[64]`` at SS and ``u_l2_port.l2_req_data[4]``
+at FF. A file of one mode serves both corners, so it can name only one
+register, and no single register is within 1 ps of both (the nearest is 1.41 ps
+off). ``make views`` therefore names the register whose early and late
+arrivals at both corners stand at the most even distance from those two
+registers', and moves every port delay by that distance. On run P10 that is
+``u_datapath.way_data[2][19]``, whose clock arrives 6.27 ps before the other two,
+within 0.36 ps at both corners and both edges. Every input delay is 6.27 ps
+longer and every output delay 6.27 ps shorter than the budget, so that each
+port path ends where sign-off's does, within the 0.36 ps spread. A comment at the head of each
+file gives the register and the distance. The read-back of run P10's views:
 
 =====  ======  =====  ==========  =============  ==========
 Mode   Corner  Check  Views (ps)  Sign-off (ps)  Difference
 =====  ======  =====  ==========  =============  ==========
 func   SS      setup  53.130      53.130         +0.000
-func   SS      hold   31.633      32.789         -1.156
-func   FF      setup  297.727     299.130        -1.403
-func   FF      hold   7.469       7.130          +0.339
-shift  SS      setup  6349.540    6348.200       +1.340
-shift  SS      hold   31.633      32.789         -1.156
-shift  FF      setup  6605.213    6606.600       -1.387
-shift  FF      hold   7.469       7.130          +0.339
+func   SS      hold   32.548      32.789         -0.241
+func   FF      setup  298.891     299.130        -0.239
+func   FF      hold   6.775       7.130          -0.355
+shift  SS      setup  6347.837    6348.200       -0.363
+shift  SS      hold   32.548      32.789         -0.241
+shift  FF      setup  6606.377    6606.600       -0.223
+shift  FF      hold   6.775       7.130          -0.355
 =====  ======  =====  ==========  =============  ==========
 
-Every difference is on a path from or to a port, and comes from the register
-that the port budgets count from. With the register of P9's first views
-(``u_l2_port.beat_data[79]``, chosen by sign-off's own rule over both corners)
-the worst difference was 1.97 ps. One file per mode cannot agree with sign-off
-within 1 ps at both corners on this build, so the item stays open. The figures
-that bind the block, setup at SS and hold at FF, differ by 0.000 and 0.339 ps.
+Every figure is within 0.37 ps of sign-off, and every difference is on the
+pessimistic side. With the register nearest both corners and no move, as
+in the views of run P9, 5 of the 8 figures were up to 1.40 ps off.
 
 The budget check times the slow Liberty view with an ideal clock, so that its
 arcs count from the registers' clock as the port budgets do (see Timing at the
-boundary). Counted so on run P9, the worst L2 output (``l2_req_addr[26]``) takes
+boundary). Counted so on run P10, the worst L2 output (``l2_req_addr[26]``) takes
 229.7 ps and every group fits. Counted from the ``clk`` pin, with the block's
 insertion delay of about 372 ps at SS in every arc, the same output takes
 601.8 ps and 49 L2 outputs would be over, which is why the chip's tree must
@@ -114,7 +115,7 @@ Within a bus, bit 0 is farthest north. The LSU should lay out its own pins in th
 same order, so that the 690 bus wires between the two blocks run straight.
 
 The pins are 0.024 um wide and 0.24 um deep, one on every sixth M4 track,
-0.288 um apart. In run P9 the groups took these stretches of the edge, measured
+0.288 um apart. In run P10 the groups took these stretches of the edge, measured
 from the south side of the die to the pin centres:
 
 =========================  =====  ===================
@@ -131,7 +132,7 @@ The pin script places the pins from the pin order and the track grid alone, so
 these positions hold for every build of this outline.
 
 The block asks for no halo. Its cells, wires and straps lie inside the die (run
-P9), and the core stands 2.16 um inside the die on every side. The spacing
+P10), and the core stands 2.16 um inside the die on every side. The spacing
 between the block and the cells and wires of the chip around it has not been
 checked, because the block is built and signed off on its own.
 
@@ -146,16 +147,17 @@ groups of registers (those below each clock gate, and the ungated ones) and the
 macros toward the latest group's mean arrival.
 
 The insertion delay from the ``clk`` pin, routed and extracted, was as follows
-in run P9, over the 6,971 registers and the 16 macro clock pins:
+in run P10, over the 6,971 registers and the 16 macro clock pins:
 
 ======  ========  =======  ========  ======
 Corner  Earliest  Mean     Latest    Skew
 ======  ========  =======  ========  ======
-SS      370.4     394.6    418.0     47.6
-FF      226.1     247.5    265.8     39.7
+SS      370.2     394.4    417.8     47.5
+FF      226.0     247.2    265.4     39.4
 ======  ========  =======  ========  ======
 
-All figures are in ps. They are late arrivals with the 5% derate, from the
+All figures are in ps, and the skew is taken before rounding. They are late
+arrivals with the 5% derate, from the
 block's own skew check. Every port is timed against the mean clock arrival at
 the block's registers, which sign-off put at 367.5 ps at SS, 280.0 ps at TT and
 230.6 ps at FF in the same run. The chip's tree should deliver ``clk`` to the
@@ -167,7 +169,7 @@ Reset
 
 ``rst_n`` is synchronous and active low. It must reach the block already
 synchronized to ``clk``, within the 470 ps input budget of the functional mode.
-In run P9 no path from it was among the five worst setup paths that sign-off
+In run P10 no path from it was among the five worst setup paths that sign-off
 reports at SS, which end at +63.2 ps, so every path from ``rst_n`` had more
 slack than that. One edge that samples it low resets the block, and it can be
 held low for any number of cycles.
@@ -214,7 +216,7 @@ they hold for every build of the frozen RTL. The order of the flip-flops within
 a chain follows the clock tree and the placement, so the test program takes it
 from the stitched netlist of the delivered build. The block's scan shift
 simulation of the routed netlist shifts a pattern through every chain and
-checks every bit at ``scan_out``. On run P9 it found the lengths and the
+checks every bit at ``scan_out``. On run P10 it found the lengths and the
 inversions of the table and every bit right over 1,745 shift cycles.
 
 Power
@@ -226,7 +228,7 @@ to 218.169 um above the south edge of the die. They come in pairs at a 10.8 um
 pitch, the VDD strap centred at 6.902 um plus a multiple of 10.8 um from the
 west edge (6.902 to 136.502 um) and the VSS strap 1.2 um east of it. The grid
 script aligns the pairs to the tag column, so the positions hold while the
-macros stay where they are (run P9). The chip grid connects to these straps.
+macros stay where they are (run P10). The chip grid connects to these straps.
 
 The block uses M1 to M7 for signals and M8 and M9 for its own grid, so no
 routing layer is free over the block. Chip-level signals must route around it.
@@ -235,7 +237,7 @@ The specification's limit of 3% per rail holds for the whole path from the
 chip's supply to the cells, and the drop of the chip's grid down to the
 block's M9 pins adds to the block's own. Sign-off measures the block's own
 static drop from its M9 pins, taken as ideal supplies, with the workload's power
-at the typical corner and against that corner's 0.70 V. In run P9:
+at the typical corner and against that corner's 0.70 V. In run P10:
 
 ======  ==================  ========  =======================
 Rail    Block's own drop    Limit     Left for the chip grid
@@ -251,7 +253,7 @@ are estimates, because the macros' power is only what their Liberty views and
 the specification's 4 mW for each data macro and 1.5 mW for each tag macro give.
 
 On the workload run (load and store hit streams at one request a cycle) the
-block drew 88.5 mW at the typical corner in run P9:
+block drew 88.5 mW at the typical corner in run P10:
 
 =====================  ==========
 Part                   Power (mW)
@@ -289,7 +291,7 @@ outside logic must hold each input stable until just after the edge. The block
 meets hold against that with its own delay cells, which matters most on the
 paths from ``lsu_req_addr`` straight to the data macros.
 
-In the sign-off of run P9, routed and extracted, every port path met these
+In the sign-off of run P10, routed and extracted, every port path met these
 budgets. The tightest input path (``lsu_req_addr[22]`` to the translation
 buffer's match register) had +54.2 ps of setup at SS, every output at least
 +285.9 ps (``l2_req_addr[26]``), and the tightest hold (``lsu_req_addr[19]`` at

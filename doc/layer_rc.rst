@@ -12,7 +12,7 @@ extraction, and the project's own checks use them for the placed and clock-tree
 databases. Extraction itself, in the flow's final report, in the own checks and
 in sign-off, always uses the kit's extraction rules unchanged.
 
-The values in use were fitted to run P7. They are judged here on run P9, the
+The values in use were fitted to run P7. They are judged here on run P10, the
 release build, which used them in every stage before extraction, so the run
 that the figures below come from is not the run that the values were fitted
 on.
@@ -65,8 +65,9 @@ clock         19.00 (M5)   51.40        0.1799      0.1445
 
 The signal wire is a quarter more resistive than the kit's, although our layer
 values are mostly lower. The difference is in the vias. Our nets have about one
-via per micron of wire, and on run P9 the vias made up 40% of the extracted
-resistance, which the signal wire spreads over the Steiner length.
+via per micron of wire, and on run P10 the vias made up 39% of the extracted
+resistance of the signal nets, which the signal wire spreads over the Steiner
+length.
 
 How the values are fitted
 =========================
@@ -74,7 +75,8 @@ How the values are fitted
 ``scripts/rc_correlation.py`` (``make check-rc``) fits a routed database in
 three steps.
 
-#. OpenRCX extracts the database with the kit's rules. For every routed signal
+#. OpenRCX extracts the database with the kit's rules and via resistance, as
+   sign-off does. For every routed signal
    and clock net, the script records the extracted wire resistance and
    capacitance, the routed length on each metal layer and the number of vias on
    each cut layer.
@@ -90,7 +92,7 @@ three steps.
    extracted totals over the Steiner lengths, per kind of net, give the signal
    and clock wires.
 
-On run P9's routed database the fit covered 37,042 nets with 439,948 um of
+On run P10's routed database the fit covered 37,042 nets with 439,948 um of
 wire and 392,482 vias. The lengths show why M1, V5 and V6 keep the kit's
 values:
 
@@ -106,18 +108,17 @@ M6     30,769        7.0%     5,903 (V5)
 M7     17,223        3.9%     1,099 (V6)
 =====  ============  =======  ============
 
-The fit is stable from one run to the next. Fitted afresh to run P9, the metal
+The fit is stable from one run to the next. Fitted afresh to run P10, the metal
 resistances move by less than 0.1%, the capacitances by at most 2.2% (M6,
-0.1492 to 0.1525 fF/um) and the via resistances by at most about 3% (V2, 17.76
-to 18.30 ohm). A fresh fit to run P8 had moved them by about as much. The flow
-therefore keeps run P7's values.
+0.1492 to 0.1525 fF/um) and the via resistances by at most 0.12% (V1, 17.37 to
+17.39 ohm). The flow therefore keeps run P7's values.
 
 Clock wires
 ===========
 
 ``flow/parasitics.tcl`` replaces the fit's clock wire with M5's values
 (``set_wire_rc -clock -layer M5``). The fit's clock wire is a mean over all
-clock nets (45.0 ohm/um in the P7 fit, 45.4 in the P8 fit and 45.3 in the P9
+clock nets (45.0 ohm/um in the P7 fit, 45.4 in the P8 fit and 44.8 in the P10
 fit), and most of those
 are short leaf nets on M2 and M3. The delay that matters for balancing is on the
 trunk nets to the far data macros, 80 to 160 um long, which the router puts on
@@ -126,17 +127,19 @@ way 2's data macros at 397 ps, extraction at 319 ps, and M5's values at 341 ps.
 A balancing step tuned to the mean clock wire would delay the macros by the
 wrong amount.
 
-Correlation on run P9
-=====================
+Correlation on run P10
+======================
 
 The specification holds the estimate to extraction on the arrivals at the 200
 worst setup endpoints: within 5% on average and 10% at worst.
 
-The script times run P9's routed database (``6_final.odb``) at the slow corner
-with propagated clocks, first with the flow's own extraction
-(``6_final.spef``), and takes the 200 endpoints with the least setup slack, each
-endpoint once. It then times the same database again with the placement
-estimate from the values under test and reads the data arrival at those 200
+The script times run P10's routed database (``6_final.odb``) at the slow corner
+as sign-off does, on a fresh OpenRCX extraction with propagated clocks and with
+the committed SDC of the functional mode read after the parasitics. It takes the
+200 endpoints with the least setup slack, each endpoint once. It then times the
+same database again with the placement estimate from the values under test,
+with the constraints that the first session resolved, so that the port budgets
+count from the same register in both, and reads the data arrival at those 200
 endpoints. The arrival includes the launching clock, so the comparison covers
 clock and data wires together. The error of an endpoint is the estimated
 arrival less the extracted one, over the extracted one. The mean error is taken
@@ -145,35 +148,40 @@ over the absolute errors, and the signed mean shows the bias.
 =================================  ===========  ===========  ============  =======
 Values under test                  Mean error   Worst error  Mean, signed  Result
 =================================  ===========  ===========  ============  =======
-``flow/parasitics.tcl`` (P7 fit)   1.16%        +4.45%       +0.08%        met
-fresh fit to run P9                1.46%        +5.43%       +1.06%        met
+``flow/parasitics.tcl`` (P7 fit)   1.23%        +6.24%       +0.34%        met
+fresh fit to run P10               1.71%        +7.31%       +1.40%        met
 limit                              5%           10%
 =================================  ===========  ===========  ============  =======
 
-The first row is the estimate that the flow used to build run P9, and it is the
+The first row is the estimate that the flow used to build run P10, and it is the
 one held to the specification's limits. The second row is a fresh fit to
-P9's own extraction, which keeps the fit's mean clock wire. Its errors lean
+P10's own extraction, which keeps the fit's mean clock wire. Its errors lean
 further to the late side, which is what the mean clock wire does on the long
-trunks. On run P7, the run that it was fitted on, the first estimate agreed
-within 0.85% on average and 4.54% at worst, and on run P8 within 1.04% and
-5.03%.
+trunks.
 
-The report lines of run P9:
+Up to run P9 the script took the endpoints from the flow's own extraction and
+the SDC that the flow wrote after the clock tree, whose port budgets count from
+a register 8.8 ps later than sign-off's. That set of 200 held more paths from the
+input ports and fewer into the far data macros, and gave 1.16% and +4.45% on
+run P9, 0.85% and 4.54% on run P7, the run that the values were fitted on, and
+1.04% and 5.03% on run P8. Timed as sign-off times it, run P9 gives the same
+figures as run P10 above.
+
+The report lines of run P10:
 
 .. code-block:: text
 
    Layer RC under test: flow/parasitics.tcl
    Arrivals at the 200 worst setup endpoints, slow corner, placement estimate against OpenRCX extraction of 6_final.odb
-     mean |error| 1.16% (limit 5%), worst +4.45% at u_data_way3_bank1.u_ram/addr_in[6] (limit 10%), mean +0.08%
+     mean |error| 1.23% (limit 5%), worst +6.24% at u_data_way3_bank1.u_ram/addr_in[2] (limit 10%), mean +0.34%
 
-The 200 endpoints have an extracted slack of +45.5 to +144.3 ps. None of them
-is estimated more than 5% off, and four are more than 4% off. The largest late
-errors are at the data macro inputs of way 3, at the east end of the block,
-where the request address and write strobes arrive over the longest wires. The
-largest early errors are at three scan enable pins of translation buffer entry
-18:
+The 200 endpoints have an extracted slack of +53.1 to +162.9 ps. Three of them
+are estimated more than 4% off and two more than 5%, all late and all at the
+address pins of way 3's bank 1 data macro, in the south-east corner of the
+block, where the request address arrives over the longest wires. No endpoint
+is estimated more than 2.1% early.
 
-.. list-table:: Largest errors of the flow's estimate, run P9 (arrivals in ps)
+.. list-table:: Largest errors of the flow's estimate, run P10 (arrivals in ps)
    :header-rows: 1
 
    * - Endpoint
@@ -182,59 +190,48 @@ largest early errors are at three scan enable pins of translation buffer entry
      - Error
      - Fresh fit
      - Slack
+   * - ``u_data_way3_bank1.u_ram/addr_in[2]``
+     - 1,258.9
+     - 1,337.5
+     - +6.24%
+     - +7.31%
+     - +161.8
+   * - ``u_data_way3_bank1.u_ram/addr_in[4]``
+     - 1,262.5
+     - 1,330.3
+     - +5.36%
+     - +6.43%
+     - +158.2
    * - ``u_data_way3_bank1.u_ram/addr_in[6]``
-     - 1,294.4
-     - 1,351.9
-     - +4.45%
-     - +5.43%
-     - +126.5
-   * - ``u_translation.entry[18].vpn_q[29]$_DFF_P_/SE``
-     - 1,282.4
-     - 1,228.9
-     - -4.18%
-     - -3.09%
-     - +144.1
-   * - ``u_translation.entry[18].vpn_q[8]$_DFF_P_/SE``
-     - 1,282.6
-     - 1,229.1
-     - -4.17%
-     - -3.09%
-     - +143.8
-   * - ``u_translation.entry[18].vpn_q[7]$_DFF_P_/SE``
-     - 1,282.3
-     - 1,228.9
-     - -4.17%
-     - -3.09%
-     - +144.3
-   * - ``u_data_way3_bank1.u_ram/addr_in[7]``
-     - 1,290.5
-     - 1,330.0
-     - +3.06%
-     - +4.03%
-     - +130.4
+     - 1,285.5
+     - 1,346.6
+     - +4.76%
+     - +5.84%
+     - +135.2
    * - ``u_reload.complete$_SDFF_PN0_/D``
-     - 1,326.1
-     - 1,366.1
-     - +3.02%
-     - +3.99%
-     - +121.8
+     - 1,317.3
+     - 1,360.8
+     - +3.30%
+     - +4.39%
+     - +130.5
    * - ``u_data_way3_bank0.u_ram/we_in``
-     - 1,281.1
-     - 1,317.8
-     - +2.87%
-     - +3.88%
-     - +141.1
+     - 1,272.2
+     - 1,312.5
+     - +3.17%
+     - +4.29%
+     - +149.8
    * - ``u_data_way3_bank1.u_ram/we_in``
-     - 1,295.1
-     - 1,330.7
-     - +2.75%
-     - +3.77%
-     - +125.8
+     - 1,286.2
+     - 1,325.4
+     - +3.05%
+     - +4.19%
+     - +134.5
 
-The slack column is the extracted setup slack. The early errors are
-optimistic, but they sit on endpoints with more than +140 ps of slack. On the
-endpoints with the least slack the estimate is close: the worst endpoint
-(``u_translation.matched[3]``, +45.5 ps extracted) is estimated 0.79% early.
+The slack column is the extracted setup slack. The late errors are
+pessimistic, and they sit on endpoints with more than +130 ps of slack. On the
+endpoints with the least slack the estimate is close. The worst endpoint, the
+clock gate of ``u_reload.entry[0]`` at +53.1 ps extracted and sign-off's worst
+path, is estimated 1.11% early.
 
 What this does not cover
 ========================
@@ -246,7 +243,7 @@ routed placement, so the figures judge the wire model alone and not the changes
 that the later stages make to the placement. Arrivals at the data macros rest on
 a typical-only macro timing model and are estimates.
 
-The figures are those of ``make check-rc`` on run P9's routed database, in
+The figures are those of ``make check-rc`` on run P10's routed database, in
 ``build/checks/rc_correlation_flow`` (the flow's estimate) and
 ``build/checks/rc_correlation`` (the fresh fit). A new run gives new figures in
 the same form.

@@ -836,7 +836,7 @@ at SS.
 
 Setup slack must be at least +117.6 ps (10% of the period) after placement,
 +58.8 ps (5%) after clock tree synthesis and zero or better when routed and
-extracted. Run P9 met all three (+134.0, +64.2 and +53.1 ps), and the
+extracted. Run P10 met all three (+134.0, +64.2 and +53.1 ps), and the
 stage-margin table gives each stage's worst path. The placement figure is the
 one that sizes the logic, so the budgets below are the nominal delay that a
 path may use at placement:
@@ -934,16 +934,16 @@ Figure                         Kit's values   Used        Limit
 =============================  =============  ==========  ==========
 signal wire (ohm/um)           32.3           40.6
 clock wire (ohm/um)            51.4           19.0 (M5)
-mean arrival error, run P9                    1.16%       5%
-worst arrival error, run P9                   +4.45%      10%
+mean arrival error, run P10                   1.23%       5%
+worst arrival error, run P10                  +6.24%      10%
 =============================  =============  ==========  ==========
 
-The values were fitted to run P7, and the errors are those of run P9, which was
-built with them, so the fit is judged on a run that it was not fitted on. On P7
-itself they were 0.85% and 4.54%, and on P8 1.04% and 5.03%. A fresh fit to P9,
-with the fit's mean clock wire in place of M5's, gives 1.46% and 5.43%. The
-layer RC and correlation report gives every layer's values and the endpoints
-with the largest errors.
+The values were fitted to run P7, and the errors are those of run P10, which was
+built with them, so the fit is judged on a run that it was not fitted on. The
+endpoints are timed as sign-off times them. A fresh fit to P10, with the fit's
+mean clock wire in place of M5's, gives 1.71% and 7.31%. The layer RC and
+correlation report gives every layer's values, the endpoints with the largest
+errors and the figures of earlier runs.
 
 Known limitations
 =================

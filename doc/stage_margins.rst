@@ -13,8 +13,8 @@ The figures are setup slack at the SS corner (0.63 V, 100 C) in the functional
 mode, with 5% OCV, 10% on the typical-only macros, 35 ps of setup uncertainty
 and the port budgets of the specification.
 
-Run P9
-======
+Run P10
+=======
 
 .. list-table::
    :header-rows: 1
@@ -41,27 +41,26 @@ Run P9
      - +53.1
      - ``u_queue.tc_addr[36]`` to the clock gate of ``u_reload.entry[0]``
        (enable)
-     - sign-off
-   * - Routed, extracted
-     - 0
-     - +45.5
-     - ``lsu_req_addr[22]`` (input) to ``u_translation.matched[3]`` (D)
-     - stage-margin script
+     - stage-margin script and sign-off
 
-All figures are in ps. Run P9 meets every margin, and the total negative slack
+All figures are in ps. Run P10 meets every margin, and the total negative slack
 is 0 at every stage. The clock-tree stage is the tightest, 5.4 ps above its
 margin.
 
 The stage-margin script is ``scripts/stage_margins.py`` (``make check-margins``). It
-times the database that the flow saved after each stage (``3_place.odb``,
-``4_cts.odb`` and the routed ``6_final.odb``) with the SDC that the flow wrote beside it.
-After placement the clocks are ideal. After the clock tree they are propagated,
-and the wires of both stages are estimated from the block's fitted layer RC,
-the same estimate that the flow repairs against (see the layer RC and
-correlation report). The routed database is timed on the flow's own OpenRCX
-extraction. On run P9 the routed database is the one that the ECO round hands
-to sign-off. The round found nothing to repair on extracted parasitics and left
-the routed database of the base flow unchanged. The script's lines on run P9:
+times the database that the flow saved after each stage: ``3_place.odb``,
+``4_cts.odb`` and the routed ``6_final.odb`` that the ECO round hands to
+sign-off. After placement the clocks are ideal. After the clock tree they are
+propagated, and the wires of both stages are estimated from the block's fitted
+layer RC, the same estimate that the flow repairs against (see the layer RC and
+correlation report). These two stages are timed with the SDC that the flow
+wrote beside the database, so they read what the flow read.
+
+The routed database is timed as sign-off times it. OpenRCX extracts it afresh
+with the kit's rules and via resistance, and the committed SDC is read in the
+functional mode after the parasitics, so that the port budgets count from the
+register nearest the routed block's mean clock arrival, as in sign-off. The
+script's lines on run P10:
 
 .. code-block:: text
 
@@ -69,28 +68,26 @@ the routed database of the base flow unchanged. The script's lines on run P9:
    stage               database      parasitics     WNS ps     TNS ps   bar ps  result
    placed              3_place.odb   placement       134.0        0.0    117.6  met
    clock tree          4_cts.odb     placement        64.2        0.0     58.8  met
-   routed, extracted   6_final.odb   spef             45.5        0.0      0.0  met
+   routed, extracted   6_final.odb   spef             53.1        0.0      0.0  met
    stage_margins: PASS
 
-The routed margin is judged by sign-off, which extracts the layout afresh and
-reads the constraints itself. Its line on run P9:
+Sign-off's line for the same path reads
 
 .. code-block:: text
 
    setup/func/SS pass 0.05313 ns (at least 0), u_queue.tc_addr[36]$_DFF_P_/QN to u_reload.entry[0].u_gate.u_icg/ENA
 
-The script's worst routed path, from ``lsu_req_addr[22]``, is sign-off's second
-worst at +54.2 ps. Sign-off's worst path reads +52.7 ps on the flow's
-extraction and SDC (in the correlation check's extracted timing). The two figures for the port
-path differ by 8.7 ps because of the register that the port budgets count
-from. The flow's SDC names ``u_queue.tc_addr[27]``, whose clock
-arrives at 403.5 ps, and sign-off picks ``u_write_buffer.entry[0].data_q[64]``
-at 394.7 ps from its own extraction, so the input's 470 ps end 8.8 ps earlier
-for sign-off. Both agree that the routed margin is met.
+Before run P10 the script timed the routed database on the flow's own
+extraction with the SDC that the flow wrote after the clock tree. That SDC
+names ``u_queue.tc_addr[27]``, whose clock arrives 8.8 ps after the register
+that sign-off picks, so every input ended 8.8 ps later. On run P9 the script
+then read +45.5 ps on a path from ``lsu_req_addr[22]``, which sign-off put at
++54.2 ps.
 
 The flow's own sessions read nearly the same figures: +134.0 ps after detailed
 placement, +64.2 ps after the clock tree and its repair, and +59.9 ps after
-global routing and its repair (the record of run P9, Stages).
+global routing and its repair (the record of run P9, Stages, which run P10
+repeats).
 
 The worst paths
 ===============
@@ -107,14 +104,10 @@ the registers (specification, Clocks, reset and test). On this path the gate's
 clock arrives at 218.3 ps and the launching register's at 392.3 ps, so the
 enable has about 174 ps less than a path between two registers.
 
-Routed, sign-off's worst path is of the same kind and ends at the clock gate of
-a reload entry. The gate's clock arrives at 219.6 ps and the launching
-register's at 403.3 ps. The script's worst routed path starts at the port:
-``lsu_req_addr`` goes through the page compare to a bit of the translation
-buffer's registered match. A hold buffer (``HB2xp67``, 75 ps) sits at the start
-of this path, since the input's minimum delay is 0, and the match register's
-clock, taken early with the derate, arrives 69.7 ps before the reference
-register's.
+Routed, the worst path is of the same kind and ends at the clock gate of a
+reload entry. The gate's clock arrives at 219.6 ps and the launching
+register's at 403.3 ps. The path starts at a bit of the request's address in
+its TC register.
 
 Not covered
 ===========

@@ -28,6 +28,7 @@ P8e     ECO, stopped     n/a        n/a        n/a       n/a         393    n/a 
 P8e2    ECO, sign-off    pass       0          pass      n/a         4      n/a          p8e_closure_work.rst
 P8e3    ECO, stopped     n/a        n/a        n/a       n/a         n/a    n/a          p8e_closure_work.rst
 P9      sign-off, PASS   +53.1      0          +7.1      0           0      5,629        p9_release.rst
+P10     sign-off, PASS   +53.1      0          +7.1      0           0      5,629        p10_release.rst
 ======  ===============  =========  =========  ========  ==========  =====  ===========  ============================
 
 P6s, P7, P7v and P8 are whole ``signoff run`` results: setup at SS and hold at FF on extracted
@@ -40,10 +41,12 @@ end, with the router's markers.
 P8e2 is the ECO round on P8 with the reworked script: it repaired the slew and routed to 0
 router markers, and its partial sign-off found 4 corner-spacing errors (the DRC column) and
 was stopped before drc ran. P8e3 tried two ways to leave the nets beside the change routable
-and was stopped because the router's first pass slowed to over 30 minutes. P9 is the release
-build: a clean ``make signoff`` that gave ``SIGNOFF PASS``, with 0 sign-off DRC errors. The
-make command itself failed at its last step, the views' timing read-back, which missed
-sign-off by up to 2 ps on two of eight figures.
+and was stopped because the router's first pass slowed to over 30 minutes. P9 was a clean
+``make signoff`` that gave ``SIGNOFF PASS``, with 0 sign-off DRC errors. The make command itself
+failed at its last step, the views' timing read-back, which missed sign-off by up to 2 ps on
+two of eight figures. P10 is the release build. It repeated P9's databases byte for byte with
+the reworked views step and own checks, gave ``SIGNOFF PASS`` with the run given
+``--release``, and the make command ended without error.
 
 The stage margins of the specification are +117.6 ps after placement, +58.8 ps after clock
 tree synthesis and zero or better when routed and extracted.

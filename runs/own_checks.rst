@@ -59,20 +59,22 @@ Every script also fails on a missing file, for example
 ``python3 scripts/outline.py build/checks/missing.odb`` prints
 ``outline: FAIL: missing file build/checks/missing.odb``.
 
-Results on our own design, run P9 (the release build) unless stated:
+Results on our own design, run P10 (the release build) unless stated:
 
-* ``four_state_reset`` passes on the RTL and on P9's final netlist (``make checks``, both).
-* ``vt_mix`` passes: every one of the 35,834 standard cells is LVT.
-* ``scan_shift_sim`` passes on the routed netlist: 8 chains of 871 or 872, every bit right
-  over 1,745 shift cycles at 10 ns.
-* ``outline`` passes: die 146.880 x 220.320 um (1.500), 53.7% at the start.
-* ``rc_correlation`` passes: 1.16% mean and 4.45% worst on the 200 worst setup endpoints with
-  the flow's own estimate (``flow/parasitics.tcl``, fitted to P7), and 1.46% and 5.43% with a
-  fresh fit to P9.
-* ``clock_skew`` passes: 47.6 ps at SS and 39.7 ps at FF over 6,971 register and 16 macro
-  clock pins, against 80 ps (P8: 57.7 ps, P7: 83.8 ps, a miss).
-* ``stage_margins`` passes: +134.0 ps placed, +64.2 ps after the clock tree and +45.5 ps
-  routed on the flow's own extraction (sign-off: +53.1 ps; the difference is explained in
-  the record of P9).
-* ``hold_cells`` counts 1,668 hold cells on P9 (P8: 7,445), most of them on paths from input
-  ports.
+* ``four_state_reset`` passes on the RTL and on P10's final netlist (``make checks``, both).
+* ``vt_mix`` passes. Every one of the 35,834 standard cells is LVT.
+* ``scan_shift_sim`` passes on the routed netlist, with 8 chains of 871 or 872 and every bit
+  right over 1,745 shift cycles at 10 ns.
+* ``outline`` passes with a die of 146.880 x 220.320 um (1.500) and 53.7% at the start.
+* ``rc_correlation`` passes with 1.23% mean and 6.24% worst error on the 200 worst setup
+  endpoints for the flow's own estimate (``flow/parasitics.tcl``, fitted to P7), and 1.71%
+  and 7.31% for a fresh fit to P10.
+* ``clock_skew`` passes with 47.5 ps at SS and 39.4 ps at FF over 6,971 register and 16
+  macro clock pins, against 80 ps (P8 57.7 ps, P7 83.8 ps, a miss).
+* ``stage_margins`` passes with +134.0 ps placed, +64.2 ps after the clock tree and +53.1 ps
+  routed and extracted, the same path and figure as sign-off's.
+* ``make views-check`` passes. The LEF and GDS match the database, the Liberty arcs fit the
+  port budgets, and the timing of the views is within 0.37 ps of sign-off's in both modes
+  at both corners.
+* ``hold_cells`` counts 1,668 hold cells on P9, whose routed database P10 repeats (P8 7,445),
+  most of them on paths from input ports.

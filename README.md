@@ -7,46 +7,41 @@ flat block, `l1d`, with 12 SRAM macros (8 data, 4 tag), built for 850 MHz (1.176
 SS corner of ASAP7 with OpenROAD-flow-scripts and the project's own floorplan, power grid,
 clock and repair scripts.
 
-![routed layout, run P9](runs/p9_routed.png)
+![routed layout, run P10](runs/p10_routed.png)
 
-**State: signed off.** Run P9, one `make signoff` from a fresh clone of commit bb335f3 beside
-the locked limits, gave `SIGNOFF PASS l1d` with `signoff/pending` empty, and every own check
-passed on its databases. Its `make signoff` still exited non-zero, because the read-back of
-the hand-off views (`make views-check`) missed sign-off's timing by up to 2 ps (Release 1.0
-below). The RTL is frozen at commit a763ee8, and a later RTL change needs a
-reason from a run report, a review finding or a failing test. The outline was fixed at RTL
-freeze at 1.5:1 from the synthesized area (die 146.880 x 220.320 um, core 142.560 x 216.000
-um, 53.7% at the start).
+**State: signed off.** Run P10, one `make signoff` from a fresh clone beside the locked limits,
+gave `SIGNOFF PASS l1d` with `signoff/pending` empty and the sign-off run given `--release`.
+Every own check passed on its databases, the hand-off views read back within 0.37 ps of
+sign-off's timing, and the make command ended without error. The RTL is frozen at commit
+a763ee8, and a later RTL change needs a reason from a run report, a review finding or a
+failing test. The outline was fixed at RTL freeze at 1.5:1 from the synthesized area (die
+146.880 x 220.320 um, core 142.560 x 216.000 um, 53.7% at the start).
 
 ## Release 1.0
 
-Release 1.0 is the commit that last changed this section. Its flow and sign-off inputs are
-those of commit bb335f3, which run P9 built (record `runs/p9_release.rst`). Since then only
-documents, run records and the views step (`flow/views.tcl`, which sign-off does not read)
-have changed, and the views were rebuilt with it from P9's database. The repository keeps no
-tags, so the release is named here. The whole `signoff run` passed, and `signoff run
-signoff/l1d.toml --release` on the same build gave `SIGNOFF PASS l1d: 29 passed`, with the
-record compared against `runs/signoff.csv`. What stays open:
+Release 1.0 is the commit that last changed this section. Run P10 built it from a fresh clone
+of commit 08ff44d, which was brought to commit 74dc796 while the clock tree step ran. Between
+the two only the RC correlation script and a run record changed, and the flow does not read
+them. Later commits change only documents and run records. The flow's inputs are those of
+run P9, and P10's databases and sign-off figures equal P9's (record of run P10). The
+repository keeps no tags, so the release is named here. What stays open:
 
-- The timing views read back within 0.34 ps of sign-off for setup at SS and hold at FF,
-  but up to 1.4 ps off for hold at SS and setup at FF, against 1 ps allowed, so `make
-  views-check` and with it `make signoff` fail. Sign-off counts the port budgets from a
-  different register at each corner, and one SDC per mode can name only one; on P9 the best
-  single register is 1.41 ps from sign-off's two (integration notes, Views). P9's own
-  `make signoff` wrote its views before that choice was added and missed by up to 1.97 ps.
-- The ECO round had nothing to repair on P9. When it does have to route new wires, the
-  router does not check corner spacing against the wiring it holds fixed, and on P8 sign-off
-  found four such errors beside the new wires (`runs/p8e_closure_work.rst`).
+- The ECO round had nothing to repair on P9 or P10. When it does have to route new wires,
+  the router does not check corner spacing against the wiring it holds fixed, and on P8
+  sign-off found four such errors beside the new wires (record of the closure work on P8).
 - Hold at FF is +7.1 ps, on an input with a minimum delay of 0 into the request queue.
 - One mutant of the request queue's room test survives and is not proved equivalent
   (specification, Verification).
+- The flow's stock timing reports after the tree, at global route and at the end are not
+  cited. The first two come before the project's repair in those steps, and the last times
+  the flow's own extraction with the port budgets counted from the register chosen at the
+  tree (record of run P9, Stock reports).
 - Macro timing and power rest on typical-only models, so every figure through the macros,
   the IR drop and the power are estimates.
 
 ## Targets and results
 
-Figures come from run P9 (flow of commit bb335f3, RTL of commit a763ee8) unless the source
-says otherwise.
+Figures come from run P10 (RTL of commit a763ee8) unless the source says otherwise.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
@@ -60,20 +55,20 @@ says otherwise.
 | Size | about 48,000 cells | 31,401 after synthesis (29,425 without buffers and ties), 6,971 registers, 35,834 placed | `signoff` size |
 | Setup WNS after placement | at least +117.6 ps | +134.0 ps | `scripts/stage_margins.py` |
 | Setup WNS after clock tree | at least +58.8 ps | +64.2 ps | `scripts/stage_margins.py` (flow session the same) |
-| Setup WNS routed, extracted | 0 or better | +53.1 ps at SS (`u_queue.tc_addr[36]` to a reload entry's clock gate) | `signoff` slack |
+| Setup WNS routed, extracted | 0 or better | +53.1 ps at SS (`u_queue.tc_addr[36]` to a reload entry's clock gate) | `signoff` slack, `scripts/stage_margins.py` the same |
 | Hold | 0 or better, FF and SS | +7.1 ps at FF, +32.8 ps at SS | `signoff` slack |
 | Slew, load | the kit's limits | none over | `signoff` electrical |
-| Skew | 80 ps | 47.6 ps at SS, 39.7 ps at FF over 6,971 registers and 16 macro clock pins | `scripts/clock_skew.py` |
+| Skew | 80 ps | 47.5 ps at SS, 39.4 ps at FF over 6,971 registers and 16 macro clock pins | `scripts/clock_skew.py` |
 | Vt mix | SLVT at most 35% of cells | 0% (35,834 LVT cells) | `scripts/vt_mix.py` |
 | Outline | 1.5:1, long side west, from 53% | die 146.880 x 220.320 um (1.500), core 142.560 x 216.000 um, 53.7% at the start, 56.1% placed | `scripts/outline.py`, `signoff` goals |
 | Static IR drop | 3% per rail | 2.41% VDD, 1.88% VSS (16.9 and 13.1 mV of 21.0 mV at TT; macro power from the specification, an estimate) | `signoff` ir |
 | Power | none | 88.5 mW on the workload at TT | `signoff` power |
-| RC correlation | 5% mean, 10% worst, 200 worst endpoints | 1.16% and 4.45% with the flow's estimate (fitted to P7), 1.46% and 5.43% with a fresh fit | `scripts/rc_correlation.py` |
+| RC correlation | 5% mean, 10% worst, 200 worst endpoints | 1.23% and 6.24% with the flow's estimate (fitted to P7), 1.71% and 7.31% with a fresh fit | `scripts/rc_correlation.py` |
 | DRC | no class beyond a stock block's | 0 errors | `signoff` drc |
 | LVS, routing | clean | pass, 0 router violations | `signoff` lvs, routing |
 | Scan | 8 chains, shift through each | 871 or 872 flops a chain, every bit right | `scripts/scan_shift_sim.py` |
 | Four-state reset | no control output unknown after reset | pass on the RTL and the final netlist | `scripts/four_state_reset.py` |
-| Views | read back by their tools, timing within 1 ps of sign-off | LEF and GDS match the 711 pins and the die, Liberty arcs fit the port budgets; timing a miss: setup at SS and hold at FF within 0.34 ps, hold at SS and setup at FF up to 1.40 ps off (views rebuilt from P9 at the release commit) | `make views-check` |
+| Views | read back by their tools, timing within 1 ps of sign-off | LEF and GDS match the 711 pins and the die, Liberty arcs fit the port budgets, timing within 0.37 ps at both corners in both modes | `make views-check` |
 
 The planned size of 48,000 cells was an estimate. With `TLB_ENTRIES` at 20, the top of its
 range and the value nearest the plan, synthesis gives 31,401 cells (4,369 um2 of standard
@@ -84,8 +79,8 @@ track grids, and the nearest step gives a die of 146.880 x 220.320 um (32,361 um
 core of 142.560 x 216.000 um (30,793 um2), 53.7% at the start. That outline is fixed in
 `flow/config.mk` (specification, Floorplan).
 
-The block is one level, so flat timing across a hierarchy does not apply: `signoff` times the
-whole block flat at every corner.
+The block is one level, so flat timing across a hierarchy does not apply, and `signoff` times
+the whole block flat at every corner.
 
 ## Repository
 
@@ -103,7 +98,7 @@ whole block flat at every corner.
 
 ## Tools
 
-The project needs the `signoff` command, which is the project's sign-off: only its
+The project needs the `signoff` command, which is the project's sign-off. Only its
 `SIGNOFF PASS` signs the block off. It also uses OpenROAD-flow-scripts with OpenROAD and Yosys,
 Verilator, Icarus Verilog, KLayout and the ASAP7 kit as installed on the machine, plus
 `python3-pytest`, `xvfb`, `imagemagick` and `rumur` from Debian (`make deps` installs them).
