@@ -34,11 +34,11 @@ P10     sign-off, PASS   +53.1      0          +7.1      0           0      5,62
 P6s, P7, P7v and P8 are whole ``signoff run`` results: setup at SS and hold at FF on extracted
 parasitics, and the DRC count of the sign-off deck (on 69 of 345 windows). Runs up to P6 give
 the flow's own figures and the router's markers. P8 failed sign-off only on 10 pins over the
-slew limit, which the ECO round repairs; its ECO round (P8e) stopped in detailed routing with
+slew limit, which the ECO round repairs. Its ECO round (P8e) stopped in detailed routing with
 DRT-1231. The second P7e row is the ECO round run again to its
 end, with the router's markers.
 
-P8e2 is the ECO round on P8 with the reworked script: it repaired the slew and routed to 0
+P8e2 is the ECO round on P8 with the reworked script. It repaired the slew and routed to 0
 router markers, and its partial sign-off found 4 corner-spacing errors (the DRC column) and
 was stopped before drc ran. P8e3 tried two ways to leave the nets beside the change routable
 and was stopped because the router's first pass slowed to over 30 minutes. P9 was a clean
