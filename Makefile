@@ -31,7 +31,8 @@ ci-model:
 	/usr/bin/python3 -m pytest -q -p no:cacheprovider model
 
 # Whole build from a clean checkout to GDS and through the ECO round, then sign-off,
-# the block's own checks and the views, all on the ECO round's database.
+# the block's own checks and the views, all on the ECO round's database (release 1.0).
+# The TLB_FLUSH change is then made on that database and signed off (release 1.1).
 # A failed sign-off run still gives the own checks and the views before make fails.
 signoff: gds
 	$(MAKE) eco
@@ -40,6 +41,7 @@ signoff: gds
 	$(MAKE) checks CHECK_ROUTED=$(ECO_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) views VIEWS_ODB=$(ECO_RESULTS)/6_final.odb VIEWS_GDS=$(ECO_RESULTS)/6_final.gds && \
 	$(MAKE) views-check VIEWS_ODB=$(ECO_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) signoff-tlb-flush || status=1; \
 	exit $$status
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
