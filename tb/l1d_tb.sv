@@ -215,6 +215,7 @@ module l1d_tb;
   int       l2_beat_spacing;
   int       l2_last_beat_spacing;
   longint   l2_ready_pulse_cycle;
+  bit       l2_writes_held;
   longint   l2_line_reads;
   longint   l2_quadword_reads;
   longint   l2_writes;
@@ -952,6 +953,9 @@ module l1d_tb;
         l2_req_ready_drive = cycle[0];
       end else begin
         l2_req_ready_drive = chance(l2_ready_now) || cycle == l2_ready_pulse_cycle;
+      end
+      if (l2_writes_held && l2_req_cmd == CMD_WRITE_QW && cycle != l2_ready_pulse_cycle) begin
+        l2_req_ready_drive = 1'b0;
       end
       if (l2_req_valid && l2_req_ready_drive) begin
         l2_accept();
@@ -2181,6 +2185,7 @@ module l1d_tb;
       protocol_model_cases();
       drain_tag_cases();
       write_buffer_full_cases();
+      queue_room_cases();
     endtask
 
     // Replacement follows a tree pseudo-LRU from the state that the tag walk leaves, updated in
@@ -2740,6 +2745,88 @@ module l1d_tb;
       end
       set_enable(1'b1, 1'b1, 1'b1);
       wait_idle();
+    endtask
+
+    // A store replayed twice, each time with a request accepted in its cancel cycle, completes
+    // with four requests counted. In the next cycle the only entry left is the store's own,
+    // which FM frees at that edge, so the queue must not accept there. A store and a load of
+    // one quadword are offered right behind the replayed store, and the load must return the
+    // store's data. L2 takes the line read at once but holds back writes, so that eight store
+    // misses fill the gathering queue. The beats, the single write and the drain are swept.
+    static task queue_room_cases();
+      logic [50:0] tag;
+      longint      mark;
+      longint      reads_before;
+      longint      writes_before;
+      int          beat_delay;
+      int          pulse_offset;
+      int          drain_offset;
+
+      for (int round = 0; round < 12; round++) begin
+        beat_delay = round % 3;
+        pulse_offset = 1 + round % 4;
+        drain_offset = 3 + 5 * (round / 4);
+
+        // translation off in the first half, on in the second
+        if (round == 0) begin
+          set_enable(1'b0, 1'b0, 1'b1);
+        end
+        if (round == 6) begin
+          set_enable(1'b1, 1'b1, 1'b1);
+        end
+        fresh_tag(tag, round >= 6);
+        load(line_address(tag, 30, 0));
+        wait_idle();
+        wait_cycles(16);
+
+        // line read taken, its beats and every write held
+        l2_ready_percent = 100;
+        l2_writes_held = 1'b1;
+        l2_latency_min = 1000;
+        l2_latency_max = 1000;
+        reads_before = l2_line_reads;
+        writes_before = l2_writes;
+        mark = accepted_count;
+        load(line_address(tag, 20, 0));
+        for (int i = 0; i < 8; i++) begin
+          store(line_address(tag, 21 + i, 0), random128(), 16'hffff);
+        end
+        store(line_address(tag, 20, 0), random128(), 16'hffff);
+        push(2'd3, line_address(tag, 30, 0), random128(), 16'hffff, 1'b0, 0, 1'b0);
+        push(2'd3, line_address(tag, 30, 0), random128(), 16'hffff, 1'b0, 0, 1'b0);
+        store(line_address(tag, 20, 1), random128(), 16'hffff);
+        load(line_address(tag, 20, 1));
+
+        // beats once the first illegal request is in, after the store's first cancel
+        while (accepted_count < mark + 11 || l2_line_reads == reads_before) begin
+          @(posedge clk);
+        end
+        if (l2_reads.size() != 1 || l2_reads[0].cmd != CMD_READ_LINE) begin
+          report_error("bench: queue room case lost its line read");
+        end
+        l2_reads[0].ready_cycle = cycle + beat_delay;
+        l2_latency_min = 4;
+        l2_latency_max = 12;
+
+        // one write once the second illegal request is in, after the store's second cancel
+        while (accepted_count < mark + 12) begin
+          @(posedge clk);
+        end
+        l2_ready_pulse_cycle = cycle + pulse_offset;
+
+        // drain some cycles after the store to the load's quadword
+        while (accepted_count < mark + 13) begin
+          @(posedge clk);
+        end
+        wait_cycles(drain_offset);
+        if (l2_writes != writes_before + 1) begin
+          report_error($sformatf("bench: queue room case round %0d gave %0d writes before the drain, expected 1",
+                                 round, l2_writes - writes_before));
+        end
+        l2_writes_held = 1'b0;
+        wait_idle();
+        expect_reloads(reads_before, 1, $sformatf("queue room case round %0d", round));
+      end
     endtask
 
     // ---------------------------------------------------------------------------
@@ -3426,6 +3513,7 @@ module l1d_tb;
       l2_beat_spacing = 1;
       l2_last_beat_spacing = 0;
       l2_ready_pulse_cycle = -1;
+      l2_writes_held = 1'b0;
       l2_line_reads = 0;
       l2_quadword_reads = 0;
       l2_writes = 0;
