@@ -4,18 +4,19 @@ export TMPDIR ?= /tmp
 
 SIGNOFF_CONFIG := signoff/l1d.toml
 
-.PHONY: all ci ci-function ci-flow ci-model signoff signoff-run model deps clean
+.PHONY: all ci ci-function ci-flow ci-model signoff signoff-run model proofs deps clean
 
 all: signoff
 
 include flow/flow.mk
 include flow/views.mk
 include scripts/checks.mk
+include eco/tlb_flush.mk
 
-# continuous integration: function checks beside the flow through global placement
+# continuous integration: function checks of both releases beside the flow through global placement
 ci:
-	$(MAKE) -j2 ci-function ci-flow
-	$(MAKE) ci-model
+	$(MAKE) -j3 ci-function ci-flow ci-tlb-flush
+	$(MAKE) ci-model proofs
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-function
@@ -49,6 +50,14 @@ SIGNOFF_RESULTS ?= $(ECO_RESULTS)
 SIGNOFF_ARGS ?=
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j 8 -D results=$(SIGNOFF_RESULTS) $(SIGNOFF_ARGS)
+
+# Unbounded proof that the request queue never accepts into a live entry. The harness
+# must also fail on the room test at five (mutant 21), which sby ends with status 2.
+FORMAL_BUILD ?= build/formal
+proofs:
+	tests/formal/prove_request_queue.sh $(FORMAL_BUILD) rtl
+	status=0; tests/formal/prove_request_queue.sh $(FORMAL_BUILD) mutant21 free > $(FORMAL_BUILD)/mutant21.log 2>&1 || status=$$?; \
+	grep -q "DONE (FAIL" $(FORMAL_BUILD)/mutant21.log && test $$status -eq 2
 
 # Murphi models of the ordering rules, outside CI
 model:

@@ -470,3 +470,175 @@ them.
        across that write when a reload's last beat delays it (384 rounds, last
        beat 1 to 4 cycles behind the seventh)
      - passes
+
+Review of the TLB_FLUSH change
+==============================
+
+Release 1.1 adds the TLB_FLUSH select as a functional ECO on release 1.0's
+routed database. The change went through the same kind of review before any
+design work, in two rounds. A first reviewer, given the requirements, the
+interface and specification of release 1.0, its RTL and the change, found five
+faults (E1 to E5), which the change as specified already carries. A second
+reviewer, given only the specification, the interface and the change with its
+timing, worked the cases through it (a TLB_FLUSH behind a store and a load
+waiting for their walks, behind a faulted request, with gathering-queue entries
+unsent and both reloads busy, back to back with a TABLE_BASE write, in the first
+cycle after reset, with reset arriving in its wait, and the software cases on
+one core and across cores) and found six faults in the change's wording
+(F1 to F6). Sixteen other cases held, and the directed cases below cover them
+as well. The testbench then found two faults in the first RTL (T1, T2).
+
+The runs are those of the release 1.1 testbench, ``signoff run
+signoff/l1d_tlb_flush.toml --only design,bench``, on the patched copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 17 5
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - E1
+     - Core A stores a page-table entry that clears page P's write bit, and L2
+       holds ready low, so the store waits in A's gathering queue. A's
+       TLB_FLUSH answers at once, software asks core B to flush, and B's walk
+       reads the old entry from L2 and lets a store to P through.
+     - high
+     - TLB_FLUSH waits until L2 has accepted every gathering-queue entry
+       before it drops the translations and answers. It does not wait for
+       the reloads.
+     - ``test=translate``: TLB_FLUSH behind 1 to 8 queued stores, the first
+       the table store, while L2 holds ready low, then released at once, at
+       30% and every other cycle. It answers exactly 2 cycles after L2 takes
+       the last write, the writes arrive in order and unchanged, and the
+       page's next store walks and faults. ``test=reset``: reset while it
+       waits
+     - passes
+   * - E2
+     - A line of page P is cached. P is removed from the tables without a full
+       flush, faults later and is mapped to a new real page. TLB_FLUSH and a
+       retry then return the old line's data for a quadword still cached.
+     - high
+     - The interface limits TLB_FLUSH to adding a mapping for a page with no
+       line cached since the last full flush and to clearing a write bit.
+       Removing or moving a page needs a full flush before reuse.
+     - ``test=translate``: a page removed and mapped to a new real page. With
+       TLB_FLUSH alone a load of the cached line returns the old data, as
+       specified, and a miss reads the new page. After a TABLE_BASE write the
+       line misses and returns the new data
+     - passes
+   * - E3
+     - With the other nets as ordinary wiring, the router routes every net
+       again (33 minutes a pass, then DRT-1231), so the ECO would miss any
+       goal on rerouted nets.
+     - high
+     - The ECO route holds every other net, then checks the routed area with
+       the router's checker and routes again only the nets at new markers,
+       held neighbours included, until none is left.
+     - Run P11: the route's rounds and markers, 0 router violations and 0
+       sign-off routing and DRC errors
+     - see the record of run P11
+   * - E4
+     - A rebuild of release 1.0 that needs a repair would be routed by a method
+       that 1.0 was never signed off with.
+     - low
+     - Release 1.0 was built on the timing round's no-op path, which the new
+       route does not touch. The rebuilt database must equal P10's.
+     - Run P12 (the release build): 1.0's database compared with P10's
+     - see the record of run P12
+   * - E5
+     - The RTL patch narrows ENABLE's write to its own select while the
+       gate-level change only excludes TLB_FLUSH. With select 0x20 the
+       netlists differ in the ENABLE registers' next state, which the
+       equivalence check compares in every state.
+     - low
+     - The RTL patch is written as exactly the gate-level logic: ENABLE keeps
+       its ``default`` item, which holds only when the write is a TLB_FLUSH.
+     - ``signoff`` equiv on the ECO's final netlist against the patched RTL's
+       own synthesis (run P11)
+     - passes
+   * - F1
+     - The change said that ready is low until the cycle after the response
+       but may rise in cycle 3, the response cycle of a write that finds the
+       queue empty, so a testbench cannot tell which to check.
+     - medium
+     - One rule for every configuration write of both releases: ready is low
+       from the cycle after acceptance up to the response and may rise in the
+       response cycle. The interface states it, with the response cycle of a
+       TLB_FLUSH as a formula.
+     - Every run: ready is checked low through the response of every
+       configuration write, and the TLB_FLUSH response cycle is checked exactly
+       where it can be seen at the ports
+     - passes
+   * - F2
+     - A critical beat displaces the write's FM cycle, so it answers in cycle 4,
+       but the change let ready rise in cycle 3. A store accepted then would be
+       translated before the flush and could pass a write bit that was just
+       cleared.
+     - high
+     - The flush happens at the edge that launches the response, and ready
+       never rises before the response cycle.
+     - ``test=translate``: TLB_FLUSH with the queue empty, taken 2 cycles
+       before to in the cycle of a critical beat, answered in cycle 3 or 4
+     - passes
+   * - F3
+     - The reference model's precondition and the interface's meaning of a
+       flush did not allow a flush that keeps cached lines, so the model
+       either refused the main use or predicted new data where the block
+       correctly returns old data.
+     - medium
+     - The interface separates a translation flush from a full flush, and the
+       model's precondition follows it.
+     - ``model/test_l1d_ref.py`` (patched): TLB_FLUSH cases, and
+       ``test=translate``: the mapped faulted page and the removed page
+     - passes
+   * - F4
+     - The 1.0 texts that the change makes wrong were not listed: the latency
+       of configuration writes, 0x18 as an unknown select in tests, the
+       register and status tables, the table of requests that meet, the held
+       fault's wording and the specification's limitations.
+     - medium
+     - The interface and specification of release 1.1 update each of them and
+       say where release 1.0 differs.
+     - ``test=translate``: selects 0x04, 0x19, 0x20 and 0xFF answer status 3 in
+       cycle 3, and 0x118 is a TLB_FLUSH
+     - passes
+   * - F5
+     - A TLB_FLUSH acts only on its own core's buffer, so another core keeps a
+       writable translation of a page that was just made read-only.
+     - low
+     - The interface says that every core that may hold the translation
+       writes its own TLB_FLUSH after the changing core's has answered, and
+       which L2 ordering this needs.
+     - Not testable on one block. The single-block part, a page changed
+       behind the buffer and then flushed, is ``test=translate``: the write
+       bit taken away and TLB_FLUSH
+     - passes
+   * - F6
+     - With translate set and walk clear, a request after TLB_FLUSH faults
+       whatever the tables say, which the change's wording contradicted.
+     - low
+     - The interface states it.
+     - ``test=translate``: TLB_FLUSH with walking off, where a buffered page
+       then faults at once and walks again once walking is back on
+     - passes
+   * - T1
+     - RTL: while a TLB_FLUSH waited for the drain, its id stayed on
+       ``lsu_rsp_id`` for a cycle without a response.
+     - medium
+     - The held answer clears the id as well as the valid bit.
+     - Every run: every response output is 0 in a cycle without a response
+     - passes
+   * - T2
+     - RTL: a critical beat's response that fell due while a TLB_FLUSH waited
+       for the drain was dropped, and the flush answered with the load's data.
+     - high
+     - Only the write's own answer in FM is held. A critical response during
+       the wait goes out, and the flush answers after it.
+     - ``test=translate``: TLB_FLUSH waiting while a line returns, with L2
+       taking the last write from 3 cycles before to 6 cycles after the
+       critical beat. ``test=random`` with translation on
+     - passes

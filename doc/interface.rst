@@ -8,6 +8,10 @@ four buses and every other pin are on one clock, ``clk``. This document gives
 what is seen at the pins and in the configuration registers, which is what a
 testbench checks. How the block does it is in the specification.
 
+This is the interface of release 1.1. Release 1.0 differs in one point only: it
+has no TLB_FLUSH, so select 0x18 is an unknown select there (status 3, no
+effect), and the sections below that mention TLB_FLUSH do not apply to it.
+
 Conventions
 ===========
 
@@ -170,8 +174,10 @@ Configuration write
 -------------------
 
 ``addr[7:0]`` selects a register and ``wdata[63:0]`` is the value. ``be``, ``ptr``
-and the rest of ``addr`` and ``wdata`` are ignored. The response has status 0,
-data 0 and tag 0. An unknown select returns status 3 and has no effect.
+and the rest of ``addr`` and ``wdata`` are ignored, so ``0x118`` selects
+TLB_FLUSH as well. The response has status 0, data 0 and tag 0. An unknown
+select (``0x04``, ``0x19`` or ``0xFF``, for example) returns status 3 in cycle 3
+and has no effect.
 
 Op 3
 ----
@@ -220,6 +226,9 @@ TABLE_BASE       0x00        [49:4]        real address of the page table, with
 HASH_MASK        0x08        [19:0]        mask applied to the walker's hash, and
                                            the anchor table's size less one
 ENABLE           0x10        [2:0]         see below
+TLB_FLUSH        0x18        none          not a register: drops every buffered
+                                           translation and the held fault
+                                           (release 1.1)
 ===============  ==========  ============  ============================================
 
 =====  =========  ================================================================
@@ -232,8 +241,9 @@ Bit    Name       When set
 
 A configuration write starts only when every older request has been decided
 and the walker is idle. Every request accepted after it is handled with the new
-value. ``lsu_req_ready`` is low from the cycle after the write is accepted until
-the cycle after its response, so no request is accepted in between.
+value. ``lsu_req_ready`` is low from the cycle after the write is accepted up
+to its response, and can rise in the response cycle at the earliest, so no
+request is accepted in between.
 
 A write to TABLE_BASE or HASH_MASK, whether or not the value changes, or an
 ENABLE write that changes the translate bit, also does the following before it
@@ -246,7 +256,34 @@ answers:
 
 After it, every access misses at first and is translated under the new
 settings. An ENABLE write that changes only the walk or gather bit does none of
-this.
+this. Such a write is a full flush in the sections below.
+
+TLB_FLUSH
+---------
+
+A write to TLB_FLUSH, of any value, drops translations without the tag walk
+(release 1.1). It
+
+#. waits until L2 has accepted every gathering-queue entry, so that every older
+   store is in L2 before it answers and before any younger request walks. It
+   does not wait for the reloads, which run on meanwhile,
+#. invalidates every translation-buffer entry and the held fault, at the edge
+   that launches its response,
+#. answers with status 0, data 0 and tag 0.
+
+Nothing else changes: no configuration register, no cached line, no reload and
+no credit. A TLB_FLUSH and every full flush are translation flushes in the
+sections below.
+
+Let cycle F be the write's FM cycle, cycle 2 when it is not cancelled or
+displaced. When the gathering queue is empty in cycle F, the response is in
+cycle F + 1, as for an ENABLE write that changes only the walk or gather bit.
+Otherwise, with A the cycle in which L2 accepts the last gathering-queue entry,
+the response is in cycle A + 2. When a critical beat's response falls in that
+cycle, the TLB_FLUSH response and the flush come one cycle later, and the beat's
+response keeps its latency. For example, a TLB_FLUSH accepted in cycle 0 behind
+two stores whose WRITE_QWs L2 takes in cycles 9 and 14 answers in cycle 16, and
+a request accepted in cycle 16 is the first to see the empty translation buffer.
 
 Translation
 ===========
@@ -264,8 +301,9 @@ fault.
 The block buffers successful translations in a translation buffer of
 ``TLB_ENTRIES`` entries. When the buffer misses, a walk decides, or a
 translation fault is given at once when walk is clear. The block also holds the
-latest fault with its page number until the next walk starts or the next flush,
-and every request to that page faults without walking until then.
+latest fault with its page number until the next walk starts or the next
+translation flush, and every request to that page faults without walking until
+then.
 
 Page tables
 -----------
@@ -344,13 +382,39 @@ Tables and the translation buffer
 
 The translation buffer, the held fault and the cached lines are not kept
 coherent with the page tables in memory. A store that changes a page table
-quadword takes effect for a page whose translation or fault is already held, or
-whose lines are cached, only at the next flush (a write to TABLE_BASE or
-HASH_MASK, or a change of the translate bit). Until then the block may use the
-old or the new table. Likewise, clearing walk while translate stays set leaves
-buffered translations in use, so a request may then succeed or fault. Software
-changes tables and then writes TABLE_BASE, for example to map a page that has
-just faulted.
+quadword takes effect for a page whose translation or fault is already held
+only at the next translation flush, and for a page whose lines are cached only
+at the next full flush (a write to TABLE_BASE or HASH_MASK, or a change of the
+translate bit). Until then the block may use the old or the new table. Likewise,
+clearing walk while translate stays set leaves buffered translations in use, so
+a request may then succeed or fault. After a translation flush with walk clear,
+every request that needs a translation faults, whatever the tables say.
+
+A load that hits needs no translation, so a TLB_FLUSH serves only the table
+changes that leave every cached line's data right for its virtual address:
+
+- adding a mapping for a virtual page that has had no line cached since the
+  last full flush, and
+- clearing a writable bit.
+
+Removing a page, or mapping a virtual page to other data, needs a full flush
+before that virtual page is used again. Two examples:
+
+- A load to page P faults. Software stores P's anchor and table entry, writes
+  TLB_FLUSH and retries the load, which walks, finds the new entry and reloads
+  the line. Every other cached line stays valid, and a load that hits answers
+  in cycle 3 right after the TLB_FLUSH.
+- Page P is removed from the tables while its line X is cached, faults later
+  and is then mapped to a new real page. After a TLB_FLUSH a load of X still
+  hits and returns the old page's data. A TABLE_BASE write instead invalidates
+  X, and the load then reloads the new page's data.
+
+A TLB_FLUSH acts on this block's translation buffer only. In a system of
+several cores, every core that may hold a translation or fault of the changed
+page writes its own TLB_FLUSH (its own full flush, to remove or move a page)
+after the core that changed the table has had its TLB_FLUSH answered. The
+drain then makes the table store visible to those cores only if L2 returns a
+write accepted on one core's port to a later read from any core.
 
 L2 requests
 ===========
@@ -451,8 +515,9 @@ not a hit in this sense, and answers 3 cycles after its last reissue.
 
 Stores, faults, illegal requests and configuration writes that do not remap
 answer in cycle 3 as well (4 when displaced by a critical beat), unless they are
-cancelled. A load that misses answers after its critical beat, and a remapping
-configuration write after its drain and tag walk.
+cancelled. A load that misses answers after its critical beat, a remapping
+configuration write after its drain and tag walk, and a TLB_FLUSH that finds
+the gathering queue busy after its drain (see TLB_FLUSH).
 
 Ready and replays
 =================
@@ -522,6 +587,16 @@ reload victim with stores still buffered       The stores reach L2 through the q
 configuration write and older requests         Older requests are decided under the
                                                old values before the write starts.
 configuration write and younger requests       Younger requests see the new values.
+TLB_FLUSH and older stores                     They are accepted by L2 before the
+                                               TLB_FLUSH answers.
+TLB_FLUSH and younger requests                 They miss the translation buffer and
+                                               walk or fault afresh. Loads that hit
+                                               are answered as before.
+TLB_FLUSH and reloads in flight                The reloads run on. The order of their
+                                               responses and the TLB_FLUSH response is
+                                               free.
+TLB_FLUSH and a held fault                     The fault is dropped, so the next
+                                               request to that page walks.
 store to a page table entry and a walk         A walk for a younger request sees the
                                                store. A buffered translation may not
                                                (see Tables and the translation buffer).
@@ -533,7 +608,8 @@ two walks                                      One runs at a time, the other wai
 request that faults, and younger requests      The faulting request has no effect, and
                                                younger ones run as if it were absent.
 request to a page whose walk has faulted       It faults without a walk until the next
-                                               walk starts or the next flush.
+                                               walk starts or the next translation
+                                               flush.
 reset and requests in flight                   They are dropped with no response.
 =============================================  ==========================================
 

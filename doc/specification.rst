@@ -21,6 +21,11 @@ chain in memory over the L2 port.
 The block is one level, module ``l1d``, on one clock ``clk`` at 850 MHz
 (1.176 ns) at the SS corner (0.63 V, 100 C) of ASAP7.
 
+This specification is that of release 1.1, which adds the TLB_FLUSH
+configuration select to release 1.0 as a functional ECO on 1.0's routed
+database. Where release 1.0 differs, the section says so. Both releases and
+the runs that built them are named in the README.
+
 =============================  =================================================
 Item                           Value
 =============================  =================================================
@@ -435,6 +440,7 @@ walking again. Without that register a faulting request would walk forever,
 because a buffer entry cannot hold a fault. The register is cleared when the
 next walk starts or at a flush, so until then every request to that page gets
 the fault without walking. With walking off, a miss faults at once.
+A TLB_FLUSH (release 1.1) clears the register as well.
 
 Configuration
 =============
@@ -459,6 +465,32 @@ longer valid, and a reload that takes such a set and way drops them.
 For example, a core that boots with translation off and then turns it on finds
 the cache empty, so a load to an address cached under the old mapping misses
 and is translated.
+
+TLB_FLUSH (release 1.1)
+-----------------------
+
+A configuration write to select 0x18 drops every translation-buffer entry and
+the outcome register without the tag walk. The interface specification gives
+what software may change in the tables with it and what needs a full flush.
+In release 1.0, 0x18 is an unknown select.
+
+The select is decoded in TC, where the write's status becomes OK, and the
+write is marked in FM by ``fm_ptr_load``, which a configuration write leaves
+unused otherwise. In FM the write starts like any other that does not remap.
+When the gathering queue is empty and no critical beat takes the response slot,
+the translations are dropped at once and the write answers through the normal
+FM response. Otherwise it waits in IDLE with the ``respond`` flag set, a state
+that no other write leaves behind, with the response held and ready low, until
+L2 has taken the last gathering-queue entry. It then drops the translations,
+answers with its held id, clears the flag, and ready may rise in the response
+cycle. The ENABLE bits are not written, because a write to 0x18 would otherwise
+take the ENABLE item's default. The reloads are not waited for, since no line
+changes, and their critical beats keep the response port first.
+
+The change was made this way so that it needs no new register. Each changed
+register keeps its old next-state logic, and a few gates in front of its D
+pin read registers only, so the gate-level change and the RTL patch are the
+same logic (61 cells, record of run P11).
 
 Throughput
 ==========
@@ -956,8 +988,12 @@ Known limitations
 - A load behind a waiting request to its own line is cancelled with it, even
   when its line is present, and answers only after the replay. The 4-cycle hit
   bound holds for loads that are not cancelled.
-- A translation fault is held until the next walk starts or the next flush.
-  A page table that is fixed after a fault takes effect at the next flush.
+- A translation fault is held until the next walk starts or the next
+  translation flush. A page table that is fixed after a fault takes effect at
+  the next translation flush, a TLB_FLUSH in release 1.1.
+- A TLB_FLUSH keeps every cached line, so it serves only the table changes that
+  leave cached data right for its virtual address (interface specification,
+  Tables and the translation buffer).
 - A reissued request that is looked up in the cycle in which its page's walk
   ends walks again. The result is the same, at the cost of the walker's reads.
 - The size of 48,000 cells was an estimate. With 20 translation buffer entries,
@@ -975,8 +1011,10 @@ requests and an L2 memory image, each response's status, data and pointer tag
 and the L2 writes with gathering off. It takes requests one at a time in
 acceptance order and translates from the page tables in memory. That matches
 the block as long as no page-table quadword that a walk has read is rewritten,
-and walking is not turned off while translation stays on, between two flushes.
-The model raises an error on such a sequence rather than guess. Its own tests
+and walking is not turned off while translation stays on, between two
+translation flushes (a TLB_FLUSH or a full flush), and no page moves to another
+real page or loses its mapping between two full flushes. The model raises an
+error on such a sequence rather than guess. Release 1.1's model has TLB_FLUSH. Its own tests
 (``model/test_l1d_ref.py``) run in CI with pytest.
 
 The self-checking testbench is written from this specification and the
@@ -987,13 +1025,17 @@ and each change that the RTL made to the reviewed architecture, with the run and
 case that cover it.
 
 The mutant check draws 30 mutants over all modules and 20 more in control logic.
-On the default draw the bench catches 29 of 30 and 19 of 20 in the function
+On the default draw the bench catches 30 of 30 and 19 of 20 in the function
 sign-off run of the frozen RTL with the current testbench (``signoff run
 signoff/l1d.toml --only lock,design,bench,coverage,mutants``). The same check on
-the testbench before the four cases below were added caught 26 of 30 and 18 of
-20 and left six survivors. Four of them change behaviour that the specification
+the testbench before the five cases below were added caught 26 of 30 and 18 of
+20 and left six survivors. Five of them change behaviour that the specification
 fixes, and each now has a directed case that fails on it. The numbers are those
-of the check's report.
+of the check's report. Release 1.1's testbench, on the patched RTL, catches 29
+of 30 and 19 of 20 of its own draw, every mutant in the TLB_FLUSH and
+translation logic among them. Its survivors are the two below, drawn there as
+22 and 103 (``signoff run signoff/l1d_tlb_flush.toml --only mutants``, before
+the case for mutant 21 was merged into it).
 
 ===  ======================================  ==============  ====================================
 No.  Mutant                                  Run             Case that catches it
@@ -1017,21 +1059,32 @@ No.  Mutant                                  Run             Case that catches i
      allocation held in FM by a critical                     in its set.
      beat makes the sibling way the most
      recent.
+21   The request queue's room test counts    test=pipeline   A store to a reloading line cancelled
+     to 5 instead of 4, so ready rises in                    twice with a request accepted in each
+     the cycle in which the head is in FM                    cancel cycle, then a store and a load
+     and the new request takes the head's                    to another quadword of its line
+     entry.                                                  (twelve variants).
 ===  ======================================  ==============  ====================================
 
-Two survivors remain. Mutant 21 compares the request queue's count with 5
-instead of 4 in the room test. The count keeps an entry until the head pointer
-passes it, so after a replay the room test alone can hold ``lsu_req_ready`` low
-for a cycle. A probe in a copy of the RTL counted 76 such cycles in
-``test=pipeline`` and 326 in all twelve runs of the current testbench. The
-mutant raises ready in those cycles and puts the request into the entry that the
-head frees at the same edge. The interface lists the cycles in which ready must
-be low and leaves the others free, so no test may pin these cycles. The mutant
-is not proved equivalent. It would overwrite a live entry only at the head of
-the queue, behind a request that is cancelled at least three times with another
-request accepted in three of the cycles in which it is cancelled. We know of no
-sequence that does this, and in the same twelve runs the mutant accepted 2,165
-requests with four entries counted, every one into a free entry. Mutant 103 lets
+Mutant 21 compares the request queue's count with 5 instead of 4 in the room
+test. The count keeps an entry until the head pointer passes it, so after a
+replay the room test alone can hold ``lsu_req_ready`` low for a cycle, and the
+mutant raises ready in those cycles. It is not equivalent. When the head
+request is in FM, the mutant accepts a new request into the head's own entry
+at the edge that releases it, so the head steps over the new entry while it is
+in TC, and a load behind a cancelled store to its quadword completes ahead of
+the store with stale data. This takes a store cancelled twice (its line
+reloading, then a full gathering queue) with a request accepted in each cancel
+cycle, and ``test=pipeline`` now has that case in twelve variants, which the
+mutant fails with the load's old data. The mutant check then catches 30 of 30
+over all modules (one of them proved equivalent by the check and one set
+aside) and 19 of 20 in control logic. An unbounded proof (``make proofs``, sby
+with abc pdr on the request queue, its pipeline inputs free) shows that the
+RTL never accepts into an entry that holds a request, counting one that FM
+releases at the same edge, and the same harness fails on the mutant and on a
+room test at 6.
+
+One survivor remains. Mutant 103 lets
 entry 1 of the gathering queue take only the enabled bytes of a new store, so
 the bytes of its WRITE_QW outside the byte enables keep older data. The
 interface lets those bytes hold any value and L2 ignores them, so the mutant is

@@ -98,78 +98,10 @@ dict for {name net} $nets {
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 puts "ECO: [llength $changed] new or resized cells, [dict size $nets] nets to route"
 
-# The detailed router works over the whole die and would route every net again.
-# Every other routed net is therefore held as special wiring of its own shapes,
-# which the router keeps as fixed. Its own wiring is detached meanwhile, since
-# the router clears the wiring of special nets, and attached again afterwards.
-# Note that the router does not check corner spacing between new wires and held
-# ones (four such errors on M3 in run P8e2, found by sign-off's routing check).
-set held {}
-set paths [odb::dbWirePathItr]
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {[$net isSpecial] || $wire eq "NULL" || [dict exists $nets [$net getName]]} {
-    continue
-  }
-  set special [odb::dbSWire_create $net ROUTED]
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [odb::dbWirePathShape_shape_get $path_shape]
-      set box [$shape getBox]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        set origin [$via getBBox]
-        odb::dbSBox_create $special $via [expr {[$box xMin] - [$origin xMin]}] \
-          [expr {[$box yMin] - [$origin yMin]}] NONE
-      } else {
-        odb::dbSBox_create $special [$shape getTechLayer] [$box xMin] [$box yMin] \
-          [$box xMax] [$box yMax] NONE
-      }
-    }
-  }
-  $wire detach
-  $net setSpecial
-  $net clearGuides
-  lappend held $net $wire
-}
-puts "ECO: [expr {[llength $held] / 2}] routed nets held as fixed wiring"
-
-# The router crashes when it writes pin access back over the access points
-# that the flow stored, so they are cleared and found again.
-foreach point [$block getAccessPoints] {
-  odb::dbAccessPoint_destroy $point
-}
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    $iterm clearPrefAccessPoints
-  }
-}
-
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
-
-foreach {net wire} $held {
-  foreach special [$net getSWires] {
-    odb::dbSWire_destroy $special
-  }
-  $net clearSpecial
-  $wire attach $net
-}
-set unrouted 0
-dict for {name net} $nets {
-  if {[$net getWire] eq "NULL"} {
-    puts "ECO: $name has no wiring"
-    incr unrouted
-  }
-}
-if {$unrouted} {
-  error "eco.tcl: $unrouted nets were not routed"
-}
+# The nets are routed with every other net held, and corner spacing against the
+# held wiring is checked afterwards (flow/eco_route.tcl).
+source [file join [file dirname [info script]] eco_route.tcl]
+eco_route $block $nets $::env(REPORTS_DIR)/eco_route
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -1,6 +1,6 @@
 # Hand-off views of the signed-off block, from the flow's final database (paths from flow.mk)
 
-VIEWS_DIR = $(abspath build/views)
+VIEWS_DIR ?= $(abspath build/views)
 VIEWS_ODB = $(FLOW_RESULTS)/6_final.odb
 VIEWS_GDS = $(FLOW_RESULTS)/6_final.gds
 VIEWS_SDC = $(abspath flow/l1d.sdc)

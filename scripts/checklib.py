@@ -13,7 +13,8 @@ FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 PLATFORM = FLOW_HOME / "platforms" / "asap7"
 LIB_DIR = PLATFORM / "lib" / "NLDM"
 RESULTS = ROOT / "build" / "flow" / "results" / "asap7" / "l1d" / "base"
-BUILD = ROOT / "build" / "checks"
+# CHECK_BUILD gives another folder, for the checks of a second database
+BUILD = Path(os.environ.get("CHECK_BUILD", ROOT / "build" / "checks")).resolve()
 
 # ASAP7 Liberty sets, one per library group, as the platform names them
 LIB_TEMPLATES = [

@@ -6,6 +6,11 @@ CHECK_ROUTED ?= $(CHECK_RESULTS)/6_final.odb
 CHECK_NETLIST ?= $(dir $(CHECK_ROUTED))6_final.v
 CHECK_RC ?= $(firstword $(wildcard flow/parasitics.tcl) $(FLOW_HOME)/platforms/asap7/setRC.tcl)
 
+# CHECK_BUILD, when given, takes the checks' outputs to another folder
+ifdef CHECK_BUILD
+export CHECK_BUILD
+endif
+
 .PHONY: checks check-vt check-skew check-margins check-rc check-scan check-reset check-reset-netlist check-outline
 
 # each check runs up to four threads, so they run one after another
