@@ -1,10 +1,14 @@
 # ECO routing of a few nets on a routed database, the rest left as they are
 
 # The detailed router works over the whole die and would route every net again.
-# Every other routed net is therefore held as special wiring of its own shapes,
-# which the router keeps as fixed. Its own wiring is detached meanwhile, since
-# the router clears the wiring of special nets, and attached again afterwards.
-proc eco_hold_nets {block routed} {
+# Every other routed net is therefore held as special wiring, which the router
+# keeps as fixed, made of its own shapes inside the area of the route. Shapes
+# further away are left out, since no new wire can reach them, which keeps the
+# router's memory and time to the area. The net's own wiring is detached
+# meanwhile, since the router clears the wiring of special nets, and attached
+# again afterwards.
+proc eco_hold_nets {block routed area} {
+  lassign $area x_min y_min x_max y_max
   set held {}
   set paths [odb::dbWirePathItr]
   set path [odb::dbWirePath]
@@ -14,12 +18,18 @@ proc eco_hold_nets {block routed} {
     if {[$net isSpecial] || $wire eq "NULL" || [dict exists $routed [$net getName]]} {
       continue
     }
-    set special [odb::dbSWire_create $net ROUTED]
+    set special NULL
     $paths begin $wire
     while {[$paths getNextPath $path]} {
       while {[$paths getNextShape $path_shape]} {
         set shape [odb::dbWirePathShape_shape_get $path_shape]
         set box [$shape getBox]
+        if {[$box xMax] < $x_min || [$box xMin] > $x_max || [$box yMax] < $y_min || [$box yMin] > $y_max} {
+          continue
+        }
+        if {$special eq "NULL"} {
+          set special [odb::dbSWire_create $net ROUTED]
+        }
         if {[$shape isVia]} {
           set via [$shape getTechVia]
           if {$via eq "NULL"} {
@@ -90,19 +100,26 @@ proc eco_markers {block report} {
   return $markers
 }
 
-# The instances' area of a set of nets, with a margin, as a check_drc box
+# The area of a set of nets' global-route guides and pins, with a margin, as a
+# check_drc box
 proc eco_area {nets margin} {
-  set area {}
+  set boxes {}
   dict for {name net} $nets {
+    foreach guide [$net getGuides] {
+      lappend boxes [$guide getBox]
+    }
     foreach iterm [$net getITerms] {
-      set box [[$iterm getInst] getBBox]
-      if {$area eq ""} {
-        set area [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      } else {
-        lassign $area x_min y_min x_max y_max
-        set area [list [expr {min($x_min, [$box xMin])}] [expr {min($y_min, [$box yMin])}] \
-          [expr {max($x_max, [$box xMax])}] [expr {max($y_max, [$box yMax])}]]
-      }
+      lappend boxes [[$iterm getInst] getBBox]
+    }
+  }
+  set area {}
+  foreach box $boxes {
+    if {$area eq ""} {
+      set area [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+      lassign $area x_min y_min x_max y_max
+      set area [list [expr {min($x_min, [$box xMin])}] [expr {min($y_min, [$box yMin])}] \
+        [expr {max($x_max, [$box xMax])}] [expr {max($y_max, [$box yMax])}]]
     }
   }
   lassign $area x_min y_min x_max y_max
@@ -118,13 +135,17 @@ proc eco_area {nets margin} {
 # a signed-off database, so markers that stood before the route are left out.
 # Returns the names of every net routed.
 proc eco_route {block routed report_prefix {rounds 5} {iterations 6}} {
-  set area [eco_area $routed 10000]
+  set area [eco_area $routed 5000]
   drt::check_drc -box $area -output_file ${report_prefix}_before.rpt
   set before [eco_markers $block ${report_prefix}_before.rpt]
   puts "ECO route: [dict size $before] markers in the area before routing"
   set all $routed
   for {set round 1} {1} {incr round} {
-    set held [eco_hold_nets $block $routed]
+    lassign [eco_area $routed 5000] x_min y_min x_max y_max
+    lassign $area area_x_min area_y_min area_x_max area_y_max
+    set hold_area [list [expr {min($x_min, $area_x_min)}] [expr {min($y_min, $area_y_min)}] \
+      [expr {max($x_max, $area_x_max)}] [expr {max($y_max, $area_y_max)}]]
+    set held [eco_hold_nets $block $routed $hold_area]
     puts "ECO route $round: [dict size $routed] nets to route, [expr {[llength $held] / 2}] held as fixed wiring"
     eco_clear_access $block
     # A marker against held wiring stays until that wiring is released, so each

@@ -47,9 +47,12 @@ check-outline:
 PICTURE_ODB ?= $(CHECK_PLACED)
 PICTURE_PNG ?= build/checks/layout.png
 PICTURE_ROUTING ?= 0
+PICTURE_HIGHLIGHT ?=
+PICTURE_AREA ?=
 
 .PHONY: picture
 picture:
 	mkdir -p $(dir $(PICTURE_PNG))
 	PICTURE_ODB=$(abspath $(PICTURE_ODB)) PICTURE_PNG=$(abspath $(PICTURE_PNG)) PICTURE_ROUTING=$(PICTURE_ROUTING) \
+		PICTURE_HIGHLIGHT='$(PICTURE_HIGHLIGHT)' PICTURE_AREA='$(PICTURE_AREA)' \
 		xvfb-run -a openroad -no_init -exit scripts/layout_picture.tcl

@@ -17,4 +17,12 @@ if {$::picture_routing} {
   gui::set_display_controls "Shape Types/Routing/*" visible false
 }
 
-save_image -resolution 0.12 $::picture_png
+# cells of a change, and a closer view
+if {$::picture_highlight ne ""} {
+  select -type Inst -name $::picture_highlight -highlight 0
+}
+if {$::picture_area ne ""} {
+  save_image -area $::picture_area -resolution 0.03 $::picture_png
+} else {
+  save_image -resolution 0.12 $::picture_png
+}
