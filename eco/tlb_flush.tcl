@@ -7,9 +7,14 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design [file tail $::env(ECO_ODB)] [file rootname [file tail $::env(ECO_ODB)]].sdc
 source $::env(ECO_ROUTE_TCL)
+source [file join [file dirname $::env(ECO_ROUTE_TCL)] route_layers.tcl]
 
 set db [ord::get_db]
 set block [ord::get_db_block]
+
+# The global router routes again only what changes between its start and end
+# marks, so the mark is set before the first new cell.
+global_route -start_incremental
 
 # registers and nets by name
 set registers {}
@@ -186,13 +191,17 @@ check_placement
 global_connect
 
 # routing of the touched nets
-global_route -start_incremental
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
 global_route -end_incremental -allow_congestion
+dict for {name net} $touched {
+  if {[llength [$net getGuides]] == 0} {
+    error "tlb_flush.tcl: $name has no global route"
+  }
+}
 set routed [eco_route $block $touched $::env(ECO_REPORT_PREFIX)]
 puts "TLB_FLUSH: [llength $routed] nets routed in all"
 

@@ -126,6 +126,25 @@ proc eco_area {nets margin} {
   return [list [expr {$x_min - $margin}] [expr {$y_min - $margin}] [expr {$x_max + $margin}] [expr {$y_max + $margin}]]
 }
 
+# check_drc in a session of its own, on a copy of the database: run in the
+# routing session, it leaves the router's whole-die data behind, and the next
+# detailed_route then took 13 to 21 GB and five times as long
+proc eco_check {area report} {
+  set copy [file rootname $report].odb
+  write_db $copy
+  set script [file rootname $report].tcl
+  set file [open $script w]
+  puts $file "read_db $copy"
+  puts $file "drt::check_drc -box {$area} -output_file $report"
+  close $file
+  exec openroad -no_init -no_splash -threads [ord::thread_count] -exit $script \
+    > [file rootname $report].log 2>@1
+  file delete $copy
+  if {![file exists $report]} {
+    error "eco_route: check_drc wrote no report, see [file rootname $report].log"
+  }
+}
+
 # Routes the nets in the dict routed (name to net), whose wiring has been removed,
 # with every other routed net held. The router does not check corner spacing
 # between a new wire and a held one (four M3 errors in run P8e2), so the area is
@@ -134,9 +153,9 @@ proc eco_area {nets margin} {
 # ordinary net, until no new marker is left. The checker also reports markers on
 # a signed-off database, so markers that stood before the route are left out.
 # Returns the names of every net routed.
-proc eco_route {block routed report_prefix {rounds 5} {iterations 6}} {
+proc eco_route {block routed report_prefix {rounds 5} {iterations 4}} {
   set area [eco_area $routed 5000]
-  drt::check_drc -box $area -output_file ${report_prefix}_before.rpt
+  eco_check $area ${report_prefix}_before.rpt
   set before [eco_markers $block ${report_prefix}_before.rpt]
   puts "ECO route: [dict size $before] markers in the area before routing"
   set all $routed
@@ -159,7 +178,7 @@ proc eco_route {block routed report_prefix {rounds 5} {iterations 6}} {
     }
 
     set router [eco_markers $block ${report_prefix}_$round.rpt]
-    drt::check_drc -box $area -output_file ${report_prefix}_${round}_check.rpt
+    eco_check $area ${report_prefix}_${round}_check.rpt
     set checked [eco_markers $block ${report_prefix}_${round}_check.rpt]
     set again {}
     set count 0
