@@ -46,7 +46,6 @@ proc eco_hold_nets {block routed area} {
     }
     $wire detach
     $net setSpecial
-    $net clearGuides
     lappend held $net $wire
   }
   return $held
@@ -201,14 +200,18 @@ proc eco_route {block routed report_prefix {rounds 5} {iterations 4}} {
       error "eco_route: $count markers left after $rounds rounds"
     }
 
-    # the nets at the markers are routed again, the rest of this round's wiring kept
-    global_route -start_incremental
+    # The nets at the markers are routed again along their own guides, the rest
+    # of this round's wiring kept. A held net keeps its guides for this, and the
+    # global router is not run, since it would route again only nets whose pins
+    # changed.
     dict for {name net} $again {
+      if {[llength [$net getGuides]] == 0} {
+        error "eco_route: $name has no guides to route along"
+      }
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    global_route -end_incremental -allow_congestion
     set all [dict merge $all $again]
     set routed $again
   }
