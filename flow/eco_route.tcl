@@ -46,6 +46,7 @@ proc eco_hold_nets {block routed area} {
     }
     $wire detach
     $net setSpecial
+    $net clearGuides
     lappend held $net $wire
   }
   return $held
@@ -147,12 +148,15 @@ proc eco_check {area report} {
 # Routes the nets in the dict routed (name to net), whose wiring has been removed,
 # with every other routed net held. The router does not check corner spacing
 # between a new wire and a held one (four M3 errors in run P8e2), so the area is
-# checked afterwards with the router's own checker, and each net at a new
-# marker, held neighbour or new net, loses its wiring and is routed again as an
-# ordinary net, until no new marker is left. The checker also reports markers on
-# a signed-off database, so markers that stood before the route are left out.
-# Returns the names of every net routed.
-proc eco_route {block routed report_prefix {rounds 5} {iterations 4}} {
+# checked afterwards with the router's own checker, and each net at a new short
+# or corner-spacing marker, held neighbour or routed net, loses its wiring and
+# is routed again as an ordinary net, until none is left. The checker also
+# reports markers on a signed-off database, so markers that stood before the
+# route are left out. Its other marker types (end-of-line keep-out and spacing,
+# metal spacing) stand in their hundreds on signed-off databases, so they are
+# written to the report and left to sign-off's routing check. Returns the names
+# of every net routed.
+proc eco_route {block routed report_prefix {rounds 4} {iterations 4}} {
   set area [eco_area $routed 5000]
   eco_check $area ${report_prefix}_before.rpt
   set before [eco_markers $block ${report_prefix}_before.rpt]
@@ -165,6 +169,13 @@ proc eco_route {block routed report_prefix {rounds 5} {iterations 4}} {
       [expr {max($x_max, $area_x_max)}] [expr {max($y_max, $area_y_max)}]]
     set held [eco_hold_nets $block $routed $hold_area]
     puts "ECO route $round: [dict size $routed] nets to route, [expr {[llength $held] / 2}] held as fixed wiring"
+    # From the second round the nets to route include held neighbours, whose old
+    # guides can miss their pins, and the incremental global route takes only
+    # nets whose pins changed. The global router, which leaves special nets
+    # alone, therefore routes just these nets again.
+    if {$round > 1} {
+      global_route -allow_congestion
+    }
     eco_clear_access $block
     # A marker against held wiring stays until that wiring is released, so each
     # round stops after a few passes and hands its markers to the next.
@@ -181,9 +192,14 @@ proc eco_route {block routed report_prefix {rounds 5} {iterations 4}} {
     set checked [eco_markers $block ${report_prefix}_${round}_check.rpt]
     set again {}
     set count 0
-    foreach markers [list $router $checked] {
+    set left 0
+    foreach markers [list $router $checked] kind {router check} {
       dict for {key nets} $markers {
         if {[dict exists $before $key]} {
+          continue
+        }
+        if {$kind eq "check" && ![regexp {^(Short|Corner Spacing) } $key]} {
+          incr left
           continue
         }
         incr count
@@ -192,7 +208,7 @@ proc eco_route {block routed report_prefix {rounds 5} {iterations 4}} {
         }
       }
     }
-    puts "ECO route $round: $count new markers, [dict size $again] nets at them"
+    puts "ECO route $round: $count new short and corner-spacing markers, [dict size $again] nets at them, $left other new markers of the checker"
     if {$count == 0} {
       return [dict keys $all]
     }
@@ -200,17 +216,9 @@ proc eco_route {block routed report_prefix {rounds 5} {iterations 4}} {
       error "eco_route: $count markers left after $rounds rounds"
     }
 
-    # The nets at the markers are routed again along their own guides, the rest
-    # of this round's wiring kept. A held net keeps its guides for this, and the
-    # global router is not run, since it would route again only nets whose pins
-    # changed.
+    # the nets at the markers are routed again, the rest of this round's wiring kept
     dict for {name net} $again {
-      if {[llength [$net getGuides]] == 0} {
-        error "eco_route: $name has no guides to route along"
-      }
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
+      odb::dbWire_destroy [$net getWire]
     }
     set all [dict merge $all $again]
     set routed $again
