@@ -540,7 +540,8 @@ signoff/l1d_tlb_flush.toml --only design,bench``, on the patched copy.
        held neighbours included, until none is left.
      - Run P11: the route's rounds and markers, 0 router violations and 0
        sign-off routing and DRC errors
-     - see the record of run P11
+     - open: one round leaves 3 router shorts and 31 short and corner-spacing
+       markers, and the second round stops with DRT-0218
    * - E4
      - A rebuild of release 1.0 that needs a repair would be routed by a method
        that 1.0 was never signed off with.
@@ -548,7 +549,7 @@ signoff/l1d_tlb_flush.toml --only design,bench``, on the patched copy.
      - Release 1.0 was built on the timing round's no-op path, which the new
        route does not touch. The rebuilt database must equal P10's.
      - Run P12 (the release build): 1.0's database compared with P10's
-     - see the record of run P12
+     - passes: the databases are equal byte for byte
    * - E5
      - The RTL patch narrows ENABLE's write to its own select while the
        gate-level change only excludes TLB_FLUSH. With select 0x20 the
@@ -557,9 +558,9 @@ signoff/l1d_tlb_flush.toml --only design,bench``, on the patched copy.
      - low
      - The RTL patch is written as exactly the gate-level logic: ENABLE keeps
        its ``default`` item, which holds only when the write is a TLB_FLUSH.
-     - ``signoff`` equiv on the ECO's final netlist against the patched RTL's
-       own synthesis (run P11)
-     - passes
+     - ``signoff`` equiv on the ECO's netlist against the patched RTL's own
+       synthesis (run P11)
+     - @@E5@@
    * - F1
      - The change said that ready is low until the cycle after the response
        but may rise in cycle 3, the response cycle of a write that finds the

@@ -6,8 +6,29 @@ Zumbrota-L1D is one core's L1 data cache, hardened as the block ``l1d``, and the
 chip places one instance beside each core's load-store unit (LSU). These notes
 give what chip integration needs to place, connect, clock, test and time it. The
 behaviour at the ports is in the interface specification and the design in the
-specification. Figures come from run P10, the release build, whose databases
-equal those of run P9.
+specification. Figures come from run P10, the release build of release 1.0,
+whose databases equal those of run P9, except where a section gives release
+1.1's.
+
+Releases
+========
+
+Release 1.1 is release 1.0 with the TLB_FLUSH configuration select, made as a
+functional ECO on 1.0's routed database. No port, pin, outline, clock-tree cell
+or placed cell of 1.0 changed, so everything below about the outline, pins,
+clocks, reset, scan and power applies to both releases. The timing views
+differ, because 63 cells were added. ``make signoff`` builds both: release 1.0's
+views in ``build/views`` and release 1.1's in ``build/views_tlb_flush``. Use
+release 1.1 unless the LSU's software never writes TLB_FLUSH and the chip must
+match a 1.0 netlist, and note that software written for 1.1 gets status 3 from
+select 0x18 on a 1.0 block.
+
+A TLB_FLUSH acts on its own core's translation buffer only. To make a table
+change visible on every core, each core that may hold the page's translation or
+fault writes its own TLB_FLUSH after the changing core's TLB_FLUSH has
+answered. This relies on L2 returning a write accepted on one core's port to a
+later read from any core (interface specification, Tables and the translation
+buffer).
 
 Views
 =====

@@ -1,0 +1,72 @@
+=====================================================
+P11: the TLB_FLUSH change on release 1.0's database
+=====================================================
+
+Release 1.1 adds configuration select 0x18, TLB_FLUSH, to release 1.0 as a functional ECO.
+The RTL patch is ``eco/tlb_flush.patch``, and ``eco/tlb_flush.tcl`` makes the same logic on
+the ECO round's ``6_final.odb`` of run P10. P11 ran that script on P10's database in the
+project checkout (``make tlb-flush`` on a copy of P10's results), on 8 threads.
+
+Plan
+====
+
+The change needs no new register. A TLB_FLUSH that waits for the gathering queue is held as
+the configuration unit's IDLE state with its ``respond`` flag set, which no other write
+leaves behind, and ``fm_ptr_load``, unused for a configuration write, marks the write in FM.
+Each changed register keeps its old next-state logic, and new cells in front of its D pin
+read register outputs and the buffered reset only. The counts below were taken from the
+script before the run.
+
+====================================================  =====  ===================================
+Group                                                 Cells  Registers whose D pin moves
+====================================================  =====  ===================================
+select 0x18 decoded in TC                             6
+status OK and the FM mark                             3      ``fm_status[1:0]``, ``fm_ptr_load``
+write in FM, wait, end of the wait, held answer       15
+wait flag and ENABLE left alone                       7      ``respond``, ``translate``,
+                                                             ``walk_enable``, ``gather``
+translation buffer and held fault dropped             22     ``valid[19:0]``, ``fault_valid``
+response valid, id and ready                          10     ``lsu_rsp_valid``, ``lsu_rsp_id[3:0]``,
+                                                             ``lsu_req_ready``
+total                                                 63     34
+====================================================  =====  ===================================
+
+The cells are 26 AND2x2, 12 INVx1, 8 AO22x1, 3 NOR2x1, 3 AND3x1, 3 AND5x1, 3 NAND2x1 and
+one each of OR2x2, NOR3x1, OA21x2, AO21x1 and BUFx4, all LVT. Nets: 63 new, the 34 old D
+nets, which now feed a new cell, and 32 register outputs and the buffered reset, which gain
+a load, so 129 nets are routed again. No cell of release 1.0 moves, none is removed but
+fill, and no clock-tree cell or port changes.
+
+The route
+=========
+
+The timing round's route holds every other routed net as special wiring and routes only the
+changed nets, but the router does not check corner spacing between a new wire and a held
+one. The route (``flow/eco_route.tcl``, used by the timing round as well) now checks the
+area of the change after each round with the router's own checker, ``drt::check_drc``, and
+routes the nets at each new marker again. Getting there took these trials, each stopped or
+failed on what it showed:
+
+====  ===========================================================  ==================================
+Try   What it showed                                               Change that followed
+====  ===========================================================  ==================================
+1     Every held net kept all its shapes: 29 GB, and with the      Held nets keep only their shapes
+      release build's detailed route beside it, 25 minutes an      in the area (guides and pins plus
+      iteration                                                    5 um): 13 GB
+2     ``check_drc`` on the signed-off database reports 265         Markers that stand before the
+      markers in the area (185 end-of-line keep-out, 39 metal      route are left out
+      spacing, 26 end-of-line spacing, 10 corner spacing, 5 min
+      width) that sign-off's routing check does not
+3     ``check_drc`` in the routing session left 13 to 21 GB        The check runs in a session of its
+      behind, and the next route ran five times slower             own on a copy of the database: 7 GB
+4     A new net had no guides: the incremental global route        The incremental mark is set before
+      takes only what changes after its start mark                 the first new cell, and a net with
+                                                                   no guides stops the script
+5     Neighbours at markers routed again had no guides (the        From the second round the global
+      incremental route ignores nets whose pins did not change),   router routes the nets at markers
+      and their old guides, kept or rebuilt from their wiring,     afresh, with every other net held
+      failed DRT-0218 on some nets                                 as special wiring, which it leaves
+                                                                   alone
+6     Routing only the new nets again, with a blockage over each   Held neighbours are routed again
+      marker, left 38 of 40 markers where they were                with the new nets
+====  ===========================================================  ==================================

@@ -7,37 +7,65 @@ flat block, `l1d`, with 12 SRAM macros (8 data, 4 tag), built for 850 MHz (1.176
 SS corner of ASAP7 with OpenROAD-flow-scripts and the project's own floorplan, power grid,
 clock and repair scripts.
 
-![routed layout, run P10](runs/p10_routed.png)
+![routed layout of run P11, release 1.0 with the 63 cells of the TLB_FLUSH change highlighted](runs/p11_tlb_flush.png)
 
-**State: signed off.** Run P10, one `make signoff` from a fresh clone beside the locked limits,
-gave `SIGNOFF PASS l1d` with `signoff/pending` empty and the sign-off run given `--release`.
-Every own check passed on its databases, the hand-off views read back within 0.37 ps of
-sign-off's timing, and the make command ended without error. The RTL is frozen at commit
-a763ee8, and a later RTL change needs a reason from a run report, a review finding or a
-failing test. The outline was fixed at RTL freeze at 1.5:1 from the synthesized area (die
-146.880 x 220.320 um, core 142.560 x 216.000 um, 53.7% at the start).
+**State: release 1.0 signed off; release 1.1 not signed off.** The block has two releases.
+Release 1.0 is the block as it was frozen and signed off. Release 1.1 adds the TLB_FLUSH
+configuration select (0x18), which drops the translation buffer and the held fault without
+the tag walk, as a functional ECO on release 1.0's routed database: a patch in `eco/` for
+the RTL, testbench, reference model and directed cases, and a gate-level script that adds 63
+cells to 1.0's database. The RTL of release 1.0 is frozen at commit a763ee8, and `make
+signoff` still rebuilds it. The outline was fixed at RTL freeze at 1.5:1 from the
+synthesized area (die 146.880 x 220.320 um, core 142.560 x 216.000 um, 53.7% at the start).
+
+## Release 1.1
+
+Release 1.1 is not made yet. Its function is done and verified on the patched copy: the
+interface and specification give TLB_FLUSH, the change went through a design review (design
+review, Review of the TLB_FLUSH change), and the patched testbench passes all twelve runs with
+the workload figures at 1000 and 1000 and catches 29 of 30 and 19 of 20 mutants of its draw
+(`signoff run signoff/l1d_tlb_flush.toml --only design,bench,mutants`, also run in CI). The
+gate-level change on release 1.0's database is equivalent to the patched RTL's own synthesis
+(sign-off's equivalence check on the placed change, record of run P11). What is open:
+
+- The ECO route is not clean. Run P11 routed the 129 nets of the change in one round, with
+  every other net held, in 14 minutes on 8 threads. The router left 3 shorts, and its checker
+  found 31 new short and corner-spacing markers beside held wiring. A second round, which
+  routes the held neighbours at those markers again, stops with DRT-0218 on some of them
+  (record of run P11). `make tlb-flush` therefore fails after writing the database, and
+  @@P11SIGNOFF@@
+- Release 1.1 has not been built from a fresh clone. Run P12, `make signoff` in a fresh clone,
+  rebuilt release 1.0 with a database equal to P10's byte for byte and signed it off with
+  `--release` (SIGNOFF PASS, own checks and views passed). It was then stopped in the
+  change's route, whose script at that commit had faults that run P11 found meanwhile.
+- The change's frozen figures are not yet bounded by goals in `signoff/l1d_tlb_flush.toml`,
+  and `runs/signoff.csv` has no row for it, so a `--release` run of it fails its record check
+  until a clean run is recorded.
 
 ## Release 1.0
 
-Release 1.0 is the commit that last changed this section. Run P10 built it from a fresh clone
-of commit 08ff44d, which was brought to commit 74dc796 while the clock tree step ran. Between
-the two only the RC correlation script and a run record changed, and the flow does not read
-them. Later commits change only documents and run records. The flow's inputs are those of
-run P9, and P10's databases and sign-off figures equal P9's (record of run P10). The
-repository keeps no tags, so the release is named here. What stays open:
+Run P10 built release 1.0 from a fresh clone of commit 08ff44d, which was brought to commit
+74dc796 while the clock tree step ran. Between the two only the RC correlation script and a
+run record changed, and the flow does not read them. `make signoff` gave `SIGNOFF PASS l1d`
+with the sign-off run given `--release` and `signoff/pending` empty, every own check passed,
+and the hand-off views read back within 0.37 ps of sign-off. The flow's inputs are those of
+run P9, and P10's databases and sign-off figures equal P9's (record of run P10). Run P12
+rebuilt it from a fresh clone for release 1.1, with the same result and a database equal to
+P10's byte for byte. The repository keeps no tags, so the releases are named here. What
+stays open in release 1.0:
 
-- The ECO round had nothing to repair on P9 or P10. When it does have to route new wires,
-  the router does not check corner spacing against the wiring it holds fixed, and on P8
-  sign-off found four such errors beside the new wires (record of the closure work on P8).
 - Hold at FF is +7.1 ps, on an input with a minimum delay of 0 into the request queue.
-- One mutant of the request queue's room test survives and is not proved equivalent
-  (specification, Verification).
 - The flow's stock timing reports after the tree, at global route and at the end are not
   cited. The first two come before the project's repair in those steps, and the last times
   the flow's own extraction with the port budgets counted from the register chosen at the
   tree (record of run P9, Stock reports).
 - Macro timing and power rest on typical-only models, so every figure through the macros,
   the IR drop and the power are estimates.
+
+Two items that were open at release 1.0 are closed since. The ECO route now checks the
+routed area for corner spacing against the wiring it holds and routes the nets at each new
+marker again (record of run P11), and mutant 21 is caught by a directed case
+(specification, Verification).
 
 ## Targets and results
 
@@ -89,9 +117,11 @@ the whole block flat at every corner.
 | `rtl/` | the block's SystemVerilog, one module per file, top `l1d` |
 | `tb/` | the self-checking testbench and the project's own macro simulation models |
 | `tests/cases/` | the directed cases and the finding each covers |
+| `tests/formal/` | the request queue's proof harness |
 | `model/` | the Python reference model and the Murphi models of the ordering rules |
 | `doc/` | specification, interface, integration notes, layer RC and correlation report, stage-margin table and the design review table |
-| `flow/` | technology set-up, constraints, ORFS settings and hooks, floorplan, power, scan, clock, ECO |
+| `flow/` | technology set-up, constraints, ORFS settings and hooks, floorplan, power, scan, clock, ECO round and ECO route |
+| `eco/` | release 1.1: the TLB_FLUSH patch, its gate-level script, make targets and the patched copy's design file |
 | `scripts/` | the block's own checks of what `signoff` does not measure |
 | `signoff/` | the sign-off configuration, the specification's limits and the pending list |
 | `runs/` | the table of runs and a record of each run that decided something |
@@ -100,7 +130,7 @@ the whole block flat at every corner.
 
 The project needs the `signoff` command, which is the project's sign-off. Only its
 `SIGNOFF PASS` signs the block off. It also uses OpenROAD-flow-scripts with OpenROAD and Yosys,
-Verilator, Icarus Verilog, KLayout and the ASAP7 kit as installed on the machine, plus
+Verilator, Icarus Verilog, KLayout, SymbiYosys (`sby`) and the ASAP7 kit as installed on the machine, plus
 `python3-pytest`, `xvfb`, `imagemagick` and `rumur` from Debian (`make deps` installs them).
 
 ## Test command
@@ -108,15 +138,20 @@ Verilator, Icarus Verilog, KLayout and the ASAP7 kit as installed on the machine
     make ci
 
 This is what `.ci/run` calls. It runs signoff's `lock`, `design`, `bench`, `coverage` and
-`mutants` checks, the flow through global placement with its constraint and supply checks,
-`signoff run --early` on the globally placed database, detailed placement, the floorplan and scan check, and the reference
-model's tests.
+`mutants` checks of release 1.0, and `lock`, `design`, `bench` and `mutants` of release 1.1 on
+the patched copy, the flow through global placement with its constraint and supply checks,
+`signoff run --early` on the globally placed database, detailed placement, the floorplan and
+scan check, the reference model's tests of both releases and the request queue's proof. On
+this machine it took 19 minutes with a release build running beside it.
 
 ## Other targets
 
 | Target | What it does |
 |---|---|
-| `make signoff` | rebuilds the block from a clean checkout to GDS, runs the ECO round, then `signoff`, the own checks, the views and their read-back on the ECO round's database; a failed `signoff` run still gives every figure before make fails |
+| `make signoff` | rebuilds release 1.0 from a clean checkout to GDS, runs the ECO round, then `signoff`, the own checks, the views and their read-back on the ECO round's database, and then does the same for release 1.1 (`make signoff-tlb-flush`); a failed `signoff` run still gives every figure before make fails |
+| `make signoff-tlb-flush` | release 1.1 on release 1.0's database: the TLB_FLUSH change (`make tlb-flush`), its sign-off with `signoff/l1d_tlb_flush.toml`, the own checks into `build/checks_tlb_flush` and the views into `build/views_tlb_flush` |
+| `make tlb-flush` | applies `eco/tlb_flush.patch` to a copy in `build/tlb_flush`, synthesizes the patched RTL for the equivalence check, and makes the change on the ECO round's `6_final.odb` with `eco/tlb_flush.tcl` |
+| `make proofs` | the request queue's unbounded proof with sby, which must pass on the RTL and fail on mutant 21 |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | one stage of the flow, saving its database |
 | `make eco` | the ECO round on the routed database: it repairs only what fails on extracted parasitics (slew, load, setup, hold, to the limits) and routes only the nets that it changed, or leaves the database as it is when nothing fails |
 | `make checks` | Vt mix, skew, stage margins, RC correlation, scan shift, four-state reset on the RTL and on the final netlist, outline |
