@@ -560,7 +560,7 @@ signoff/l1d_tlb_flush.toml --only design,bench``, on the patched copy.
        its ``default`` item, which holds only when the write is a TLB_FLUSH.
      - ``signoff`` equiv on the ECO's netlist against the patched RTL's own
        synthesis (run P11)
-     - @@E5@@
+     - passes
    * - F1
      - The change said that ready is low until the cycle after the response
        but may rise in cycle 3, the response cycle of a write that finds the

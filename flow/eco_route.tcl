@@ -148,14 +148,13 @@ proc eco_check {area report} {
 # Routes the nets in the dict routed (name to net), whose wiring has been removed,
 # with every other routed net held. The router does not check corner spacing
 # between a new wire and a held one (four M3 errors in run P8e2), so the area is
-# checked afterwards with the router's own checker, and each net at a new short
-# or corner-spacing marker, held neighbour or routed net, loses its wiring and
-# is routed again as an ordinary net, until none is left. The checker also
-# reports markers on a signed-off database, so markers that stood before the
-# route are left out. Its other marker types (end-of-line keep-out and spacing,
-# metal spacing) stand in their hundreds on signed-off databases, so they are
-# written to the report and left to sign-off's routing check. Returns the names
-# of every net routed.
+# checked afterwards with the router's own checker, and each net at a new
+# marker, held neighbour or routed net, loses its wiring and is routed again as
+# an ordinary net, until none is left. The checker also reports markers on a
+# signed-off database, so markers that stood before the route are left out. On
+# run P11 the new ones were real: sign-off's routing check found the same
+# corner-spacing, end-of-line and short errors. Returns the names of every net
+# routed.
 proc eco_route {block routed report_prefix {rounds 4} {iterations 4}} {
   set area [eco_area $routed 5000]
   eco_check $area ${report_prefix}_before.rpt
@@ -192,14 +191,9 @@ proc eco_route {block routed report_prefix {rounds 4} {iterations 4}} {
     set checked [eco_markers $block ${report_prefix}_${round}_check.rpt]
     set again {}
     set count 0
-    set left 0
-    foreach markers [list $router $checked] kind {router check} {
+    foreach markers [list $router $checked] {
       dict for {key nets} $markers {
         if {[dict exists $before $key]} {
-          continue
-        }
-        if {$kind eq "check" && ![regexp {^(Short|Corner Spacing) } $key]} {
-          incr left
           continue
         }
         incr count
@@ -208,7 +202,7 @@ proc eco_route {block routed report_prefix {rounds 4} {iterations 4}} {
         }
       }
     }
-    puts "ECO route $round: $count new short and corner-spacing markers, [dict size $again] nets at them, $left other new markers of the checker"
+    puts "ECO route $round: $count new markers, [dict size $again] nets at them"
     if {$count == 0} {
       return [dict keys $all]
     }

@@ -29,6 +29,8 @@ P8e2    ECO, sign-off    pass       0          pass      n/a         4      n/a 
 P8e3    ECO, stopped     n/a        n/a        n/a       n/a         n/a    n/a          p8e_closure_work.rst
 P9      sign-off, PASS   +53.1      0          +7.1      0           0      5,629        p9_release.rst
 P10     sign-off, PASS   +53.1      0          +7.1      0           0      5,629        p10_release.rst
+P11     ECO, sign-off    pass       0          pass      n/a         42     n/a          p11_tlb_flush.rst
+P12     sign-off, PASS   +53.1      0          +7.1      0           0      5,629        p12_release_build.rst
 ======  ===============  =========  =========  ========  ==========  =====  ===========  ============================
 
 P6s, P7, P7v and P8 are whole ``signoff run`` results: setup at SS and hold at FF on extracted
@@ -47,6 +49,13 @@ failed at its last step, the views' timing read-back, which missed sign-off by u
 two of eight figures. P10 is the release build. It repeated P9's databases byte for byte with
 the reworked views step and own checks, gave ``SIGNOFF PASS`` with the run given
 ``--release``, and the make command ended without error.
+
+P11 is the TLB_FLUSH change of release 1.1 on P10's database, 63 cells added. Its sign-off
+passed equivalence against the patched RTL, the frozen checks and timing, and failed routing
+with 42 errors beside the new wires (the DRC column) and LVS with 3 shorts, because the ECO
+route could not yet route the held neighbours again. P12 is the release build from a fresh
+clone. Its release 1.0 part repeated P10's databases byte for byte and gave ``SIGNOFF PASS``
+with ``--release``, and its release 1.1 part was stopped in the change's route.
 
 The stage margins of the specification are +117.6 ps after placement, +58.8 ps after clock
 tree synthesis and zero or better when routed and extracted.

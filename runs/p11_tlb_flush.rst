@@ -70,3 +70,55 @@ Try   What it showed                                               Change that f
 6     Routing only the new nets again, with a blockage over each   Held neighbours are routed again
       marker, left 38 of 40 markers where they were                with the new nets
 ====  ===========================================================  ==================================
+
+In the last trial the second round, routing held neighbours again after a global route of
+just the nets at the markers, stopped with DRT-0218 (guide is not connected to design) on
+net8247, net8250, net8256, net6026 and others, buffer-tree nets with many pins. The same
+error came with their old guides and with guides rebuilt along their wiring. This is not
+solved, so ``eco/tlb_flush.tcl`` runs one round, writes its database with the markers left
+and then fails. P11's database is that round's.
+
+Result
+======
+
+The change placed without moving any cell of release 1.0 (largest displacement of a new cell
+from its start point 1.7 um). One route round took 14 minutes on 8 threads for the whole
+script, with the release build's checks running beside it::
+
+   TLB_FLUSH: 63 cells added, 129 nets touched
+   ECO route: 265 markers in the area before routing
+   ECO route 1: 129 nets to route, 36976 held as fixed wiring
+   [INFO DRT-0199]   Number of violations = 3.
+   ECO route 1: 31 new short and corner-spacing markers, 50 nets at them, 18 other new markers of the checker
+
+(That round counted only shorts and corner spacing. Since sign-off found the other new
+markers to be real as well, the route now counts every new marker.) Sign-off on the finished
+database (``signoff run signoff/l1d_tlb_flush.toml``, without goals on the frozen figures and
+without a record row, neither of which is set until a clean route exists)::
+
+   PASS  equiv        6 of 6 items passed, 226 s
+   PASS  frozen       6 of 6 items passed, 321 s
+   PASS  slack        36 of 36 items passed, 253 s
+   PASS  electrical   13 of 13 items passed, 239 s
+   PASS  power        3 of 3 items passed, 841 s
+   PASS  ir           2 of 2 items passed, 1132 s
+   PASS  gatesim      24 of 24 items passed, 968 s
+   FAIL  lvs          6 of 7 items passed, 452 s
+           fail shorts: 3 shorts: _14438_ to _28897_ on M2 at 20.799 144.639 um, net8201 to
+           tlb_flush_ready_out on M2 at 22.914 159.417 um, VDD to tlb_flush_tc_flush_n_out on M3
+   FAIL  routing      4 of 15 items passed, 1251 s
+           Corner_Spacing M2 6, M3 17, M4 2; Lef58EolKeepOut M3 3, M4 3, M5 6;
+           Lef58SpacingEndOfLine M3 1, M4 1; Short M2 2, M3 1
+
+So the gate-level change is the patched RTL's logic (equivalence against the patched RTL's
+own synthesis), nothing that ``[frozen]`` keeps has changed, and timing at both corners still
+passes with the new cells. Every routing error lies beside a new wire, where a held
+neighbour's wiring blocks it, and needs that neighbour routed again. The sign-off's DRC,
+``rtl`` and mutant checks had not ended when this record was written.
+
+P8e2's case
+===========
+
+The timing round was run again on P8's routed database, in a copy of that run's folder, with
+the new ``flow/eco.tcl`` and ``flow/eco_route.tcl`` (8 cells, 16 nets). It had not finished
+its first round when this record was written.

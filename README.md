@@ -33,7 +33,10 @@ gate-level change on release 1.0's database is equivalent to the patched RTL's o
   found 31 new short and corner-spacing markers beside held wiring. A second round, which
   routes the held neighbours at those markers again, stops with DRT-0218 on some of them
   (record of run P11). `make tlb-flush` therefore fails after writing the database, and
-  @@P11SIGNOFF@@
+  its sign-off on P11's database passes equivalence, frozen (ports, pins, pin order,
+  outline, clock tree and placement unchanged), slack, electrical, power, IR drop and gate
+  simulation, but fails routing (25 corner-spacing, 15 end-of-line and 3 short errors, all
+  beside new wires) and LVS (the same 3 shorts).
 - Release 1.1 has not been built from a fresh clone. Run P12, `make signoff` in a fresh clone,
   rebuilt release 1.0 with a database equal to P10's byte for byte and signed it off with
   `--release` (SIGNOFF PASS, own checks and views passed). It was then stopped in the
