@@ -17,11 +17,11 @@ Release 1.1 is release 1.0 with the TLB_FLUSH configuration select, made as a
 functional ECO on 1.0's routed database. No port, pin, outline, clock-tree cell
 or placed cell of 1.0 changed, so everything below about the outline, pins,
 clocks, reset, scan and power applies to both releases. The timing views
-differ, because 63 cells were added. ``make signoff`` builds both: release 1.0's
-views in ``build/views`` and release 1.1's in ``build/views_tlb_flush``. Use
-release 1.1 unless the LSU's software never writes TLB_FLUSH and the chip must
-match a 1.0 netlist, and note that software written for 1.1 gets status 3 from
-select 0x18 on a 1.0 block.
+differ, because 63 cells were added. ``make signoff`` builds release 1.0's
+views in ``build/views``, and is to build release 1.1's in
+``build/views_tlb_flush``. Release 1.1 is not made yet, because the change's
+route is not clean (README), so chip integration uses release 1.0, on which
+software gets status 3 from select 0x18.
 
 A TLB_FLUSH acts on its own core's translation buffer only. To make a table
 change visible on every core, each core that may hold the page's translation or

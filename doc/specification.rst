@@ -490,7 +490,7 @@ changes, and their critical beats keep the response port first.
 The change was made this way so that it needs no new register. Each changed
 register keeps its old next-state logic, and a few gates in front of its D
 pin read registers only, so the gate-level change and the RTL patch are the
-same logic (61 cells, record of run P11).
+same logic (63 cells, record of run P11).
 
 Throughput
 ==========
