@@ -72,7 +72,8 @@ marker again (record of run P11), and mutant 21 is caught by a directed case
 
 ## Targets and results
 
-Figures come from run P10 (RTL of commit a763ee8) unless the source says otherwise.
+These are release 1.0's figures, from run P10 (RTL of commit a763ee8) unless the source says
+otherwise, and run P12 repeated them. Release 1.1 has no table until it is signed off.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
