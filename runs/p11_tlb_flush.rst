@@ -120,5 +120,17 @@ P8e2's case
 ===========
 
 The timing round was run again on P8's routed database, in a copy of that run's folder, with
-the new ``flow/eco.tcl`` and ``flow/eco_route.tcl`` (8 cells, 16 nets). It had not finished
-its first round when this record was written.
+the new ``flow/eco.tcl`` and ``flow/eco_route.tcl`` (8 cells, 16 nets, 4 threads). Its first
+round ended with 0 router markers, as P8e2 did, and the check found exactly the four errors
+that P8e2's sign-off had found, so the gap is now seen where it arises::
+
+   ECO route: 219 markers in the area before routing
+   ECO route 1: 16 nets to route, 42743 held as fixed wiring
+   ECO route 1: 4 new short and corner-spacing markers, 7 nets at them, 0 other new markers of the checker
+   Corner Spacing (30.9780, 39.6290) - (30.9960, 39.6290) on Layer M3 net:_02660_ net:net8103
+   Corner Spacing (29.2500, 38.8180) - (29.2680, 38.8210) on Layer M3 net:_02659_ net:net11523
+   Corner Spacing (29.2140, 38.7770) - (29.2320, 38.7790) on Layer M3 net:_02659_ net:net7859
+   Corner Spacing (30.7260, 48.7010) - (30.7440, 48.7030) on Layer M3 net:_08130_ net:net8148
+
+Its second round, which routes those 7 nets again with the held neighbours among them, had
+not ended when this record was written.

@@ -146,7 +146,8 @@ This is what `.ci/run` calls. It runs signoff's `lock`, `design`, `bench`, `cove
 the patched copy, the flow through global placement with its constraint and supply checks,
 `signoff run --early` on the globally placed database, detailed placement, the floorplan and
 scan check, the reference model's tests of both releases and the request queue's proof. On
-this machine it took 19 minutes with a release build running beside it.
+this machine it took 19 and 24 minutes on clean clones with an empty HOME, each with other
+runs beside it.
 
 ## Other targets
 
