@@ -202,20 +202,4 @@ dict for {name net} $touched {
     error "tlb_flush.tcl: $name has no global route"
   }
 }
-# A second round, which routes held neighbours at the markers again, stops with
-# DRT-0218 on some of them (record of run P11), so one round is run, and the
-# database is written even with markers left, for sign-off to judge, before the
-# script fails.
-set route_error ""
-if {[catch {eco_route $block $touched $::env(ECO_REPORT_PREFIX) 1} route_error]} {
-  puts "TLB_FLUSH: $route_error"
-} else {
-  set route_error ""
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-write_db $::env(ECO_OUT)
-if {$route_error ne ""} {
-  error "tlb_flush.tcl: $route_error"
-}
+eco_route $block $touched $::env(ECO_REPORT_PREFIX) $::env(ECO_OUT)

@@ -101,8 +101,4 @@ puts "ECO: [llength $changed] new or resized cells, [dict size $nets] nets to ro
 # The nets are routed with every other net held, and corner spacing against the
 # held wiring is checked afterwards (flow/eco_route.tcl).
 source [file join [file dirname [info script]] eco_route.tcl]
-eco_route $block $nets $::env(REPORTS_DIR)/eco_route
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-write_db $::env(ECO_OUT)
+eco_route $block $nets $::env(REPORTS_DIR)/eco_route $::env(ECO_OUT)

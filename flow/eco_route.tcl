@@ -1,5 +1,7 @@
 # ECO routing of a few nets on a routed database, the rest left as they are
 
+set ::eco_route_script [file normalize [info script]]
+
 # The detailed router works over the whole die and would route every net again.
 # Every other routed net is therefore held as special wiring, which the router
 # keeps as fixed, made of its own shapes inside the area of the route. Shapes
@@ -76,24 +78,37 @@ proc eco_clear_access {block} {
 }
 
 # Markers of a DRC report of the router or of check_drc, by type, layer and box,
-# each with the signal nets that it names
+# each with the signal nets that it names. A marker that names one net alone is
+# left out: on release 1.0's signed-off database check_drc reports 251 of them
+# in the area of the TLB_FLUSH change, which sign-off's routing check does not
+# find (record of run P13).
 proc eco_markers {block report} {
   set markers {}
   set file [open $report r]
   while {[gets $file line] >= 0} {
     if {[regexp {^\s*violation type:\s*(.*)$} $line -> type]} {
       set nets {}
+      set sources {}
     } elseif {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
       foreach source $sources {
         if {[regexp {^net:(.+)$} $source -> name]} {
+          # check_drc prints bus bits without the escapes that the net names have
           set net [$block findNet $name]
-          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            lappend nets $name
+          if {$net eq "NULL"} {
+            set net [$block findNet [string map {\[ \\[ \] \\]} $name]]
+          }
+          if {$net eq "NULL"} {
+            error "eco_route: no net $name in $report"
+          }
+          if {[$net getSigType] ni {POWER GROUND}} {
+            lappend nets [$net getName]
           }
         }
       }
     } elseif {[regexp {^\s*bbox = (.*)$} $line -> box]} {
-      dict set markers "$type $box" $nets
+      if {[llength [lsort -unique $sources]] > 1} {
+        dict set markers "$type $box" $nets
+      }
     }
   }
   close $file
@@ -126,95 +141,264 @@ proc eco_area {nets margin} {
   return [list [expr {$x_min - $margin}] [expr {$y_min - $margin}] [expr {$x_max + $margin}] [expr {$y_max + $margin}]]
 }
 
-# check_drc in a session of its own, on a copy of the database: run in the
-# routing session, it leaves the router's whole-die data behind, and the next
-# detailed_route then took 13 to 21 GB and five times as long
-proc eco_check {area report} {
-  set copy [file rootname $report].odb
-  write_db $copy
-  set script [file rootname $report].tcl
-  set file [open $script w]
-  puts $file "read_db $copy"
-  puts $file "drt::check_drc -box {$area} -output_file $report"
+proc eco_union {area other} {
+  lassign $area x_min y_min x_max y_max
+  lassign $other other_x_min other_y_min other_x_max other_y_max
+  return [list [expr {min($x_min, $other_x_min)}] [expr {min($y_min, $other_y_min)}] \
+    [expr {max($x_max, $other_x_max)}] [expr {max($y_max, $other_y_max)}]]
+}
+
+# Runs a script in an openroad session of its own. A second detailed_route in
+# one session stops with DRT-0218 (guide is not connected to design) on nets
+# whose guides do cover their pins, and check_drc in the routing session left
+# 13 to 21 GB behind, so every route round and every check gets a fresh session.
+proc eco_session {name lines} {
+  set file [open $name.tcl w]
+  puts $file "read_db [lindex $lines 0]"
+  puts $file "source $::eco_route_script"
+  foreach line [lrange $lines 1 end] {
+    puts $file $line
+  }
   close $file
-  exec openroad -no_init -no_splash -threads [ord::thread_count] -exit $script \
-    > [file rootname $report].log 2>@1
-  file delete $copy
+  if {[catch {exec openroad -no_init -no_splash -threads [ord::thread_count] -exit $name.tcl \
+      > $name.log 2>@1} message]} {
+    error "eco_route: [file tail $name] failed, see $name.log"
+  }
+}
+
+proc eco_write_names {name names} {
+  set file [open $name w]
+  foreach net $names {
+    puts $file $net
+  }
+  close $file
+}
+
+proc eco_read_names {name} {
+  set file [open $name r]
+  set names [split [string trim [read $file]] "\n"]
+  close $file
+  return $names
+}
+
+# Guides along a net's own wiring, a global-route cell for each layer that a
+# wire or a via touches, so that the router takes the net as routed and changes
+# it only where it repairs a marker
+proc eco_wire_guides {net} {
+  set tech [ord::get_db_tech]
+  set grid [[ord::get_db_block] getGCellGrid]
+  lassign [$grid getGridX] x_first x_second
+  lassign [$grid getGridY] y_first y_second
+  set x_step [expr {$x_second - $x_first}]
+  set y_step [expr {$y_second - $y_first}]
+  set cells {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      set box [$shape getBox]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layers [list [$via getBottomLayer] [$via getTopLayer]]
+      } else {
+        set layers [list [$shape getTechLayer]]
+      }
+      foreach layer $layers {
+        if {[$layer getType] ne "ROUTING"} {
+          continue
+        }
+        for {set x [expr {([$box xMin] - $x_first) / $x_step}]} {$x <= ([$box xMax] - $x_first) / $x_step} {incr x} {
+          for {set y [expr {([$box yMin] - $y_first) / $y_step}]} {$y <= ([$box yMax] - $y_first) / $y_step} {incr y} {
+            dict set cells [list [$layer getName] $x $y] 1
+          }
+        }
+      }
+    }
+  }
+  $net clearGuides
+  foreach cell [dict keys $cells] {
+    lassign $cell name x y
+    set layer [$tech findLayer $name]
+    set box [odb::Rect]
+    $box init [expr {$x_first + $x * $x_step}] [expr {$y_first + $y * $y_step}] \
+      [expr {$x_first + ($x + 1) * $x_step}] [expr {$y_first + ($y + 1) * $y_step}]
+    odb::dbGuide_create $net $layer $layer $box 0
+  }
+}
+
+# One round in its own session. The nets in fresh are routed from scratch: in
+# the first round their wiring is gone and the incremental global route has
+# given them guides, later their wiring is removed and the global router,
+# which leaves special nets alone, routes them again. The nets in kept keep
+# their wiring, with guides along it, and the router repairs them where they
+# meet a marker. Every other routed net is held. The area of the held wiring is
+# written beside the database.
+proc eco_round {block fresh kept area report iterations} {
+  source [file join [file dirname $::eco_route_script] route_layers.tcl]
+  set routed {}
+  foreach name [concat $fresh $kept] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco_route: no net $name"
+    }
+    dict set routed $name $net
+  }
+  foreach name $fresh {
+    set net [dict get $routed $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      $net clearGuides
+    }
+  }
+  foreach name $kept {
+    set net [dict get $routed $name]
+    if {[$net getWire] eq "NULL"} {
+      error "eco_route: $name has no wiring to keep"
+    }
+    eco_wire_guides $net
+  }
+  set hold_area [eco_union $area [eco_area $routed 5000]]
+  set held [eco_hold_nets $block $routed $hold_area]
+  set unrouted 0
+  foreach name $fresh {
+    if {[llength [[dict get $routed $name] getGuides]] == 0} {
+      incr unrouted
+    }
+  }
+  if {$unrouted > 0} {
+    global_route -allow_congestion
+    foreach name $kept {
+      eco_wire_guides [dict get $routed $name]
+    }
+    set grown [eco_union $hold_area [eco_area $routed 5000]]
+    if {$grown ne $hold_area} {
+      eco_release_nets $held
+      set hold_area $grown
+      set held [eco_hold_nets $block $routed $hold_area]
+    }
+  }
+  puts "ECO route: [llength $fresh] nets to route, [llength $kept] to repair,\
+    [expr {[llength $held] / 2}] held as fixed wiring"
+  eco_clear_access $block
+  detailed_route -output_drc $report -verbose 1 -droute_end_iter $iterations
+  eco_release_nets $held
+  dict for {name net} $routed {
+    if {[$net getWire] eq "NULL"} {
+      error "eco_route: $name has no wiring"
+    }
+  }
+  set file [open [file rootname $report].area w]
+  puts $file $hold_area
+  close $file
+}
+
+proc eco_check {odb area report} {
+  eco_session [file rootname $report] [list $odb "drt::check_drc -box {$area} -output_file $report"]
   if {![file exists $report]} {
     error "eco_route: check_drc wrote no report, see [file rootname $report].log"
   }
 }
 
-# Routes the nets in the dict routed (name to net), whose wiring has been removed,
-# with every other routed net held. The router does not check corner spacing
-# between a new wire and a held one (four M3 errors in run P8e2), so the area is
-# checked afterwards with the router's own checker, and each net at a new
-# marker, held neighbour or routed net, loses its wiring and is routed again as
-# an ordinary net, until none is left. The checker also reports markers on a
-# signed-off database, so markers that stood before the route are left out. On
-# run P11 the new ones were real: sign-off's routing check found the same
-# corner-spacing, end-of-line and short errors. Returns the names of every net
-# routed.
-proc eco_route {block routed report_prefix {rounds 4} {iterations 4}} {
-  set area [eco_area $routed 5000]
-  eco_check $area ${report_prefix}_before.rpt
+# Routes the nets in the dict routed (name to net), whose wiring has been removed
+# and which have guides, with every other routed net held, then fills the die and
+# writes the database out. The router checks neither corner spacing nor
+# end-of-line rules between a new wire and held wiring (four M3 errors in run
+# P8e2), so the area is checked after each round with the router's own
+# checker, and the nets at each new marker, held neighbour or routed net, are
+# repaired in the next round as ordinary nets that keep their wiring, which the
+# router does check against each other. A marker that stands unchanged after a
+# repair has its nets routed from scratch. The checker also reports markers on
+# a signed-off database, so markers that stood before the route are left out.
+# The session's own database is stale afterwards. Returns the names of every
+# net routed or repaired.
+proc eco_route {block routed report_prefix out {rounds 5} {iterations 8}} {
+  set start ${report_prefix}_start.odb
+  write_db $start
+  set checked [eco_area $routed 5000]
+  eco_check $start $checked ${report_prefix}_before.rpt
   set before [eco_markers $block ${report_prefix}_before.rpt]
   puts "ECO route: [dict size $before] markers in the area before routing"
-  set all $routed
-  for {set round 1} {1} {incr round} {
-    lassign [eco_area $routed 5000] x_min y_min x_max y_max
-    lassign $area area_x_min area_y_min area_x_max area_y_max
-    set hold_area [list [expr {min($x_min, $area_x_min)}] [expr {min($y_min, $area_y_min)}] \
-      [expr {max($x_max, $area_x_max)}] [expr {max($y_max, $area_y_max)}]]
-    set held [eco_hold_nets $block $routed $hold_area]
-    puts "ECO route $round: [dict size $routed] nets to route, [expr {[llength $held] / 2}] held as fixed wiring"
-    # From the second round the nets to route include held neighbours, whose old
-    # guides can miss their pins, and the incremental global route takes only
-    # nets whose pins changed. The global router, which leaves special nets
-    # alone, therefore routes just these nets again.
-    if {$round > 1} {
-      global_route -allow_congestion
+
+  set fresh [dict keys $routed]
+  set kept {}
+  set all $fresh
+  set in $start
+  set left {}
+  for {set round 1} {$round <= $rounds} {incr round} {
+    eco_write_names ${report_prefix}_$round.fresh $fresh
+    eco_write_names ${report_prefix}_$round.kept $kept
+    set odb ${report_prefix}_$round.odb
+    eco_session ${report_prefix}_$round [list $in \
+      "eco_round \[ord::get_db_block\] \[eco_read_names ${report_prefix}_$round.fresh\]\
+        \[eco_read_names ${report_prefix}_$round.kept\] {$checked} ${report_prefix}_$round.rpt $iterations" \
+      "write_db $odb"]
+    if {$in ne $start} {
+      file delete $in
     }
-    eco_clear_access $block
-    # A marker against held wiring stays until that wiring is released, so each
-    # round stops after a few passes and hands its markers to the next.
-    detailed_route -output_drc ${report_prefix}_$round.rpt -verbose 1 -droute_end_iter $iterations
-    eco_release_nets $held
-    dict for {name net} $all {
-      if {[$net getWire] eq "NULL"} {
-        error "eco_route: $name has no wiring"
+    set in $odb
+
+    # The check covers every net routed so far, and the markers that stood
+    # before are taken over the same area.
+    set file [open ${report_prefix}_$round.area r]
+    set hold_area [string trim [read $file]]
+    close $file
+    if {[eco_union $checked $hold_area] ne $checked} {
+      set checked [eco_union $checked $hold_area]
+      eco_check $start $checked ${report_prefix}_before_$round.rpt
+      set before [eco_markers $block ${report_prefix}_before_$round.rpt]
+      puts "ECO route $round: [dict size $before] markers in the wider area before routing"
+    }
+    eco_check $odb $checked ${report_prefix}_${round}_check.rpt
+
+    set markers {}
+    foreach report [list ${report_prefix}_$round.rpt ${report_prefix}_${round}_check.rpt] {
+      dict for {key nets} [eco_markers $block $report] {
+        if {![dict exists $before $key]} {
+          dict set markers $key $nets
+        }
       }
     }
-
-    set router [eco_markers $block ${report_prefix}_$round.rpt]
-    eco_check $area ${report_prefix}_${round}_check.rpt
-    set checked [eco_markers $block ${report_prefix}_${round}_check.rpt]
     set again {}
-    set count 0
-    foreach markers [list $router $checked] {
-      dict for {key nets} $markers {
-        if {[dict exists $before $key]} {
-          continue
-        }
-        incr count
-        foreach name $nets {
-          dict set again $name [$block findNet $name]
+    set stuck {}
+    dict for {key nets} $markers {
+      foreach name $nets {
+        dict set again $name 1
+        if {[dict exists $left $key]} {
+          dict set stuck $name 1
         }
       }
     }
-    puts "ECO route $round: $count new markers, [dict size $again] nets at them"
-    if {$count == 0} {
-      return [dict keys $all]
+    puts "ECO route $round: [llength $fresh] nets routed, [llength $kept] repaired,\
+      [dict size $markers] new markers, [dict size $again] nets at them, [dict size $stuck] at markers that stood"
+    set left $markers
+    if {[dict size $markers] == 0 || [dict size $again] == 0} {
+      break
     }
-    if {$round == $rounds} {
-      error "eco_route: $count markers left after $rounds rounds"
+    set fresh [dict keys $stuck]
+    set kept [lmap name [dict keys $again] {
+      if {[dict exists $stuck $name]} {
+        continue
+      }
+      set name
+    }]
+    foreach name [dict keys $again] {
+      if {$name ni $all} {
+        lappend all $name
+      }
     }
-
-    # the nets at the markers are routed again, the rest of this round's wiring kept
-    dict for {name net} $again {
-      odb::dbWire_destroy [$net getWire]
-    }
-    set all [dict merge $all $again]
-    set routed $again
   }
+  file delete $start
+
+  eco_session ${report_prefix}_fill [list $in "filler_placement {$::env(FILL_CELLS)}" "global_connect" "write_db $out"]
+  file delete $in
+  if {[dict size $left] > 0} {
+    error "eco_route: [dict size $left] markers left after $rounds rounds"
+  }
+  return $all
 }
