@@ -49,6 +49,7 @@ def main():
             label = str(netlist)
         elif args.rtl:
             files = [checklib.need_file(path) for path in args.rtl]
+            files.sort(key=lambda path: (not path.stem.endswith("_pkg"), path.name))
             files.append(checklib.SCRIPTS / "seq_cells.v")
             files += sorted((checklib.ROOT / "tb" / "models").glob("*.sv"))
             label = " ".join(str(path) for path in args.rtl)
