@@ -31,6 +31,7 @@ P9      sign-off, PASS   +53.1      0          +7.1      0           0      5,62
 P10     sign-off, PASS   +53.1      0          +7.1      0           0      5,629        p10_release.rst
 P11     ECO, sign-off    pass       0          pass      n/a         42     n/a          p11_tlb_flush.rst
 P12     sign-off, PASS   +53.1      0          +7.1      0           0      5,629        p12_release_build.rst
+P14     1.1, PASS        +27.7      0          +6.5      0           0      5,634        p14_release_1_1.rst
 ======  ===============  =========  =========  ========  ==========  =====  ===========  ============================
 
 P6s, P7, P7v and P8 are whole ``signoff run`` results: setup at SS and hold at FF on extracted
@@ -56,6 +57,10 @@ with 42 errors beside the new wires (the DRC column) and LVS with 3 shorts, beca
 route could not yet route the held neighbours again. P12 is the release build from a fresh
 clone. Its release 1.0 part repeated P10's databases byte for byte and gave ``SIGNOFF PASS``
 with ``--release``, and its release 1.1 part was stopped in the change's route.
+
+P14 is release 1.1 from a fresh clone: the TLB_FLUSH change routed by the new ECO route in
+four rounds with no new marker, and SIGNOFF PASS with ``--release`` once its record row was
+committed. P13, the trial of that route, lost its logs with the previous machine.
 
 The stage margins of the specification are +117.6 ps after placement, +58.8 ps after clock
 tree synthesis and zero or better when routed and extracted.
