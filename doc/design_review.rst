@@ -538,10 +538,9 @@ signoff/l1d_tlb_flush.toml --only design,bench``, on the patched copy.
      - The ECO route holds every other net, then checks the routed area with
        the router's checker and routes again only the nets at new markers,
        held neighbours included, until none is left.
-     - Run P11: the route's rounds and markers, 0 router violations and 0
+     - Run P14: the route's rounds and markers, 0 router violations and 0
        sign-off routing and DRC errors
-     - open: one round leaves 3 router shorts and 31 short and corner-spacing
-       markers, and the second round stops with DRT-0218
+     - passes: four rounds, 15 minutes on 8 threads, 159 nets rerouted
    * - E4
      - A rebuild of release 1.0 that needs a repair would be routed by a method
        that 1.0 was never signed off with.

@@ -72,7 +72,7 @@ Timing
 Figure                  Release 1.0   Release 1.1
 ======================  ============  ============
 setup WNS, SS           +53.1 ps      +27.7 ps
-hold WNS, FF            +6.9 ps       +6.5 ps
+hold WNS, FF            +7.1 ps       +6.5 ps
 wire length             439,558 um    441,071 um
 power                   88.47 mW      88.47 mW
 ======================  ============  ============

@@ -7,9 +7,9 @@ flat block, `l1d`, with 12 SRAM macros (8 data, 4 tag), built for 850 MHz (1.176
 SS corner of ASAP7 with OpenROAD-flow-scripts and the project's own floorplan, power grid,
 clock and repair scripts.
 
-![routed layout of run P11, release 1.0 with the 63 cells of the TLB_FLUSH change highlighted](runs/p11_tlb_flush.png)
+![routed layout of run P14, release 1.1, with the 63 cells of the TLB_FLUSH change highlighted](runs/p14_release_1_1.png)
 
-**State: release 1.0 signed off; release 1.1 not signed off.** The block has two releases.
+**State: release 1.0 and release 1.1 signed off.** The block has two releases.
 Release 1.0 is the block as it was frozen and signed off. Release 1.1 adds the TLB_FLUSH
 configuration select (0x18), which drops the translation buffer and the held fault without
 the tag walk, as a functional ECO on release 1.0's routed database: a patch in `eco/` for
@@ -20,30 +20,23 @@ synthesized area (die 146.880 x 220.320 um, core 142.560 x 216.000 um, 53.7% at 
 
 ## Release 1.1
 
-Release 1.1 is not made yet. Its function is done and verified on the patched copy: the
-interface and specification give TLB_FLUSH, the change went through a design review (design
-review, Review of the TLB_FLUSH change), and the patched testbench passes all twelve runs with
-the workload figures at 1000 and 1000 and catches 29 of 30 and 19 of 20 mutants of its draw
-(`signoff run signoff/l1d_tlb_flush.toml --only design,bench,mutants`, also run in CI). The
-gate-level change on release 1.0's database is equivalent to the patched RTL's own synthesis
-(sign-off's equivalence check on the placed change, record of run P11). What is open:
+Run P14 built release 1.1 with `make signoff SIGNOFF_ARGS=--release
+TLB_FLUSH_SIGNOFF_ARGS=--release` in a fresh clone of commit 2fe9183. Release 1.0's part
+repeated P10's databases byte for byte and gave SIGNOFF PASS with `--release`. The change's
+route (`flow/eco_route.tcl`) converged in four rounds in 15 minutes on 8 threads with 0 router
+violations, and its sign-off passed every check but the record, for which
+`runs/signoff.csv` had no row yet. The row was recorded (commit 552ea43), the clone was
+brought to that commit, and `signoff run signoff/l1d_tlb_flush.toml --release` gave
+`SIGNOFF PASS l1d_tlb_flush` (30 passed), with every own check passed (four-state reset on
+the patched RTL and the final netlist, scan shift through every chain, Vt mix, skew, RC). The
+frozen figures are 63 cells added, none removed, resized or moved, and 159 nets rerouted
+(goals 63, 0, 0, 0 and at most 193). What stays open:
 
-- The ECO route is not clean. Run P11 routed the 129 nets of the change in one round, with
-  every other net held, in 14 minutes on 8 threads. The router left 3 shorts, and its checker
-  found 31 new short and corner-spacing markers beside held wiring. A second round, which
-  routes the held neighbours at those markers again, stops with DRT-0218 on some of them
-  (record of run P11). `make tlb-flush` therefore fails after writing the database, and
-  its sign-off on P11's database passes equivalence, frozen (ports, pins, pin order,
-  outline, clock tree and placement unchanged), slack, electrical, power, IR drop and gate
-  simulation, but fails routing (25 corner-spacing, 15 end-of-line and 3 short errors, all
-  beside new wires) and LVS (the same 3 shorts).
-- Release 1.1 has not been built from a fresh clone. Run P12, `make signoff` in a fresh clone,
-  rebuilt release 1.0 with a database equal to P10's byte for byte and signed it off with
-  `--release` (SIGNOFF PASS, own checks and views passed). It was then stopped in the
-  change's route, whose script at that commit had faults that run P11 found meanwhile.
-- The change's frozen figures are not yet bounded by goals in `signoff/l1d_tlb_flush.toml`,
-  and `runs/signoff.csv` has no row for it, so a `--release` run of it fails its record check
-  until a clean run is recorded.
+- The verdict came from a sign-off run after the make command, not from one `make signoff`.
+  A second fresh clone of commit 552ea43 repeats the whole build in one command. It had not
+  ended when this was written (record of run P14).
+- P8e2's case was not routed again with the new route, because P8's database was lost with
+  the previous machine and a rebuild takes three hours.
 
 ## Release 1.0
 
@@ -72,8 +65,21 @@ marker again (record of run P11), and mutant 21 is caught by a directed case
 
 ## Targets and results
 
+Release 1.1's figures, from run P14, where they differ from release 1.0's. Every other row
+of the table below passed again on release 1.1 in P14's sign-off and own checks, and its
+figures there were not compared row by row.
+
+| Target | Specification | Release 1.1 (P14) | Source |
+|---|---|---|---|
+| Load and store hits, workload | 1000 and 1000 per kcycle | 1000 and 1000 | bench `test=workload` |
+| Size | about 48,000 cells | 31,433 after synthesis of the patched RTL, 63 cells added to 1.0's database | `signoff` size, frozen |
+| Setup WNS routed, extracted | 0 or better | +27.7 ps at SS (`rst_n` through `tlb_flush_valid_19` to `u_translation.valid[19]`) | `signoff` slack |
+| Hold | 0 or better, FF and SS | +6.5 ps at FF | `signoff` slack |
+| ECO route | 0 router violations, 0 routing and DRC errors | 0, 0 and 0, 159 nets rerouted, 15 minutes on 8 threads | `signoff` routing, drc, frozen |
+| Power | none | 88.5 mW on the workload at TT | `signoff` power |
+
 These are release 1.0's figures, from run P10 (RTL of commit a763ee8) unless the source says
-otherwise, and run P12 repeated them. Release 1.1 has no table until it is signed off.
+otherwise, and runs P12 and P14 repeated them.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
