@@ -18,10 +18,11 @@ functional ECO on 1.0's routed database. No port, pin, outline, clock-tree cell
 or placed cell of 1.0 changed, so everything below about the outline, pins,
 clocks, reset, scan and power applies to both releases. The timing views
 differ, because 63 cells were added. ``make signoff`` builds release 1.0's
-views in ``build/views``, and is to build release 1.1's in
-``build/views_tlb_flush``. Release 1.1 is not made yet, because the change's
-route is not clean (README), so chip integration uses release 1.0, on which
-software gets status 3 from select 0x18.
+views in ``build/views`` and release 1.1's in ``build/views_tlb_flush``.
+Release 1.1 passed sign-off in run P14, with a setup slack of +27.7 ps at SS
+(release 1.0: +53.1 ps) and a hold slack of +6.5 ps at FF (1.0: +7.1 ps), so
+chip integration can take it in place of 1.0 with its own views. On release
+1.0 software gets status 3 from select 0x18.
 
 A TLB_FLUSH acts on its own core's translation buffer only. To make a table
 change visible on every core, each core that may hold the page's translation or
