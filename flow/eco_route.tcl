@@ -81,7 +81,7 @@ proc eco_clear_access {block} {
 # each with the signal nets that it names. A marker that names one net alone is
 # left out: on release 1.0's signed-off database check_drc reports 251 of them
 # in the area of the TLB_FLUSH change, which sign-off's routing check does not
-# find (record of run P13).
+# find (record of run P14).
 proc eco_markers {block report} {
   set markers {}
   set file [open $report r]

@@ -17,9 +17,9 @@ gds = "$results/6_final.gds"
 start = "build/flow/results/asap7/l1d/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 
-# Targets of the change, from its plan (record of run P13): 63 new cells beside their loads,
+# Targets of the change, from its plan (record of run P11): 63 new cells beside their loads,
 # no start cell removed, resized or moved. The rerouted nets are bounded by the trial route of
-# run P13: 129 changed nets routed in its first round, and 56, 6 and 2 nets at new markers
+# run P13 (record of run P14): 129 changed nets routed in its first round, and 56, 6 and 2 nets at new markers
 # repaired in its later rounds, so at most 193 nets.
 [[goal]]
 figure = "cells_added"
