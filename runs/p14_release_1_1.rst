@@ -38,7 +38,10 @@ fresh guides. The router's checker does not see corner spacing or end-of-line ke
 between an ordinary net and held special wiring, so from the second round the nets at new
 markers are routed as ordinary nets that keep their wiring, with guides along it, while
 every other net stays held. A marker that stands after such a round gets its nets routed
-from scratch. Markers are compared with a check of the start database over the same area.
+from scratch. Markers are compared with a check of the start database over the same area. That
+check found 14 markers naming two nets in the area before routing. In P13 it found 265 in
+all, and the 251 that name one net alone are left out, because sign-off's routing check does
+not find them.
 
 =====  ======  ========  ===========  ==========  =====================
 Round  Routed  Repaired  New markers  DRT viols   Router time (8 thr.)
