@@ -58,9 +58,9 @@ route could not yet route the held neighbours again. P12 is the release build fr
 clone. Its release 1.0 part repeated P10's databases byte for byte and gave ``SIGNOFF PASS``
 with ``--release``, and its release 1.1 part was stopped in the change's route.
 
-P14 is release 1.1 from a fresh clone: the TLB_FLUSH change routed by the new ECO route in
-four rounds with no new marker, and SIGNOFF PASS with ``--release`` once its record row was
-committed. P13, the trial of that route, lost its logs with the previous machine.
+P14 is release 1.1, one ``make signoff`` in a fresh clone of commit 552ea43: the TLB_FLUSH
+change routed by the new ECO route in four rounds with no new marker, and SIGNOFF PASS with
+``--release`` for both releases. P13, the trial of that route, lost its logs with the previous machine.
 
 The stage margins of the specification are +117.6 ps after placement, +58.8 ps after clock
 tree synthesis and zero or better when routed and extracted.

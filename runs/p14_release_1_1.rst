@@ -23,10 +23,16 @@ commit, and its sign-off and own checks were run again::
    SIGNOFF PASS l1d_tlb_flush: 30 passed; not applicable: antenna, rebuilt, levels, faults
    four_state_reset: PASS (RTL and final netlist), scan shift, Vt mix, skew, RC: make exit 0
 
-So release 1.1 passed sign-off with ``--release`` on the database of one ``make signoff`` in
-a fresh clone, but its verdict came from a second sign-off run, not from that make command.
-A second fresh clone of commit 552ea43 was started at 15:50 to repeat the whole build in
-one command. It had not ended when this record was written.
+A second fresh clone, of commit 552ea43, then ran the same ``make signoff`` command from
+15:50 to 17:50 (120 minutes, 8 threads, empty HOME and build folder). It ended without error,
+with ``SIGNOFF PASS l1d`` and ``SIGNOFF PASS l1d_tlb_flush`` (30 passed, record 21 of 21,
+goals 9 of 9, routing 6 of 6, DRC 3 of 3, LVS 7 of 7), every own check passed and both
+views read back. Its databases equal those of the first clone byte for byte::
+
+   f94cdb828bd580a9d03e31b1bdbda441  eco/6_final.odb (release 1.0, equal to P10's)
+   af2170d0c51b0e8617594683e0a01e18  tlb_flush/6_final.odb (release 1.1)
+
+Release 1.1 is this build: commit 552ea43, run P14.
 
 The route
 =========

@@ -9,7 +9,7 @@ clock and repair scripts.
 
 ![routed layout of run P14, release 1.1, with the 63 cells of the TLB_FLUSH change highlighted](runs/p14_release_1_1.png)
 
-**State: release 1.0 and release 1.1 signed off.** The block has two releases.
+**State: release 1.0 (run P10) and release 1.1 (run P14, commit 552ea43) signed off.** The block has two releases.
 Release 1.0 is the block as it was frozen and signed off. Release 1.1 adds the TLB_FLUSH
 configuration select (0x18), which drops the translation buffer and the held fault without
 the tag walk, as a functional ECO on release 1.0's routed database: a patch in `eco/` for
@@ -20,21 +20,17 @@ synthesized area (die 146.880 x 220.320 um, core 142.560 x 216.000 um, 53.7% at 
 
 ## Release 1.1
 
-Run P14 built release 1.1 with `make signoff SIGNOFF_ARGS=--release
-TLB_FLUSH_SIGNOFF_ARGS=--release` in a fresh clone of commit 2fe9183. Release 1.0's part
-repeated P10's databases byte for byte and gave SIGNOFF PASS with `--release`. The change's
-route (`flow/eco_route.tcl`) converged in four rounds in 15 minutes on 8 threads with 0 router
-violations, and its sign-off passed every check but the record, for which
-`runs/signoff.csv` had no row yet. The row was recorded (commit 552ea43), the clone was
-brought to that commit, and `signoff run signoff/l1d_tlb_flush.toml --release` gave
-`SIGNOFF PASS l1d_tlb_flush` (30 passed), with every own check passed (four-state reset on
-the patched RTL and the final netlist, scan shift through every chain, Vt mix, skew, RC). The
-frozen figures are 63 cells added, none removed, resized or moved, and 159 nets rerouted
-(goals 63, 0, 0, 0 and at most 193). What stays open:
+Release 1.1 is commit 552ea43, built by run P14: `make signoff SIGNOFF_ARGS=--release
+TLB_FLUSH_SIGNOFF_ARGS=--release` in a fresh clone, with an empty HOME and build folder, on 8
+threads in 120 minutes. It gave `SIGNOFF PASS l1d` (release 1.0, databases equal to P10's
+byte for byte) and `SIGNOFF PASS l1d_tlb_flush` (30 passed), every own check of both
+releases passed (four-state reset on the patched RTL and the final netlist, scan shift through
+every chain, Vt mix, skew, RC) and both sets of views read back, and make ended without error.
+The change's route (`flow/eco_route.tcl`) converged in four rounds in 15 minutes on 8 threads
+with 0 router violations. The frozen figures are 63 cells added, none removed, resized or
+moved, and 159 nets rerouted (goals 63, 0, 0, 0 and at most 193). An earlier fresh clone of
+commit 2fe9183 built the same databases byte for byte (record of run P14). What stays open:
 
-- The verdict came from a sign-off run after the make command, not from one `make signoff`.
-  A second fresh clone of commit 552ea43 repeats the whole build in one command. It had not
-  ended when this was written (record of run P14).
 - P8e2's case was not routed again with the new route, because P8's database was lost with
   the previous machine and a rebuild takes three hours.
 
