@@ -3,8 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size 48,000 cells; the bar is twice that, since synthesis settings alone move the count by half
-cells = 96000
+# planned size 48,000 cells; the size check allows 1.5 times this
+cells = 48000
 
 [limits]
 ir_drop_pct = 3.0
