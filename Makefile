@@ -12,6 +12,7 @@ include flow/flow.mk
 include flow/views.mk
 include scripts/checks.mk
 include eco/tlb_flush.mk
+include grade/grade.mk
 
 # continuous integration: function checks of both releases beside the flow through global placement
 ci:

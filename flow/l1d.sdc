@@ -10,11 +10,15 @@ if {$mode ni {func shift}} {
   error "l1d.sdc: unknown mode $mode"
 }
 
-# clock
+# clock: 850 MHz, or the speed grade's period from L1D_PERIOD_PS
+set period 1176
+if {[info exists ::env(L1D_PERIOD_PS)]} {
+  set period $::env(L1D_PERIOD_PS)
+}
 if {$mode eq "shift"} {
   create_clock -name clk -period 10000 [get_ports clk]
 } else {
-  create_clock -name clk -period 1176 [get_ports clk]
+  create_clock -name clk -period $period [get_ports clk]
 }
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
