@@ -14,9 +14,9 @@ include scripts/checks.mk
 include eco/tlb_flush.mk
 include grade/grade.mk
 
-# continuous integration: function checks of both releases beside the flow through global placement
+# continuous integration: function checks of the three releases beside the flows through global placement
 ci:
-	$(MAKE) -j3 ci-function ci-flow ci-tlb-flush
+	$(MAKE) -j4 ci-function ci-flow ci-tlb-flush ci-grade
 	$(MAKE) ci-model proofs
 
 ci-function:

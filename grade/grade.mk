@@ -16,12 +16,14 @@ GRADE_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: grade-source grade-synth grade-floorplan grade-place grade-cts grade-route grade-gds grade-trial
 
-# release 1.1's RTL, testbench, model and cases
+# Release 1.1's RTL, testbench, model and cases, which the grade's design file names,
+# and beside them the copy that the grade synthesizes
 grade-source:
 	rm -rf $(GRADE_SOURCE)
-	mkdir -p $(GRADE_SOURCE)
-	cp -r rtl tb model tests $(GRADE_SOURCE)/
-	patch -p1 -s -d $(GRADE_SOURCE) < eco/tlb_flush.patch
+	mkdir -p $(GRADE_SOURCE)/release_1_1
+	cp -r rtl tb model tests $(GRADE_SOURCE)/release_1_1/
+	patch -p1 -s -d $(GRADE_SOURCE)/release_1_1 < eco/tlb_flush.patch
+	cp -r $(GRADE_SOURCE)/release_1_1/. $(GRADE_SOURCE)/
 
 # Yosys sees LVT cells alone; the database that it hands on carries SLVT masters too.
 grade-synth: grade-source $(PLATFORM_CONFIG)
@@ -47,3 +49,16 @@ grade-trial: grade-synth
 	$(GRADE_ORFS) place
 	CHECK_BUILD=$(abspath $(GRADE_CHECKS)) python3 scripts/stage_margins.py --period-ps 1050 \
 		--results $(GRADE_RESULTS) --stages placed --classes
+
+# CI: the grade's function checks, and its flow through global placement with the
+# constraint and supply checks and signoff's early check on the placed database
+.PHONY: ci-grade
+ci-grade: grade-synth
+	signoff run $(GRADE_CONFIG) --only lock,design,bench -j 4 --out build/signoff/ci-grade
+	$(GRADE_ORFS) floorplan
+	$(GRADE_ORFS) $(GRADE_RESULTS)/3_3_place_gp.odb
+	$(GRADE_ORFS) run RUN_SCRIPT=$(abspath flow/ci_check.tcl) RUN_LOG_NAME_STEM=ci_check \
+		ODB_FILE=$(GRADE_RESULTS)/3_3_place_gp.odb
+	@if grep -E "WARNING STA-[0-9]+\].* not found" $(GRADE_LOGS)/ci_check.log; then \
+		echo "ci-grade: the constraints name objects that do not exist"; exit 1; fi
+	signoff run $(GRADE_CONFIG) --early $(GRADE_RESULTS)/3_3_place_gp.odb -j 4 --out build/signoff/ci-grade-early
