@@ -9,8 +9,12 @@ export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/build/l1d_950/rtl/*.sv))
 # 1.050 ns at SS; flow/l1d.sdc reads the period from the environment
 export L1D_PERIOD_PS = 1050
 
-# Synthesis maps for delay at the grade's period, on LVT cells alone (grade.mk runs
-# Yosys with ASAP7_USE_VT = LVT). Later stages load SLVT too, for repair to swap to.
+# Synthesis maps for delay at the grade's period on LVT cells alone. Later stages
+# load SLVT too, for repair to swap to, and the synthesized database carries its masters.
+ifneq ($(filter do-yosys do-yosys-canonicalize,$(MAKECMDGOALS)),)
+export ASAP7_USE_VT = LVT
+else
 export ASAP7_USE_VT = LVT SLVT
+endif
 export ABC_CLOCK_PERIOD_IN_PS = 1050
 export ABC_AREA = 0

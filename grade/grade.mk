@@ -25,9 +25,7 @@ grade-source:
 	patch -p1 -s -d $(GRADE_SOURCE)/release_1_1 < eco/tlb_flush.patch
 	cp -r $(GRADE_SOURCE)/release_1_1/. $(GRADE_SOURCE)/
 
-# Yosys sees LVT cells alone; the database that it hands on carries SLVT masters too.
 grade-synth: grade-source $(PLATFORM_CONFIG)
-	$(GRADE_ORFS) ASAP7_USE_VT=LVT $(GRADE_RESULTS)/1_2_yosys.v
 	$(GRADE_ORFS) synth
 	python3 flow/cell_count.py $(GRADE_REPORTS)/synth_stat.txt
 
