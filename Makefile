@@ -4,7 +4,7 @@ export TMPDIR ?= /tmp
 
 SIGNOFF_CONFIG := signoff/l1d.toml
 
-.PHONY: all ci ci-function ci-flow ci-model signoff signoff-run model proofs deps clean
+.PHONY: all ci ci-function ci-flow ci-model signoff signoff-850 signoff-run model proofs deps clean
 
 all: signoff
 
@@ -35,8 +35,17 @@ ci-model:
 # Whole build from a clean checkout to GDS and through the ECO round, then sign-off,
 # the block's own checks and the views, all on the ECO round's database (release 1.0).
 # The TLB_FLUSH change is then made on that database and signed off (release 1.1).
-# A failed sign-off run still gives the own checks and the views before make fails.
-signoff: gds
+# The 950 MHz grade is built from synthesis beside them, on threads of its own, and
+# signed off once release 1.1's database, the start of its frozen table, is at hand
+# (release 1.2). A failed sign-off run still gives the own checks and the views before
+# make fails.
+signoff:
+	status=0; \
+	$(MAKE) -k -j2 signoff-850 grade || status=1; \
+	$(MAKE) signoff-grade || status=1; \
+	exit $$status
+
+signoff-850: gds
 	$(MAKE) eco
 	status=0; \
 	$(MAKE) signoff-run || status=1; \

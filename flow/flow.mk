@@ -65,21 +65,23 @@ check-floorplan: $(PLATFORM_CONFIG)
 # When nothing fails on extracted parasitics, the base run's results are copied
 # unchanged.
 ECO_ODB ?= $(FLOW_RESULTS)/6_final.odb
-ECO_RESULTS := $(FLOW_WORK)/results/asap7/l1d/eco
+ECO_RESULTS ?= $(FLOW_WORK)/results/asap7/l1d/eco
+# the grade runs the same round with its own flow settings
+ECO_ORFS ?= $(ORFS)
 
 eco: $(PLATFORM_CONFIG)
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS)
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/extract.tcl) RUN_LOG_NAME_STEM=eco_extract \
+	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/extract.tcl) RUN_LOG_NAME_STEM=eco_extract \
 		RESULTS_DIR=$(dir $(abspath $(ECO_ODB))) ECO_ODB=$(abspath $(ECO_ODB)) ECO_SPEF=$(ECO_RESULTS)/eco_in.spef
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=eco \
+	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=eco \
 		RESULTS_DIR=$(dir $(abspath $(ECO_ODB))) ECO_ODB=$(abspath $(ECO_ODB)) ECO_SPEF=$(ECO_RESULTS)/eco_in.spef \
 		ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_UNCHANGED=$(ECO_RESULTS)/unchanged.txt
 	if [ -f $(ECO_RESULTS)/unchanged.txt ]; then \
 		for view in odb gds v def spef; do cp $(basename $(ECO_ODB)).$$view $(ECO_RESULTS)/; done; \
 	else \
 		cp $(basename $(ECO_ODB)).sdc $(ECO_RESULTS)/6_1_fill.sdc && \
-		$(ORFS) FLOW_VARIANT=eco do-6_report do-gds; \
+		$(ECO_ORFS) FLOW_VARIANT=eco do-6_report do-gds; \
 	fi
 	cp $(basename $(ECO_ODB)).sdc $(ECO_RESULTS)/6_final.sdc
 	cp $(dir $(ECO_ODB))1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v

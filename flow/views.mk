@@ -4,6 +4,7 @@ VIEWS_DIR ?= $(abspath build/views)
 VIEWS_ODB = $(FLOW_RESULTS)/6_final.odb
 VIEWS_GDS = $(FLOW_RESULTS)/6_final.gds
 VIEWS_SDC = $(abspath flow/l1d.sdc)
+VIEWS_CONFIG ?= $(abspath flow/config.mk)
 VIEWS_MODES = func shift
 VIEWS = l1d.gds l1d.lef l1d.v l1d_physical.v l1d.spef l1d_slow.lib l1d_fast.lib \
 	$(foreach mode,$(VIEWS_MODES),l1d_$(mode).sdc)
@@ -28,7 +29,7 @@ endef
 # Each step is an openroad session of its own, so that a timing view sees one corner only.
 # The sessions write nothing but their logs and the views.
 VIEWS_SESSION = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/config.mk) NUM_CORES=$(VIEWS_CORES) \
+	DESIGN_CONFIG=$(VIEWS_CONFIG) NUM_CORES=$(VIEWS_CORES) \
 	WORK_HOME=$(VIEWS_DIR)/work RESULTS_DIR=$(VIEWS_DIR)/work REPORTS_DIR=$(VIEWS_DIR)/work \
 	OBJECTS_DIR=$(VIEWS_DIR)/work LOG_DIR=$(VIEWS_DIR)/logs \
 	VIEWS_DIR=$(VIEWS_DIR) VIEWS_LIBERTY=$(VIEWS_LIBERTY) run

@@ -60,3 +60,45 @@ ci-grade: grade-synth
 	@if grep -E "WARNING STA-[0-9]+\].* not found" $(GRADE_LOGS)/ci_check.log; then \
 		echo "ci-grade: the constraints name objects that do not exist"; exit 1; fi
 	signoff run $(GRADE_CONFIG) --early $(GRADE_RESULTS)/3_3_place_gp.odb -j 4 --out build/signoff/ci-grade-early
+
+# every stage in turn, then the ECO round on the routed database
+GRADE_ECO_RESULTS := $(GRADE_WORK)/results/asap7/l1d/eco
+
+.PHONY: grade-gds grade-eco grade signoff-grade signoff-grade-run checks-grade
+
+grade-gds: grade-synth
+	$(GRADE_ORFS) floorplan
+	$(GRADE_ORFS) place
+	$(GRADE_ORFS) cts
+	$(GRADE_ORFS) route
+	$(GRADE_ORFS) finish
+
+grade-eco:
+	$(MAKE) eco ECO_ORFS='$(GRADE_ORFS)' ECO_ODB=$(GRADE_RESULTS)/6_final.odb ECO_RESULTS=$(GRADE_ECO_RESULTS)
+
+grade: grade-gds
+	$(MAKE) grade-eco
+
+# The grade's sign-off, own checks and views on its built database, once release 1.1's
+# database, the start of its frozen table, is at hand
+signoff-grade:
+	status=0; \
+	$(MAKE) signoff-grade-run || status=1; \
+	$(MAKE) checks-grade || status=1; \
+	$(MAKE) views VIEWS_CONFIG=$(abspath grade/config.mk) VIEWS_ODB=$(GRADE_ECO_RESULTS)/6_final.odb \
+		VIEWS_GDS=$(GRADE_ECO_RESULTS)/6_final.gds VIEWS_DIR=$(abspath build/views_950) && \
+	$(MAKE) views-check VIEWS_CONFIG=$(abspath grade/config.mk) VIEWS_ODB=$(GRADE_ECO_RESULTS)/6_final.odb \
+		VIEWS_DIR=$(abspath build/views_950) VIEWS_REPORT=$(abspath build/signoff/l1d_950/report.json) || status=1; \
+	$(MAKE) check-supply-pins SUPPLY_LEF=$(abspath build/views_950/l1d.lef) \
+		SUPPLY_REFERENCE_LEF=$(abspath build/views_tlb_flush/l1d.lef) || status=1; \
+	exit $$status
+
+signoff-grade-run:
+	signoff run $(GRADE_CONFIG) -j 8 -D results=$(GRADE_ECO_RESULTS) $(GRADE_SIGNOFF_ARGS)
+
+# own checks at the grade's period, on its routed database and its own RTL
+checks-grade:
+	L1D_PERIOD_PS=1050 $(MAKE) -k check-reset-netlist check-vt check-scan check-skew check-rc check-margins \
+		CHECK_BUILD=$(abspath $(GRADE_CHECKS)) CHECK_RESULTS=$(GRADE_RESULTS) CHECK_PERIOD_PS=1050 \
+		CHECK_ROUTED=$(GRADE_ECO_RESULTS)/6_final.odb
+	CHECK_BUILD=$(abspath $(GRADE_CHECKS)) python3 scripts/four_state_reset.py --rtl $$(echo $(GRADE_SOURCE)/rtl/*.sv)

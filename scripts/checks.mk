@@ -5,6 +5,7 @@ CHECK_PLACED ?= $(CHECK_RESULTS)/3_place.odb
 CHECK_ROUTED ?= $(CHECK_RESULTS)/6_final.odb
 CHECK_NETLIST ?= $(dir $(CHECK_ROUTED))6_final.v
 CHECK_RC ?= $(firstword $(wildcard flow/parasitics.tcl) $(FLOW_HOME)/platforms/asap7/setRC.tcl)
+CHECK_PERIOD_PS ?= 1176
 
 # CHECK_BUILD, when given, takes the checks' outputs to another folder
 ifdef CHECK_BUILD
@@ -24,7 +25,8 @@ check-skew:
 	python3 scripts/clock_skew.py $(CHECK_ROUTED) --rc $(CHECK_RC)
 
 check-margins:
-	python3 scripts/stage_margins.py --results $(CHECK_RESULTS) --route $(CHECK_ROUTED) --rc $(CHECK_RC)
+	python3 scripts/stage_margins.py --results $(CHECK_RESULTS) --route $(CHECK_ROUTED) --rc $(CHECK_RC) \
+		--period-ps $(CHECK_PERIOD_PS)
 
 # A fresh fit first, then the estimate that the flow used, when the flow has its own
 check-rc:

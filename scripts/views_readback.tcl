@@ -148,6 +148,9 @@ if {$check eq "layout"} {
 # The Liberty view's arcs within the port budgets at the slow corner
 if {$check eq "budgets"} {
   set period 1176
+  if {[info exists ::env(L1D_PERIOD_PS)]} {
+    set period $::env(L1D_PERIOD_PS)
+  }
   set uncertainty 35
   set budgets {lsu 470 l2 590}
   set loads {lsu 5 l2 15}
