@@ -4,9 +4,8 @@
 # there is slow and the macro ended 62 ps behind the registers in run P6.
 # The balancing buffer in front of each macro is sized to bring the macro's
 # mean late arrival at the slow corner nearest the registers' mean. This runs
-# after the tree on placement estimates and in the ECO round on extracted
-# parasitics. On global-route parasitics any cell change here stops the next
-# repair with EST-0104, so it does not run there.
+# after the tree, on placement estimates. On global-route parasitics any cell
+# change here stops the next repair with EST-0104, so it does not run there.
 set block [ord::get_db_block]
 
 set register_pins {}
@@ -76,6 +75,8 @@ dict for {name sinks} $macro_pins {
       if {$early <= 20.0 || !$::macro_clock_insert} {
         break
       }
+      # inserting and timing new nets needs fresh estimates (EST-0104)
+      estimate_parasitics -placement
       set loads {}
       foreach sink $sinks {
         dict lappend loads [[[lindex $sink 0] getNet] getName] [lindex $sink 1]
@@ -85,6 +86,7 @@ dict for {name sinks} $macro_pins {
           -buffer_name clock_balance_macro_$inserted -net_name clock_balance_macro_net_$inserted
         incr inserted
       }
+      estimate_parasitics -placement
       continue
     }
 

@@ -18,3 +18,11 @@ export ASAP7_USE_VT = LVT SLVT
 endif
 export ABC_CLOCK_PERIOD_IN_PS = 1050
 export ABC_AREA = 0
+
+# clock tree: clock gates cloned next to their registers (run P16)
+export PRE_CTS_TCL = $(GRADE_DIR)/gate_clones.tcl
+export GATE_CLONE_SINKS = 24
+
+# Release 1.0's worst hold at FF, +7.1 ps, was an LSU input with a minimum delay of 0
+# straight into the request queue, where routing took 8 ps of the repair's 15 ps margin.
+export HOLD_SLACK_MARGIN = 25

@@ -57,8 +57,8 @@ foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   set sinks {}
   foreach iterm [$gated getITerms] {
     if {[$iterm isInputSignal]} {
-      lassign [[[$iterm getInst] getBBox] ll] x y
-      lappend sinks [list $iterm $x $y]
+      set box [[$iterm getInst] getBBox]
+      lappend sinks [list $iterm [$box xMin] [$box yMin]]
     }
   }
   if {[llength $sinks] <= $sinks_per_gate} {
