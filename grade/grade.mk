@@ -16,12 +16,13 @@ GRADE_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: grade-source grade-synth grade-floorplan grade-place grade-cts grade-route grade-gds grade-trial
 
-# release 1.1's RTL, testbench, model and cases
+# release 1.1's RTL, testbench, model and cases, with the grade's timing patch on the RTL
 grade-source:
 	rm -rf $(GRADE_SOURCE)
 	mkdir -p $(GRADE_SOURCE)
 	cp -r rtl tb model tests $(GRADE_SOURCE)/
 	patch -p1 -s -d $(GRADE_SOURCE) < eco/tlb_flush.patch
+	patch -p1 -s -d $(GRADE_SOURCE) < grade/late_inputs.patch
 
 # Yosys sees LVT cells alone; the database that it hands on carries SLVT masters too.
 grade-synth: grade-source $(PLATFORM_CONFIG)
