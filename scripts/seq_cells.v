@@ -109,3 +109,12 @@ endmodule
 `CLOCK_GATE(ICGx5p33DC_ASAP7_75t_SL)
 `CLOCK_GATE(ICGx6p67DC_ASAP7_75t_SL)
 `CLOCK_GATE(ICGx8DC_ASAP7_75t_SL)
+
+// logic cells that the RTL instantiates, in its flavour
+module INVx1_ASAP7_75t_L (output Y, input A);
+  assign Y = ~A;
+endmodule
+
+module AO22x1_ASAP7_75t_L (output Y, input A1, input A2, input B1, input B2);
+  assign Y = (A1 & A2) | (B1 & B2);
+endmodule
