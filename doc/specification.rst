@@ -977,6 +977,93 @@ mean clock wire in place of M5's, gives 1.71% and 7.31%. The layer RC and
 correlation report gives every layer's values, the endpoints with the largest
 errors and the figures of earlier runs.
 
+The 950 MHz grade (release 1.2)
+===============================
+
+The faster part of the processor takes a faster grade of the block: release
+1.1's function and cycle timing, built again from synthesis with a 1,050 ps
+clock (952 MHz, sold as 950 MHz) at SS. Releases 1.0 and 1.1 stay as they are,
+and the grade is a third build beside them (``grade/``, ``make grade``). Its
+outline, signal pins, pin order and supply straps are release 1.1's, so it drops
+into the same slots of the chip.
+
+What stays and what changes
+---------------------------
+
+=====================================  ===================  ===================
+Item                                   850 MHz              950 MHz grade
+=====================================  ===================  ===================
+period, ``func``                       1,176 ps             1,050 ps
+port budgets, LSU / L2 / other         470 / 590 / 470 ps   unchanged
+scan shift clock and budgets           10 ns, 3 ns          unchanged
+uncertainty, setup / hold              35 / 8 ps            unchanged
+stage margins                          +117.6 / +58.8 / 0   +105.0 / +52.5 / 0
+skew                                   80 ps                80 ps
+SLVT share                             at most 35%          at most 35%
+macro power for IR, data / tag         4.0 / 1.5 mW         4.48 / 1.68 mW
+static IR drop, the block's own        3%                   2.3%
+=====================================  ===================  ===================
+
+The port budgets are absolute. The L2 ports run through the LSU's channel, whose
+wire does not get faster with the part, and no other figure has been given for
+a faster part. The macro power scales with the clock. The IR limit is the
+block's share of the whole path from the chip's supply (integration notes,
+Power).
+
+The grade differs from release 1.1's build in five points, each from the trial
+placement of run P16:
+
+- Synthesis maps for delay at 1,050 ps (``ABC_AREA = 0``) on LVT cells alone.
+  The later stages load SLVT as well, and timing repair swaps a cell to SLVT
+  only where a path needs it. The first Vt named gives the flip-flops, the tie
+  cells and the clock tree, which stay LVT.
+- The RTL gets a timing patch of its own, ``grade/late_inputs.patch``, applied
+  on top of the TLB_FLUSH patch. Wherever a late input (the L2 return, L2's
+  ready, the LSU request) went through logic into a register, each next state
+  is now made from registers alone for every value that the input can take,
+  and the input selects last. The select is a small wrapper,
+  ``l1d_late_select``, of two kit cells (an inverter and an AO22), because
+  delay-mapped synthesis assumes every input to arrive with the clock and
+  buried a plain RTL select 7 to 12 cells deep. Every register and port keeps
+  its cycle behaviour, and ``make grade-proof`` proves each register's next
+  state and each output equal to release 1.1's RTL.
+- Each clock gate is split, ahead of the tree, into clones of at most 24 nearby
+  registers (``grade/gate_clones.tcl``). A gathering-queue entry's 191 registers
+  span 176 um of the band, and with one gate the tree below it clocked the gate
+  141 to 146 ps before its registers, which that much shortened the enable's
+  cycle. With clones the lead is about 80 ps. The clones share the gate's
+  clock, enable and test enable, so the function is unchanged.
+- Hold repair keeps 25 ps of margin instead of 15 ps. Release 1.0's closest
+  hold at FF, +7.1 ps, was an LSU input with a minimum delay of 0 into the
+  request queue, where routing took 8 ps of the 15.
+- The power grid is strengthened on M8 and in the via stacks for the lower IR
+  limit at the higher current, with the M9 straps, the supply pins, placed from
+  the die exactly where release 1.1 has them.
+
+Timing budgets at 1,050 ps
+--------------------------
+
+With the same derivation as at 850 MHz and the grade's +105 ps placement margin,
+a path may use at placement:
+
+=========================================  =======  ======  =====  ==========
+Path                                       Outside  Setup   Start  Budget
+=========================================  =======  ======  =====  ==========
+LSU input to request register              470      30      0      390
+LSU input to data macro address (AC)       470      50      0      371
+tag macro to hit register (TC)             0        30      240    610
+data macro to TC data register             0        30      240    610
+TC registers to response register (FM)     0        30      0      838
+register to LSU output                     470      0       0      419
+L2 input to register                       590      30      0      276
+register to L2 output                      590      0       0      305
+=========================================  =======  ======  =====  ==========
+
+All figures are in ps. The L2 input budget is the tightest: 276 ps for the pin's
+wire, its buffers and the logic behind it, which is why the late inputs select
+last. In run P16, before the patch, the beat's id took 340 ps into the reload's
+completion register.
+
 Known limitations
 =================
 

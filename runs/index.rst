@@ -32,6 +32,8 @@ P10     sign-off, PASS   +53.1      0          +7.1      0           0      5,62
 P11     ECO, sign-off    pass       0          pass      n/a         42     n/a          p11_tlb_flush.rst
 P12     sign-off, PASS   +53.1      0          +7.1      0           0      5,629        p12_release_build.rst
 P14     1.1, PASS        +27.7      0          +6.5      0           0      5,634        p14_release_1_1.rst
+P15     1.0, 1.1, PASS   +53.1      0          +7.1      0           0      5,629        p15_lock_rebuild.rst
+P16     grade, tree      +21.3      0          n/a       n/a         n/a    see record   p16_grade_trial.rst
 ======  ===============  =========  =========  ========  ==========  =====  ===========  ============================
 
 P6s, P7, P7v and P8 are whole ``signoff run`` results: setup at SS and hold at FF on extracted
@@ -64,3 +66,9 @@ change routed by the new ECO route in four rounds with no new marker, and SIGNOF
 
 The stage margins of the specification are +117.6 ps after placement, +58.8 ps after clock
 tree synthesis and zero or better when routed and extracted.
+
+P15 rebuilt releases 1.0 and 1.1 under the corrected size limit of 48,000 planned cells, with
+``SIGNOFF PASS`` for both with ``--release`` and databases equal to P10's and P14's (its
+figures are release 1.0's). P16 is the 950 MHz grade's trial at 1,050 ps: release 1.1's RTL
+synthesized for delay and placed and clocked on release 1.0's floorplan, with the worst path
+of each class before any fix. Its WNS is that of the tree stage without gate clones.
