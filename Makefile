@@ -30,7 +30,7 @@ ci-flow: flow-ci
 	$(MAKE) check-floorplan CHECKED_ODB=$(FLOW_RESULTS)/3_place.odb
 
 ci-model:
-	/usr/bin/python3 -m pytest -q -p no:cacheprovider model
+	/usr/bin/python3 -m pytest -q -p no:cacheprovider model tests/test_supply_pins.py
 
 # Whole build from a clean checkout to GDS and through the ECO round, then sign-off,
 # the block's own checks and the views, all on the ECO round's database (release 1.0).

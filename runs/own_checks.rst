@@ -49,6 +49,11 @@ depend on the state of our own layout. ``G`` below is its results folder.
    * - ``scripts/hold_cells.py``
      - P8's placed database, which has no hold cells
      - ``no hold cells (instances named hold*) in the database``
+   * - ``scripts/supply_pins.py``
+     - release 1.0's supply pins (``tests/cases/supply_pins/l1d_release.lef``) with the first
+       VDD strap moved 2 um east, made by ``tests/test_supply_pins.py``
+     - ``pin VDD M9: shape (6.5020 2.1510 7.3020 218.1690) moved to (8.5020 2.1510 9.3020
+       218.1690)``
    * - ``make views-check``
      - P8's views with one LEF pin moved 0.072 um, a GDS label removed, a sign-off
        figure shifted by 2 ps, or ``l1d_shift.sdc`` missing

@@ -43,6 +43,14 @@ check-reset-netlist:
 check-outline:
 	python3 scripts/outline.py $(CHECK_PLACED) --netlist $(CHECK_RESULTS)/1_2_yosys.v
 
+# Supply pins of a block's LEF against the release whose chip grid lands on them
+SUPPLY_LEF ?= build/views_950/l1d.lef
+SUPPLY_REFERENCE_LEF ?= build/views_tlb_flush/l1d.lef
+
+.PHONY: check-supply-pins
+check-supply-pins:
+	python3 scripts/supply_pins.py $(SUPPLY_LEF) $(SUPPLY_REFERENCE_LEF)
+
 # layout pictures for the run records
 PICTURE_ODB ?= $(CHECK_PLACED)
 PICTURE_PNG ?= build/checks/layout.png
