@@ -14,3 +14,7 @@ export L1D_PERIOD_PS = 1050
 export ASAP7_USE_VT = LVT SLVT
 export ABC_CLOCK_PERIOD_IN_PS = 1050
 export ABC_AREA = 0
+
+# power grid: release 1.0's supply pins, and M8 fingers added after pdngen
+export PDN_TCL = $(GRADE_DIR)/pdn.tcl
+export POST_PDN_TCL = $(GRADE_DIR)/pdn_fingers.tcl
