@@ -19,6 +19,10 @@ endif
 export ABC_CLOCK_PERIOD_IN_PS = 1050
 export ABC_AREA = 0
 
+# power grid: release 1.0's supply pins, and M8 fingers added after pdngen
+export PDN_TCL = $(GRADE_DIR)/pdn.tcl
+export POST_PDN_TCL = $(GRADE_DIR)/pdn_fingers.tcl
+
 # clock tree: clock gates cloned next to their registers (run P16)
 export PRE_CTS_TCL = $(GRADE_DIR)/gate_clones.tcl
 export GATE_CLONE_SINKS = 24
