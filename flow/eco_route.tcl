@@ -77,17 +77,19 @@ proc eco_clear_access {block} {
   }
 }
 
-# Markers of a DRC report of the router or of check_drc, by type, layer and box,
-# each with the signal nets that it names. A marker that names one net alone is
-# left out: on release 1.0's signed-off database check_drc reports 251 of them
-# in the area of the TLB_FLUSH change, which sign-off's routing check does not
-# find (record of run P14).
-proc eco_markers {block report} {
+# Markers of a DRC report of the router or of check_drc, each with the signal
+# nets that it names. A marker with two or more sources is keyed by type, layer
+# and box. A marker with one source is kept apart (single set), keyed by its net
+# as well, so that a marker on a rerouted net is told from an old one nearby.
+# Release 1.0's signed-off database has 251 of these in the area of the TLB_FLUSH
+# change, which sign-off's routing check does not count (record of run P14).
+proc eco_markers {block report {single 0}} {
   set markers {}
   set file [open $report r]
   while {[gets $file line] >= 0} {
     if {[regexp {^\s*violation type:\s*(.*)$} $line -> type]} {
       set nets {}
+      set names {}
       set sources {}
     } elseif {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
       foreach source $sources {
@@ -100,18 +102,37 @@ proc eco_markers {block report} {
           if {$net eq "NULL"} {
             error "eco_route: no net $name in $report"
           }
+          lappend names [$net getName]
           if {[$net getSigType] ni {POWER GROUND}} {
             lappend nets [$net getName]
           }
+        } else {
+          lappend names $source
         }
       }
     } elseif {[regexp {^\s*bbox = (.*)$} $line -> box]} {
-      if {[llength [lsort -unique $sources]] > 1} {
+      set count [llength [lsort -unique $sources]]
+      if {$single && $count == 1} {
+        dict set markers "$type [lindex $names 0] $box" $nets
+      } elseif {!$single && $count > 1} {
         dict set markers "$type $box" $nets
       }
     }
   }
   close $file
+  return $markers
+}
+
+# Markers of the reports that are not among those before the route
+proc eco_new_markers {block before reports {single 0}} {
+  set markers {}
+  foreach report $reports {
+    dict for {key nets} [eco_markers $block $report $single] {
+      if {![dict exists $before $key]} {
+        dict set markers $key $nets
+      }
+    }
+  }
   return $markers
 }
 
@@ -305,6 +326,11 @@ proc eco_check {odb area report} {
   }
 }
 
+proc eco_note {summary text} {
+  puts $text
+  puts $summary $text
+}
+
 # Routes the nets in the dict routed (name to net), whose wiring has been removed
 # and which have guides, with every other routed net held, then fills the die and
 # writes the database out. The router checks neither corner spacing nor
@@ -314,22 +340,29 @@ proc eco_check {odb area report} {
 # repaired in the next round as ordinary nets that keep their wiring, which the
 # router does check against each other. A marker that stands unchanged after a
 # repair has its nets routed from scratch. The checker also reports markers on
-# a signed-off database, so markers that stood before the route are left out.
-# The session's own database is stale afterwards. Returns the names of every
-# net routed or repaired.
+# a signed-off database, so markers that stood before the route are left out,
+# those of one source by net as well as place. A new marker of one source that
+# names no signal net is listed in the summary and not repaired, because the
+# route changes no supply wiring. The rounds and their marker counts go to
+# report_prefix.rpt. The session's own database is stale afterwards. Returns
+# the names of every net routed or repaired.
 proc eco_route {block routed report_prefix out {rounds 5} {iterations 8}} {
+  set summary [open ${report_prefix}.rpt w]
   set start ${report_prefix}_start.odb
   write_db $start
   set checked [eco_area $routed 5000]
   eco_check $start $checked ${report_prefix}_before.rpt
   set before [eco_markers $block ${report_prefix}_before.rpt]
-  puts "ECO route: [dict size $before] markers in the area before routing"
+  set single_before [eco_markers $block ${report_prefix}_before.rpt 1]
+  eco_note $summary "ECO route: [dict size $before] two-net and [dict size $single_before] one-net markers\
+    in the area ($checked) before routing"
 
   set fresh [dict keys $routed]
   set kept {}
   set all $fresh
   set in $start
   set left {}
+  set unrepaired {}
   for {set round 1} {$round <= $rounds} {incr round} {
     eco_write_names ${report_prefix}_$round.fresh $fresh
     eco_write_names ${report_prefix}_$round.kept $kept
@@ -352,18 +385,37 @@ proc eco_route {block routed report_prefix out {rounds 5} {iterations 8}} {
       set checked [eco_union $checked $hold_area]
       eco_check $start $checked ${report_prefix}_before_$round.rpt
       set before [eco_markers $block ${report_prefix}_before_$round.rpt]
-      puts "ECO route $round: [dict size $before] markers in the wider area before routing"
+      set single_before [eco_markers $block ${report_prefix}_before_$round.rpt 1]
+      eco_note $summary "ECO route $round: [dict size $before] two-net and [dict size $single_before] one-net\
+        markers in the wider area ($checked) before routing"
     }
     eco_check $odb $checked ${report_prefix}_${round}_check.rpt
 
-    set markers {}
-    foreach report [list ${report_prefix}_$round.rpt ${report_prefix}_${round}_check.rpt] {
-      dict for {key nets} [eco_markers $block $report] {
-        if {![dict exists $before $key]} {
-          dict set markers $key $nets
-        }
+    # new markers of two or more sources, then those of one
+    set reports [list ${report_prefix}_$round.rpt ${report_prefix}_${round}_check.rpt]
+    set markers [eco_new_markers $block $before $reports]
+    set shared [dict size $markers]
+    set single_after [eco_markers $block ${report_prefix}_${round}_check.rpt 1]
+    set single_new [eco_new_markers $block $single_before $reports 1]
+    set gone 0
+    foreach key [dict keys $single_before] {
+      if {![dict exists $single_after $key]} {
+        incr gone
       }
     }
+    dict for {key nets} $markers {
+      eco_note $summary "  new two-net marker: $key"
+    }
+    dict for {key nets} $single_new {
+      if {[llength $nets] == 0} {
+        eco_note $summary "  new one-net marker, not repaired because it names no signal net: $key"
+        dict set unrepaired $key $round
+      } else {
+        eco_note $summary "  new one-net marker: $key"
+        dict set markers $key $nets
+      }
+    }
+
     set again {}
     set stuck {}
     dict for {key nets} $markers {
@@ -374,8 +426,10 @@ proc eco_route {block routed report_prefix out {rounds 5} {iterations 8}} {
         }
       }
     }
-    puts "ECO route $round: [llength $fresh] nets routed, [llength $kept] repaired,\
-      [dict size $markers] new markers, [dict size $again] nets at them, [dict size $stuck] at markers that stood"
+    eco_note $summary "ECO route $round: [llength $fresh] nets routed, [llength $kept] repaired,\
+      $shared new two-net markers, one-net markers [dict size $single_before] before and\
+      [dict size $single_after] after ([dict size $single_new] new, $gone gone),\
+      [dict size $again] nets at new markers, [dict size $stuck] at markers that stood"
     set left $markers
     if {[dict size $markers] == 0 || [dict size $again] == 0} {
       break
@@ -397,6 +451,13 @@ proc eco_route {block routed report_prefix out {rounds 5} {iterations 8}} {
 
   eco_session ${report_prefix}_fill [list $in "filler_placement {$::env(FILL_CELLS)}" "global_connect" "write_db $out"]
   file delete $in
+  if {[dict size $left] > 0} {
+    eco_note $summary "ECO route: [dict size $left] markers left after $rounds rounds"
+  } else {
+    eco_note $summary "ECO route: no new marker to repair after round $round,\
+      [llength $all] nets routed or repaired, [dict size $unrepaired] new one-net markers not repairable"
+  }
+  close $summary
   if {[dict size $left] > 0} {
     error "eco_route: [dict size $left] markers left after $rounds rounds"
   }
