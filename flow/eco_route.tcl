@@ -341,11 +341,13 @@ proc eco_note {summary text} {
 # router does check against each other. A marker that stands unchanged after a
 # repair has its nets routed from scratch. The checker also reports markers on
 # a signed-off database, so markers that stood before the route are left out,
-# those of one source by net as well as place. A new marker of one source that
-# names no signal net is listed in the summary and not repaired, because the
-# route changes no supply wiring. The rounds and their marker counts go to
-# report_prefix.rpt. The session's own database is stale afterwards. Returns
-# the names of every net routed or repaired.
+# those of one source by net as well as place. Sign-off's routing check does
+# not count markers of one source, so a new one is repaired as above but not
+# held against the route when it names no signal net (the route changes no
+# supply wiring) or stands after its net was routed from scratch. Such markers
+# are listed in report_prefix.rpt, with the rounds and their marker counts.
+# The session's own database is stale afterwards. Returns the names of every
+# net routed or repaired.
 proc eco_route {block routed report_prefix out {rounds 5} {iterations 8}} {
   set summary [open ${report_prefix}.rpt w]
   set start ${report_prefix}_start.odb
@@ -362,6 +364,7 @@ proc eco_route {block routed report_prefix out {rounds 5} {iterations 8}} {
   set all $fresh
   set in $start
   set left {}
+  set scratched {}
   set unrepaired {}
   for {set round 1} {$round <= $rounds} {incr round} {
     eco_write_names ${report_prefix}_$round.fresh $fresh
@@ -407,9 +410,14 @@ proc eco_route {block routed report_prefix out {rounds 5} {iterations 8}} {
       eco_note $summary "  new two-net marker: $key"
     }
     dict for {key nets} $single_new {
-      if {[llength $nets] == 0} {
-        eco_note $summary "  new one-net marker, not repaired because it names no signal net: $key"
-        dict set unrepaired $key $round
+      if {[dict exists $unrepaired $key]} {
+        eco_note $summary "  new one-net marker, not repaired: $key"
+      } elseif {[llength $nets] == 0} {
+        eco_note $summary "  new one-net marker, not repaired: $key"
+        dict set unrepaired $key "names no signal net"
+      } elseif {[dict exists $scratched $key]} {
+        eco_note $summary "  new one-net marker, not repaired again: $key"
+        dict set unrepaired $key "stood after its net was routed from scratch in round $round"
       } else {
         eco_note $summary "  new one-net marker: $key"
         dict set markers $key $nets
@@ -418,12 +426,16 @@ proc eco_route {block routed report_prefix out {rounds 5} {iterations 8}} {
 
     set again {}
     set stuck {}
+    set scratched {}
     dict for {key nets} $markers {
       foreach name $nets {
         dict set again $name 1
         if {[dict exists $left $key]} {
           dict set stuck $name 1
         }
+      }
+      if {[dict exists $left $key] && [dict exists $single_new $key]} {
+        dict set scratched $key 1
       }
     }
     eco_note $summary "ECO route $round: [llength $fresh] nets routed, [llength $kept] repaired,\
@@ -454,8 +466,11 @@ proc eco_route {block routed report_prefix out {rounds 5} {iterations 8}} {
   if {[dict size $left] > 0} {
     eco_note $summary "ECO route: [dict size $left] markers left after $rounds rounds"
   } else {
-    eco_note $summary "ECO route: no new marker to repair after round $round,\
-      [llength $all] nets routed or repaired, [dict size $unrepaired] new one-net markers not repairable"
+    eco_note $summary "ECO route: no new marker to repair after round $round, [llength $all] nets routed or repaired"
+  }
+  eco_note $summary "ECO route: [dict size $unrepaired] new one-net markers not repaired"
+  dict for {key reason} $unrepaired {
+    eco_note $summary "  $key: $reason"
   }
   close $summary
   if {[dict size $left] > 0} {
