@@ -79,10 +79,11 @@ proc eco_clear_access {block} {
 
 # Markers of a DRC report of the router or of check_drc, each with the signal
 # nets that it names. A marker with two or more sources is keyed by type, layer
-# and box. A marker with one source is kept apart (single set), keyed by its net
-# as well, so that a marker on a rerouted net is told from an old one nearby.
-# Release 1.0's signed-off database has 251 of these in the area of the TLB_FLUSH
-# change, which sign-off's routing check does not count (record of run P14).
+# and box. Markers with one source are returned instead when single is set,
+# keyed by their net as well, so that a marker on a rerouted net is told from an
+# old one nearby. Release 1.0's signed-off database has 251 of these in the area
+# of the TLB_FLUSH change, which sign-off's routing check does not count
+# (record of run P14).
 proc eco_markers {block report {single 0}} {
   set markers {}
   set file [open $report r]
@@ -341,11 +342,13 @@ proc eco_note {summary text} {
 # router does check against each other. A marker that stands unchanged after a
 # repair has its nets routed from scratch. The checker also reports markers on
 # a signed-off database, so markers that stood before the route are left out,
-# those of one source by net as well as place. Sign-off's routing check does
-# not count markers of one source, so a new one is repaired as above but not
-# held against the route when it names no signal net (the route changes no
-# supply wiring) or stands after its net was routed from scratch. Such markers
-# are listed in report_prefix.rpt, with the rounds and their marker counts.
+# those of one source by net as well as place. A new marker of one source has
+# its net repaired in the same way, once. The router sees the whole of that net,
+# so when such a marker stands after the repair the router takes it as legal
+# and a route from scratch would give it again (TLB_FLUSH, net _06604_). Such a
+# marker, or one that names no signal net, is listed in report_prefix.rpt with
+# the rounds and their marker counts, and is not held against the route, since
+# sign-off's routing check does not count markers of one source.
 # The session's own database is stale afterwards. Returns the names of every
 # net routed or repaired.
 proc eco_route {block routed report_prefix out {rounds 5} {iterations 8}} {
@@ -364,7 +367,6 @@ proc eco_route {block routed report_prefix out {rounds 5} {iterations 8}} {
   set all $fresh
   set in $start
   set left {}
-  set scratched {}
   set unrepaired {}
   for {set round 1} {$round <= $rounds} {incr round} {
     eco_write_names ${report_prefix}_$round.fresh $fresh
@@ -415,9 +417,9 @@ proc eco_route {block routed report_prefix out {rounds 5} {iterations 8}} {
       } elseif {[llength $nets] == 0} {
         eco_note $summary "  new one-net marker, not repaired: $key"
         dict set unrepaired $key "names no signal net"
-      } elseif {[dict exists $scratched $key]} {
+      } elseif {[dict exists $left $key]} {
         eco_note $summary "  new one-net marker, not repaired again: $key"
-        dict set unrepaired $key "stood after its net was routed from scratch in round $round"
+        dict set unrepaired $key "stood after its net was routed again in round $round"
       } else {
         eco_note $summary "  new one-net marker: $key"
         dict set markers $key $nets
@@ -426,16 +428,12 @@ proc eco_route {block routed report_prefix out {rounds 5} {iterations 8}} {
 
     set again {}
     set stuck {}
-    set scratched {}
     dict for {key nets} $markers {
       foreach name $nets {
         dict set again $name 1
         if {[dict exists $left $key]} {
           dict set stuck $name 1
         }
-      }
-      if {[dict exists $left $key] && [dict exists $single_new $key]} {
-        dict set scratched $key 1
       }
     }
     eco_note $summary "ECO route $round: [llength $fresh] nets routed, [llength $kept] repaired,\
@@ -468,6 +466,7 @@ proc eco_route {block routed report_prefix out {rounds 5} {iterations 8}} {
   } else {
     eco_note $summary "ECO route: no new marker to repair after round $round, [llength $all] nets routed or repaired"
   }
+  set unrepaired [dict filter $unrepaired script {key reason} {dict exists $single_new $key}]
   eco_note $summary "ECO route: [dict size $unrepaired] new one-net markers not repaired"
   dict for {key reason} $unrepaired {
     eco_note $summary "  $key: $reason"
