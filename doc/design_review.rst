@@ -642,3 +642,87 @@ signoff/l1d_tlb_flush.toml --only design,bench``, on the patched copy.
        taking the last write from 3 cycles before to 6 cycles after the
        critical beat. ``test=random`` with translation on
      - passes
+
+Review of the 950 MHz grade
+===========================
+
+Release 1.2 is a faster grade of release 1.1's function, built again from
+synthesis at 1,050 ps. One reviewer, given the requirements, the grade's plan
+with a first draft at 1 GHz and its draft limits, and the project as built,
+worked cases through it for ordinary operation, limits and mode changes, and
+budgets, and found five faults (G1 to G5). The grade was then set at 950 MHz,
+and its limits and plan carry every fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 17 5
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - G1
+     - The block's supply pins are its 26 M9 straps, which release 1.0's grid
+       lays out from the tag column. If the grade moved the tag column 2 um,
+       every supply pin would move, and straps added for IR would be new pins.
+       Sign-off's frozen pins item skips supply terminals, so the grade would
+       pass and no longer fit the chip grid of the 16 slots.
+     - high
+     - The grade keeps release 1.1's M9 straps exactly, placed from the die
+       rather than from a macro, and the grid work is done on M8 and in the
+       vias. An own check compares the VDD and VSS pin shapes of the grade's
+       LEF with release 1.1's.
+     - ``scripts/supply_pins.py`` (``make check-supply-pins``), seen to fail on
+       a strap moved 2 um, added or resized (``tests/test_supply_pins.py``,
+       in CI). Release 1.1's pins equal 1.0's (run P15). On the grade: run
+       P17
+     - open
+   * - G2
+     - The integration notes apply the specification's 3% to the whole path
+       from the chip's supply, and release 1.0 left the chip grid 4.1 mV. At
+       the grade's 12% higher current the chip grid drops about 4.6 mV and the
+       block on release 1.0's grid about 2.7% (18.9 mV): 23.5 mV against 21.0
+       mV, yet a 3% block limit passes it.
+     - high
+     - The grade's locked limit is the block's share, 2.3% (16.1 mV), and the
+       grid is designed again to meet it. The integration notes give the
+       grade's share for the chip grid.
+     - sign-off's ir check on the grade: run P17, on release 1.0's grid
+     - open
+   * - G3
+     - The 1 GHz draft scaled the port budgets to 400 and 500 ps. The L2 ports
+       run through the LSU's channel, whose wire does not speed up, so an
+       output that used the draft's 465 ps inside would be 90 ps late at the
+       chip.
+     - medium
+     - The grade locks the specification's absolute budgets, 470 and 590 ps.
+       The L2 input path into ``lsu_req_ready`` then has 320 ps at placement
+       against about 417 ps used at 850 MHz, so the RTL is restructured so
+       that the late input selects last.
+     - sign-off's sdc and slack checks on the grade (run P17). Stage-margin
+       table: the input class, +58.6 ps placed before the patch (P16) and
+       +120.4 ps with it (P17)
+     - open
+   * - G4
+     - The draft took whole paths to shrink with the period, but the clock
+       gates' clocks arrive 174 to 184 ps before their registers' and the
+       macros' derated clock-to-output stays 240 ps. At 1 GHz the gate enables
+       and the macro paths needed 18% and 21% less delay, against about 15%
+       from SLVT on cells alone.
+     - medium
+     - Each path class gets its own budget and fix: the RTL for the late
+       inputs, gate clocks near their registers', macro and TC-register
+       placement, delay-oriented synthesis and SLVT.
+     - the placed trial, run P16, with the worst path of each class placed and
+       after the tree
+     - passes
+   * - G5
+     - The ``cells`` key is the planned size, and the size check allows 1.5
+       times it, so the locked 96,000 let a 144,000-cell netlist pass.
+     - low
+     - Both locked files state 48,000 cells, a bar of 72,000.
+     - sign-off's size check: release 1.0 29,425 cells and release 1.1 29,351
+       (run P15). On the grade: run P17
+     - open

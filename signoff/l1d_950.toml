@@ -56,6 +56,6 @@ reason = "scan flops are swapped in after floorplan and stitched into 8 chains a
 
 # activity for power from the workload run's hit streams
 [power]
-workload = "test=workload"
+workload = "test=workload,period_ns=1.050"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
