@@ -676,8 +676,9 @@ and its limits and plan carry every fix.
        LEF with release 1.1's.
      - ``scripts/supply_pins.py`` (``make check-supply-pins``), seen to fail on
        a strap moved 2 um, added or resized (``tests/test_supply_pins.py``,
-       in CI). Release 1.1's pins equal 1.0's (run P15). On the grade: run
-       P17
+       in CI). Release 1.1's pins equal 1.0's (run P15), and P17's equal
+       1.1's (26 shapes). P17 still had the grid laid out from the tag column,
+       so the check is to be repeated on the grid placed from the die (P18)
      - open
    * - G2
      - The integration notes apply the specification's 3% to the whole path
@@ -689,7 +690,10 @@ and its limits and plan carry every fix.
      - The grade's locked limit is the block's share, 2.3% (16.1 mV), and the
        grid is designed again to meet it. The integration notes give the
        grade's share for the chip grid.
-     - sign-off's ir check on the grade: run P17, on release 1.0's grid
+     - sign-off's ir check on the grade: 2.69% on VDD in run P17, on release
+       1.0's grid, which fails as the case says. The new grid gave 1.37% with
+       sign-off's method on release 1.0's routed netlist at the grade's power;
+       its routed run is P18
      - open
    * - G3
      - The 1 GHz draft scaled the port budgets to 400 and 500 ps. The L2 ports
@@ -701,9 +705,10 @@ and its limits and plan carry every fix.
        The L2 input path into ``lsu_req_ready`` then has 320 ps at placement
        against about 417 ps used at 850 MHz, so the RTL is restructured so
        that the late input selects last.
-     - sign-off's sdc and slack checks on the grade (run P17). Stage-margin
-       table: the input class, +58.6 ps placed before the patch (P16) and
-       +120.4 ps with it (P17)
+     - sign-off's sdc and slack checks on the grade: sdc passes and setup
+       is +2.7 ps at SS in run P17, but hold at FF fails on the shortened
+       inputs (-16.4 ps). Stage-margin table: the input class, +58.6 ps placed
+       before the patch (P16) and +120.4 ps with it (P17)
      - open
    * - G4
      - The draft took whole paths to shrink with the period, but the clock
@@ -724,5 +729,5 @@ and its limits and plan carry every fix.
      - low
      - Both locked files state 48,000 cells, a bar of 72,000.
      - sign-off's size check: release 1.0 29,425 cells and release 1.1 29,351
-       (run P15). On the grade: run P17
-     - open
+       (run P15), the grade 27,973 (run P17), each against 72,000
+     - passes

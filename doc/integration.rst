@@ -24,6 +24,21 @@ Release 1.1 passed sign-off in run P14, with a setup slack of +27.7 ps at SS
 chip integration can take it in place of 1.0 with its own views. On release
 1.0 software gets status 3 from select 0x18.
 
+Release 1.2 is a 950 MHz grade of release 1.1's function, for the faster part
+of the processor: the same ports, cycle behaviour, outline, signal pins and
+supply straps, built again from synthesis at 1.050 ns (``make grade``, views in
+``build/views_950``). Sign-off's frozen check holds its outline, ports, pins
+and pin order to release 1.1's, and the block's own check
+(``make check-supply-pins``) holds its VDD and VSS pin shapes to release 1.1's
+LEF, so it drops into the same slots. It is not signed off yet: its first routed
+run, P17, missed hold at FF by 16.4 ps and one clock slew, and dropped 2.69% on
+VDD on release 1.0's grid (record of run P17). Its power on the workload at TT
+was 104.8 mW in P17, against 88.5 mW for release 1.0. The grade's own share of
+the IR budget is 2.3% (16.1 mV), because at its 12% higher current the chip
+grid drops about 4.6 mV to the block's straps, which leaves the chip grid 4.9 mV
+of the specification's 21.0 mV on VDD. Its timing views and the rest of its
+figures will be given here once it signs off.
+
 A TLB_FLUSH acts on its own core's translation buffer only. To make a table
 change visible on every core, each core that may hold the page's translation or
 fault writes its own TLB_FLUSH after the changing core's TLB_FLUSH has

@@ -233,6 +233,24 @@ endpoints with the least slack the estimate is close. The worst endpoint, the
 clock gate of ``u_reload.entry[0]`` at +53.1 ps extracted and sign-off's worst
 path, is estimated 1.11% early.
 
+The 950 MHz grade
+=================
+
+The grade is estimated with the same fitted values, and the check was run on its
+200 worst setup endpoints at its own period, on run P17's routed database:
+
+==========================  ==============  ===========  ========
+Estimate                    Mean |error|    Worst        Limit
+==========================  ==============  ===========  ========
+the flow's, fitted to P7    1.54%           -5.51%       5%, 10%
+a fresh fit to P17          2.01%           +6.18%       5%, 10%
+==========================  ==============  ===========  ========
+
+The flow's estimate has its worst error at ``u_datapath.lsu_rsp_data[69]``, and
+the fresh fit at the address of way 3's bank 0 data macro. Both are within the
+limits, so the grade keeps the fitted values. P17 is not signed off, so these are
+the figures of the grade's first routed run rather than of its release.
+
 What this does not cover
 ========================
 

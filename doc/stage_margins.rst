@@ -115,3 +115,48 @@ Not covered
 The stage margins are setup figures at the slow corner alone. Hold after the
 tree and routed hold at the fast corner are in the run records and in sign-off.
 Paths through the macros rest on a typical-only timing model and are estimates.
+
+The 950 MHz grade
+=================
+
+The grade runs at 1,050 ps, so its margins are 0.10 x 1,050 = +105.0 ps after
+placement, 0.05 x 1,050 = +52.5 ps after the clock tree, and 0 ps routed. The
+script takes the period as ``--period-ps 1050`` and, with ``--classes``, also
+reports the worst path of each path class (inputs to registers and to macros,
+clock gate enables, macros to registers, registers to macros and to outputs,
+and registers to registers).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 10 10 56
+
+   * - Stage
+     - Margin
+     - P16 trial
+     - P17
+     - Worst path in P17
+   * - After placement
+     - +105.0
+     - +58.6
+     - +120.4
+     - ``l2_ret_id[0]`` (input) to ``u_reload.complete`` (D)
+   * - After clock tree synthesis
+     - +52.5
+     - +21.3
+     - +53.5
+     - ``lsu_req_addr[51]`` (input) to ``u_translation.matched[5]`` (D)
+   * - Routed, extracted
+     - 0
+     - not routed
+     - +2.7
+     - sign-off's SS figure, which the script repeats
+
+All figures are in ps. The trial, P16, had release 1.1's RTL and no gate clones. Its
+placement miss was the L2 return's beat id, which took 340 ps into the reload's
+completion register against 276 ps of budget. The grade's RTL patch makes each
+next state from registers and lets the late input select last, which moved the
+same path to +120.4 ps in P17. After the tree the limit is the translation
+buffer's page compare, an input that is compared as it arrives, so the patch
+cannot help it. In P17 it also carried a hold delay cell that hold repair put on
+the input. Run P17 is not signed off (hold at FF and one clock slew miss), so these
+margins are not yet the grade's release figures.

@@ -9,7 +9,7 @@ clock and repair scripts.
 
 ![routed layout of run P14, release 1.1, with the 63 cells of the TLB_FLUSH change highlighted](runs/p14_release_1_1.png)
 
-**State: release 1.0 (run P10) and release 1.1 (run P14, commit 552ea43) signed off.** The block has two releases.
+**State: release 1.0 (run P10) and release 1.1 (run P14, commit 552ea43) signed off; release 1.2, the 950 MHz grade, is not signed off (run P17).** The block has three releases.
 Release 1.0 is the block as it was frozen and signed off. Release 1.1 adds the TLB_FLUSH
 configuration select (0x18), which drops the translation buffer and the held fault without
 the tag walk, as a functional ECO on release 1.0's routed database: a patch in `eco/` for
@@ -17,6 +17,54 @@ the RTL, testbench, reference model and directed cases, and a gate-level script 
 cells to 1.0's database. The RTL of release 1.0 is frozen at commit a763ee8, and `make
 signoff` still rebuilds it. The outline was fixed at RTL freeze at 1.5:1 from the
 synthesized area (die 146.880 x 220.320 um, core 142.560 x 216.000 um, 53.7% at the start).
+
+## Release 1.2, the 950 MHz grade (not signed off)
+
+Release 1.2 is a faster grade of release 1.1's function for the faster part of the processor:
+1.050 ns (952 MHz, sold as 950 MHz) at SS, built again from synthesis in `grade/` beside the
+two 850 MHz releases, which stay as they are (run P15 rebuilt both with `SIGNOFF PASS` and
+databases equal to P10's and P14's). Its outline, signal pins, pin order and supply straps are
+release 1.1's. It differs from 1.1's build in a delay-mapped synthesis with SLVT cells for
+repair, an RTL timing patch in which late inputs select last (`grade/late_inputs.patch`,
+proved equal to 1.1's RTL by `make grade-proof` and by sign-off's rtl check), clock gates
+cloned next to their registers, a 25 ps hold repair margin and a stronger power grid under
+the same M9 pins (specification, The 950 MHz grade).
+
+Its first routed run, P17 (release 1.0's power grid), met every stage margin but failed
+sign-off on four items, which stand in `signoff/pending`:
+
+- Hold at FF: -16.4 ps on 12 LSU input paths into the data macros' row address, which the
+  patch made short. Hold repair stopped short of them at global route and in the ECO round,
+  and why has not been traced yet.
+- Clock slew: 71 ps at TT on 8 flip-flops behind one gate clone (limit 60 ps).
+- IR: 2.69% on VDD on release 1.0's grid against the grade's 2.3%. The grade's own grid
+  (M8 fingers and stronger macro stacks, same M9 pins) gave 1.37% with sign-off's method on
+  release 1.0's routed netlist at the grade's power, and its first routed run, P18, had not
+  finished when this was written.
+- record: no `runs/signoff.csv` row until it signs off.
+
+No release build of the three releases has run yet. The grade's figures from P17:
+
+| Target | Grade's specification | P17 | Source |
+|---|---|---|---|
+| Load and store hits, workload at 1.050 ns | 1000 and 1000 per kcycle | 1000 and 1000 | bench `test=workload` |
+| Size | 48,000 planned, at most 72,000 | 30,621 after synthesis (27,973 without buffers and ties), 43,016 placed | `signoff` size |
+| Setup WNS after placement | at least +105.0 ps | +120.4 ps (P16 trial before the patch: +58.6 ps) | `scripts/stage_margins.py` |
+| Setup WNS after clock tree | at least +52.5 ps | +53.5 ps | `scripts/stage_margins.py` |
+| Setup WNS routed, extracted | 0 or better | +2.7 ps at SS | `signoff` slack |
+| Hold | 0 or better, FF and SS | **-16.4 ps at FF**, +15.1 ps at SS | `signoff` slack |
+| Clock slew | 60 ps at TT | **71.0 ps** on 8 pins | `signoff` clocks |
+| Skew | 80 ps | 46.5 ps at SS, 41.0 ps at FF | `scripts/clock_skew.py` |
+| Vt mix | SLVT at most 35% | 1.8% (771 cells) | `scripts/vt_mix.py` |
+| Static IR drop | 2.3% per rail | **2.69% VDD** on release 1.0's grid | `signoff` ir |
+| Power | none | 104.8 mW on the workload at TT | `signoff` power |
+| RC correlation | 5% mean, 10% worst | 1.54% and -5.51% (flow's estimate), 2.01% and +6.18% (fresh fit) | `scripts/rc_correlation.py` |
+| Outline, pins | release 1.1's | equal (frozen: ports, pins, pin order, outline) | `signoff` frozen |
+| DRC, LVS, routing | clean | pass, pass, 0 router violations | `signoff` drc, lvs, routing |
+| Equivalence | the patched RTL equal to 1.1's | pass | `signoff` equiv, rtl, `make grade-proof` |
+| Scan, four-state reset | 8 chains; no control output unknown | pass, pass (patched RTL and final netlist) | own scripts |
+
+![routed layout of run P17, the 950 MHz grade](runs/p17_grade_routed.png)
 
 ## Release 1.1
 
@@ -128,6 +176,7 @@ the whole block flat at every corner.
 | `doc/` | specification, interface, integration notes, layer RC and correlation report, stage-margin table and the design review table |
 | `flow/` | technology set-up, constraints, ORFS settings and hooks, floorplan, power, scan, clock, ECO round and ECO route |
 | `eco/` | release 1.1: the TLB_FLUSH patch, its gate-level script, make targets and the patched copy's design file |
+| `grade/` | release 1.2, the 950 MHz grade: flow settings, RTL timing patch and its proof, power grid, gate clones, make targets and design file |
 | `scripts/` | the block's own checks of what `signoff` does not measure |
 | `signoff/` | the sign-off configuration, the specification's limits and the pending list |
 | `runs/` | the table of runs and a record of each run that decided something |
@@ -147,7 +196,10 @@ This is what `.ci/run` calls. It runs signoff's `lock`, `design`, `bench`, `cove
 `mutants` checks of release 1.0, and `lock`, `design`, `bench` and `mutants` of release 1.1 on
 the patched copy, the flow through global placement with its constraint and supply checks,
 `signoff run --early` on the globally placed database, detailed placement, the floorplan and
-scan check, the reference model's tests of both releases and the request queue's proof. On
+scan check, the reference model's tests of both releases and the request queue's proof. For
+the grade it runs `lock`, `design` and `bench` at 1.050 ns, its own flow through global
+placement with the constraint and supply checks and `signoff run --early`, and the supply-pin
+check's test. On
 this machine it took 19 and 24 minutes on clean clones with an empty HOME, each with other
 runs beside it.
 
@@ -155,9 +207,12 @@ runs beside it.
 
 | Target | What it does |
 |---|---|
-| `make signoff` | rebuilds release 1.0 from a clean checkout to GDS, runs the ECO round, then `signoff`, the own checks, the views and their read-back on the ECO round's database, and then does the same for release 1.1 (`make signoff-tlb-flush`); a failed `signoff` run still gives every figure before make fails |
+| `make signoff` | rebuilds release 1.0 from a clean checkout to GDS, runs the ECO round, then `signoff`, the own checks, the views and their read-back on the ECO round's database, and then does the same for release 1.1 (`make signoff-tlb-flush`); the grade is built beside them and signed off after them (`make signoff-grade`); a failed `signoff` run still gives every figure before make fails |
 | `make signoff-tlb-flush` | release 1.1 on release 1.0's database: the TLB_FLUSH change (`make tlb-flush`), its sign-off with `signoff/l1d_tlb_flush.toml`, the own checks into `build/checks_tlb_flush` and the views into `build/views_tlb_flush` |
 | `make tlb-flush` | applies `eco/tlb_flush.patch` to a copy in `build/tlb_flush`, synthesizes the patched RTL for the equivalence check, and makes the change on the ECO round's `6_final.odb` with `eco/tlb_flush.tcl` |
+| `make grade` | release 1.2: the grade from synthesis to GDS and its ECO round, in `build/flow_950` (`make grade-synth`, `grade-floorplan`, `grade-place`, `grade-cts`, `grade-route` for single stages) |
+| `make signoff-grade` | the grade's sign-off with `signoff/l1d_950.toml`, own checks at its period, views in `build/views_950` and the supply-pin check against release 1.1's LEF |
+| `make grade-proof` | the grade's RTL proved register by register against release 1.1's, and seen to fail on a wrong copy |
 | `make proofs` | the request queue's unbounded proof with sby, which must pass on the RTL and fail on mutant 21 |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | one stage of the flow, saving its database |
 | `make eco` | the ECO round on the routed database: it repairs only what fails on extracted parasitics (slew, load, setup, hold, to the limits) and routes only the nets that it changed, or leaves the database as it is when nothing fails |
