@@ -34,6 +34,7 @@ P12     sign-off, PASS   +53.1      0          +7.1      0           0      5,62
 P14     1.1, PASS        +27.7      0          +6.5      0           0      5,634        p14_release_1_1.rst
 P15     1.0, 1.1, PASS   +53.1      0          +7.1      0           0      5,629        p15_lock_rebuild.rst
 P16     grade, tree      +21.3      0          n/a       n/a         n/a    see record   p16_grade_trial.rst
+P17     grade, sign-off  +2.7       0          -16.4     0           0      6,517        p17_grade_routed.rst
 ======  ===============  =========  =========  ========  ==========  =====  ===========  ============================
 
 P6s, P7, P7v and P8 are whole ``signoff run`` results: setup at SS and hold at FF on extracted
@@ -72,3 +73,7 @@ P15 rebuilt releases 1.0 and 1.1 under the corrected size limit of 48,000 planne
 figures are release 1.0's). P16 is the 950 MHz grade's trial at 1,050 ps: release 1.1's RTL
 synthesized for delay and placed and clocked on release 1.0's floorplan, with the worst path
 of each class before any fix. Its WNS is that of the tree stage without gate clones.
+
+P17 is the grade's first routed run, with its RTL patch and gate clones on release 1.0's
+power grid. Every stage margin was met, and sign-off failed on hold at FF, one clock slew
+and IR (2.69% against the grade's 2.3%), with 25 checks passed.
