@@ -42,6 +42,15 @@ drc and mutants. Setup at SS is +2.7 ps.
   Why the repair stops there has not been traced yet. The request queue's input
   registers (-31.1 ps before the ECO round) are the other group. At global route their
   clone's clock came 44 ps after the reference register's at FF.
+
+  Sign-off's worst hold path shows where the time goes. The input counts from the
+  reference register, ``u_gather_queue.entry[5].addr_q[12]``, whose early clock arrives at
+  294.8 ps at FF, and the macro's late clock arrives at 335.8 ps. The path itself is 82.6
+  ps (input buffer, an AND3 and the patch's inverter and AO22), against 41.0 ps of clock
+  difference, 8 ps of uncertainty and the macro's 50 ps hold. With a mean insertion of
+  338 ps at FF, against 247 ps in release 1.0, the 5% derates alone put about 34 ps
+  between two registers' clocks that share only the root, so the taller tree of the
+  clones costs hold on every input path.
 - Eight flip-flops of translation buffer entry 10 see a 71 ps clock slew at TT, above
   ASAP7's 60 ps. They sit behind one gate clone.
 - The power and IR checks did not run, because the workload's run name now carries the
