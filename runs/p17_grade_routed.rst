@@ -85,5 +85,13 @@ The first finish step of this run was stopped. The grade's power grid was merged
 script as a reason to rebuild from the floorplan. The routed database and every stage before
 it were kept, and the finish and ECO steps were run again on them with ``do-finish``.
 
-Next, in the run with the new grid (P18, started at 00:10): hold at FF on the input paths
-and the clone's clock slew are the open items.
+Afterwards, in a scratch session on P17's final database with both corners and its SPEF,
+``repair_timing -hold -hold_margin 0 -setup_margin 0`` found 13 endpoints and inserted
+nothing (RSZ-0066), though the setup slack through the worst of them is +164.4 ps. An
+HB2xp67 put in front of each of the 13 pins by ``insert_buffer -load_pins`` cleared them
+(worst hold +7.3 ps at FF). That session then estimated every net from placement, so its
+setup figure was not judged. The ECO round needs that step for the endpoints that hold
+repair leaves, with the new cells' setup timed on extracted parasitics.
+
+Next, in the run with the new grid (P18, started at 00:10): hold at FF on the input paths,
+the taller clock tree and the clone's clock slew are the open items.
