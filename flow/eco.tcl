@@ -56,6 +56,34 @@ if {$setup < 0} {
 if {$hold < 0} {
   unset_dont_use $::env(HOLD_CELLS)
   repair_timing -hold -hold_margin 0
+
+  # Hold repair can leave endpoints for which it inserts nothing (RSZ-0066 on the
+  # data macros' row address in run P17, with +164 ps of setup through the pin).
+  # Each of those gets a delay cell in front of its own pin, where setup through
+  # the pin has 100 ps to spare, until none is left.
+  set delay_cell [lindex [lsearch -all -inline $::env(HOLD_CELLS) HB1*] 0]
+  set mended 0
+  for {set round 0} {$round < 4} {incr round} {
+    # paths found before an insertion are stale after it, so the endpoints are taken first
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+      lappend pins [get_property $path endpoint]
+    }
+    set inserted 0
+    foreach pin $pins {
+      set setup [find_timing_paths -path_delay max -through $pin]
+      if {[llength $setup] && [get_property [lindex $setup 0] slack] > 100} {
+        insert_buffer -buffer_cell $delay_cell -load_pins $pin \
+          -buffer_name eco_hold_$mended -net_name eco_hold_net_$mended
+        incr mended
+        incr inserted
+      }
+    }
+    if {!$inserted} {
+      break
+    }
+  }
+  puts "ECO: $mended delay cells in front of endpoints that hold repair left"
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
