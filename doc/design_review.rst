@@ -707,7 +707,8 @@ and its limits and plan carry every fix.
        that the late input selects last.
      - sign-off's sdc and slack checks on the grade: sdc passes and setup
        is +2.7 ps at SS in run P17, but hold at FF fails on the shortened
-       inputs (-16.4 ps). Stage-margin table: the input class, +58.6 ps placed
+       inputs (-16.4 ps, and -15.0 ps on 4 endpoints after the ECO round's
+       delay cells in P17e). Stage-margin table: the input class, +58.6 ps placed
        before the patch (P16) and +120.4 ps with it (P17)
      - open
    * - G4

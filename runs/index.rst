@@ -35,6 +35,7 @@ P14     1.1, PASS        +27.7      0          +6.5      0           0      5,63
 P15     1.0, 1.1, PASS   +53.1      0          +7.1      0           0      5,629        p15_lock_rebuild.rst
 P16     grade, tree      +21.3      0          n/a       n/a         n/a    see record   p16_grade_trial.rst
 P17     grade, sign-off  +2.7       0          -16.4     0           0      6,517        p17_grade_routed.rst
+P17e    grade, OPEN      +2.7       0          -15.0     n/a         0      see record   p17_grade_routed.rst
 ======  ===============  =========  =========  ========  ==========  =====  ===========  ============================
 
 P6s, P7, P7v and P8 are whole ``signoff run`` results: setup at SS and hold at FF on extracted
@@ -76,4 +77,6 @@ of each class before any fix. Its WNS is that of the tree stage without gate clo
 
 P17 is the grade's first routed run, with its RTL patch and gate clones on release 1.0's
 power grid. Every stage margin was met, and sign-off failed on hold at FF, one clock slew
-and IR (2.69% against the grade's 2.3%), with 25 checks passed.
+and IR (2.69% against the grade's 2.3%), with 25 checks passed. P17e is P17's ECO round run
+again with its new hold step, which left 4 hold misses of 12, and sign-off gave
+``SIGNOFF OPEN`` with every miss on the pending list.

@@ -31,11 +31,15 @@ cloned next to their registers, a 25 ps hold repair margin and a stronger power 
 the same M9 pins (specification, The 950 MHz grade).
 
 Its first routed run, P17 (release 1.0's power grid), met every stage margin but failed
-sign-off on four items, which stand in `signoff/pending`:
+sign-off on four items, which stand in `signoff/pending`. With the ECO round's new hold step
+on the same database (P17e) sign-off gives `SIGNOFF OPEN l1d_950` (26 passed; open: ir,
+slack, clocks, record):
 
 - Hold at FF: -16.4 ps on 12 LSU input paths into the data macros' row address, which the
-  patch made short. Hold repair stopped short of them at global route and in the ECO round,
-  and why has not been traced yet.
+  patch made short, while the taller tree of the gate clones widened the clock difference
+  that those paths must cover. Hold repair inserts nothing on them (RSZ-0066). The ECO round
+  now puts a delay cell in front of each such pin, and run again on P17 (P17e) it left 4
+  endpoints at -15.0 ps.
 - Clock slew: 71 ps at TT on 8 flip-flops behind one gate clone (limit 60 ps).
 - IR: 2.69% on VDD on release 1.0's grid against the grade's 2.3%. The grade's own grid
   (M8 fingers and stronger macro stacks, same M9 pins) gave 1.37% with sign-off's method on
@@ -52,7 +56,7 @@ No release build of the three releases has run yet. The grade's figures from P17
 | Setup WNS after placement | at least +105.0 ps | +120.4 ps (P16 trial before the patch: +58.6 ps) | `scripts/stage_margins.py` |
 | Setup WNS after clock tree | at least +52.5 ps | +53.5 ps | `scripts/stage_margins.py` |
 | Setup WNS routed, extracted | 0 or better | +2.7 ps at SS | `signoff` slack |
-| Hold | 0 or better, FF and SS | **-16.4 ps at FF**, +15.1 ps at SS | `signoff` slack |
+| Hold | 0 or better, FF and SS | **-16.4 ps at FF** (P17e: -15.0 ps on 4 endpoints), +15.1 ps at SS | `signoff` slack |
 | Clock slew | 60 ps at TT | **71.0 ps** on 8 pins | `signoff` clocks |
 | Skew | 80 ps | 46.5 ps at SS, 41.0 ps at FF | `scripts/clock_skew.py` |
 | Vt mix | SLVT at most 35% | 1.8% (771 cells) | `scripts/vt_mix.py` |
