@@ -36,6 +36,7 @@ P15     1.0, 1.1, PASS   +53.1      0          +7.1      0           0      5,62
 P16     grade, tree      +21.3      0          n/a       n/a         n/a    see record   p16_grade_trial.rst
 P17     grade, sign-off  +2.7       0          -16.4     0           0      6,517        p17_grade_routed.rst
 P17e    grade, OPEN      +2.7       0          -15.0     n/a         0      see record   p17_grade_routed.rst
+P18     grade, stopped   +47.2      0          n/a       0           n/a    see record   p18_grade_grid.rst
 ======  ===============  =========  =========  ========  ==========  =====  ===========  ============================
 
 P6s, P7, P7v and P8 are whole ``signoff run`` results: setup at SS and hold at FF on extracted
@@ -80,3 +81,5 @@ power grid. Every stage margin was met, and sign-off failed on hold at FF, one c
 and IR (2.69% against the grade's 2.3%), with 25 checks passed. P17e is P17's ECO round run
 again with its new hold step, which left 4 hold misses of 12, and sign-off gave
 ``SIGNOFF OPEN`` with every miss on the pending list.
+P18 is the grade with its own power grid. It was stopped in detailed routing when the
+session ended, and its WNS is that of the tree stage, 5.3 ps under the bar.
