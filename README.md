@@ -43,8 +43,8 @@ slack, clocks, record):
 - Clock slew: 71 ps at TT on 8 flip-flops behind one gate clone (limit 60 ps).
 - IR: 2.69% on VDD on release 1.0's grid against the grade's 2.3%. The grade's own grid
   (M8 fingers and stronger macro stacks, same M9 pins) gave 1.37% with sign-off's method on
-  release 1.0's routed netlist at the grade's power, and its first routed run, P18, had not
-  finished when this was written.
+  release 1.0's routed netlist at the grade's power, and its first run, P18, was stopped in
+  detailed routing (record of run P18).
 - record: no `runs/signoff.csv` row until it signs off.
 
 No release build of the three releases has run yet. The grade's figures from P17:
