@@ -4,19 +4,17 @@ export TMPDIR ?= /tmp
 
 SIGNOFF_CONFIG := signoff/l1d.toml
 
-.PHONY: all ci ci-function ci-flow ci-model signoff signoff-850 signoff-run model proofs deps clean
+.PHONY: all ci ci-function ci-flow ci-model signoff signoff-run model proofs deps clean
 
 all: signoff
 
 include flow/flow.mk
 include flow/views.mk
 include scripts/checks.mk
-include eco/tlb_flush.mk
-include grade/grade.mk
 
-# continuous integration: function checks of the three releases beside the flows through global placement
+# continuous integration: function checks beside the flow through global placement
 ci:
-	$(MAKE) -j4 ci-function ci-flow ci-tlb-flush ci-grade
+	$(MAKE) -j2 ci-function ci-flow
 	$(MAKE) ci-model proofs
 
 ci-function:
@@ -33,26 +31,17 @@ ci-model:
 	/usr/bin/python3 -m pytest -q -p no:cacheprovider model tests/test_supply_pins.py
 
 # Whole build from a clean checkout to GDS and through the ECO round, then sign-off,
-# the block's own checks and the views, all on the ECO round's database (release 1.0).
-# The TLB_FLUSH change is then made on that database and signed off (release 1.1).
-# The 950 MHz grade is built from synthesis beside them, on threads of its own, and
-# signed off once release 1.1's database, the start of its frozen table, is at hand
-# (release 1.2). A failed sign-off run still gives the own checks and the views before
-# make fails.
-signoff:
-	status=0; \
-	$(MAKE) -k -j2 signoff-850 grade || status=1; \
-	$(MAKE) signoff-grade || status=1; \
-	exit $$status
-
-signoff-850: gds
+# the block's own checks, the views with their read-back and the supply pins against
+# the earlier releases', all on the ECO round's database. A failed sign-off run still
+# gives the own checks and the views before make fails.
+signoff: gds
 	$(MAKE) eco
 	status=0; \
 	$(MAKE) signoff-run || status=1; \
 	$(MAKE) checks CHECK_ROUTED=$(ECO_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) views VIEWS_ODB=$(ECO_RESULTS)/6_final.odb VIEWS_GDS=$(ECO_RESULTS)/6_final.gds && \
 	$(MAKE) views-check VIEWS_ODB=$(ECO_RESULTS)/6_final.odb || status=1; \
-	$(MAKE) signoff-tlb-flush || status=1; \
+	$(MAKE) check-supply-pins || status=1; \
 	exit $$status
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv

@@ -17,6 +17,7 @@ STATUS_ILLEGAL = 3
 CFG_TABLE_BASE = 0x00
 CFG_HASH_MASK = 0x08
 CFG_ENABLE = 0x10
+CFG_TLB_FLUSH = 0x18
 EN_TRANSLATE = 1
 EN_WALK = 2
 EN_GATHER = 4
@@ -35,7 +36,8 @@ class OutsideModel(Exception):
 
     We translate from the page tables in memory on every request, which is only
     exact while nothing a buffered translation or a held fault rests on changes
-    between flushes.
+    between flushes, and while no page moves to another real page, or loses its
+    mapping, between two full flushes (TLB_FLUSH leaves cached lines in place).
     """
 
 
@@ -106,8 +108,17 @@ class L1dModel:
         self.flush()
 
     def flush(self):
-        self.walked = set()
+        """A remapping write: translations, the held fault and every cached line go."""
+        self.tlb_flush()
         self.page_owner = {}
+        self.page_of = {}
+
+    def tlb_flush(self):
+        """TLB_FLUSH: translations and the held fault go, cached lines stay."""
+        # table quadword -> pages whose walks read it since the last flush
+        self.walked = {}
+        # pages whose buffered translation or held fault may be out of date
+        self.stale = set()
 
     def read(self, raddr):
         return self.memory.get(raddr & RADDR_MASK & ~15, (0, 0))
@@ -136,20 +147,31 @@ class L1dModel:
             page = (entry >> 64) & RPN_MASK
         return result
 
-    def translate(self, vaddr):
+    def translate(self, vaddr, load=False):
         """Return (status, real address, writable) for a load or store."""
         vpn = (vaddr >> PAGE_BITS) & VPN_MASK
         if not self.enable & EN_TRANSLATE:
             raddr = vaddr & RADDR_MASK
             writable = True
         elif not self.enable & EN_WALK:
+            # the buffer is empty here, but a load may still hit a line of the page
+            if load and vpn in self.page_of:
+                raise OutsideModel(f"load of page {vpn:#x} with walking off may hit a cached line")
             return STATUS_XLATE, 0, False
         else:
+            if vpn in self.stale:
+                raise OutsideModel(f"page {vpn:#x} used after a table quadword its walk read was rewritten")
+
             # the block keeps a fault as well as a success until the next flush
             walk = self.walk(vpn)
-            self.walked.update(walk.reads)
+            for address in walk.reads:
+                self.walked.setdefault(address, set()).add(vpn)
             if not walk.ok:
+                if load and vpn in self.page_of:
+                    raise OutsideModel(f"page {vpn:#x} lost its mapping, but its lines may still be cached")
                 return STATUS_XLATE, 0, False
+            if self.page_of.setdefault(vpn, walk.rpn) != walk.rpn:
+                raise OutsideModel(f"page {vpn:#x} moved to real page {walk.rpn:#x} without a full flush")
             raddr = (walk.rpn << PAGE_BITS) | (vaddr & 0xFFF)
             writable = walk.writable
 
@@ -170,7 +192,7 @@ class L1dModel:
         return Response(id, STATUS_ILLEGAL)
 
     def load(self, addr, ptr, id):
-        status, raddr, _ = self.translate(addr)
+        status, raddr, _ = self.translate(addr, load=True)
         if status != STATUS_OK:
             return Response(id, status)
         data, tag = self.read(raddr)
@@ -183,9 +205,9 @@ class L1dModel:
         if not writable:
             return Response(id, STATUS_PROTECT)
 
+        # the pages whose walks read this quadword are unknown until the next flush
         quadword = raddr & ~15
-        if quadword in self.walked:
-            raise OutsideModel(f"store to page-table quadword {quadword:#x} in use by a translation")
+        self.stale.update(self.walked.get(quadword, ()))
         mask = byte_mask(be)
         old = self.read(quadword)[0]
         self.memory[quadword] = ((old & ~mask) | (wdata & mask), ptr & 1)
@@ -209,6 +231,8 @@ class L1dModel:
             self.enable = enable
             if changed:
                 self.flush()
+        elif select == CFG_TLB_FLUSH:
+            self.tlb_flush()
         else:
             return Response(id, STATUS_ILLEGAL)
         return Response(id, STATUS_OK)

@@ -3,7 +3,7 @@
 import pytest
 
 from l1d_ref import (
-    CFG_ENABLE, CFG_HASH_MASK, CFG_TABLE_BASE, EN_TRANSLATE, EN_WALK, MAX_CHAIN,
+    CFG_ENABLE, CFG_HASH_MASK, CFG_TABLE_BASE, CFG_TLB_FLUSH, EN_TRANSLATE, EN_WALK, MAX_CHAIN,
     OP_CONFIG, OP_LOAD, OP_STORE, RADDR_MASK, STATUS_ILLEGAL, STATUS_OK,
     STATUS_PROTECT, STATUS_XLATE, L1dModel, L2Write, OutsideModel, anchor_word,
     entry_word, rotate, walker_hash,
@@ -215,7 +215,8 @@ def test_configuration_registers_keep_their_defined_bits():
 
 def test_illegal_requests_have_no_effect():
     model = L1dModel()
-    assert model.request(OP_CONFIG, 0x18, 7).status == STATUS_ILLEGAL
+    for select in (0x04, 0x19, 0x20, 0xFF):
+        assert model.request(OP_CONFIG, select, 7).status == STATUS_ILLEGAL
     assert model.request(3, 0x10, 7, be=0xFFFF).status == STATUS_ILLEGAL
     assert model.enable == 0
     assert model.l2_writes == []
@@ -230,8 +231,9 @@ def test_table_change_ends_the_old_translations():
     assert model.request(OP_LOAD, vpn << 12).status == STATUS_OK
 
     anchor = anchor_address(vpn)
+    assert model.request(OP_STORE, (window << 12) | (anchor & 0xFFF), 0, be=0xFFFF).status == STATUS_OK
     with pytest.raises(OutsideModel):
-        model.request(OP_STORE, (window << 12) | (anchor & 0xFFF), 0, be=0xFFFF)
+        model.request(OP_LOAD, vpn << 12)
     with pytest.raises(OutsideModel):
         model.request(OP_CONFIG, CFG_ENABLE, EN_TRANSLATE)
 
@@ -249,8 +251,9 @@ def test_fault_is_held_until_a_flush():
     assert model.request(OP_LOAD, vpn << 12).status == STATUS_XLATE
 
     anchor = anchor_address(vpn)
+    model.request(OP_STORE, (window << 12) | (anchor & 0xFFF), anchor_word(5), be=0xFFFF)
     with pytest.raises(OutsideModel):
-        model.request(OP_STORE, (window << 12) | (anchor & 0xFFF), anchor_word(5), be=0xFFFF)
+        model.request(OP_LOAD, vpn << 12)
 
     model.request(OP_CONFIG, CFG_ENABLE, 0)
     model.request(OP_STORE, anchor, anchor_word(5), be=0xFFFF)
@@ -258,3 +261,103 @@ def test_fault_is_held_until_a_flush():
     model.request(OP_CONFIG, CFG_TABLE_BASE, TABLE_BASE)
     model.request(OP_CONFIG, CFG_ENABLE, EN_TRANSLATE | EN_WALK)
     assert model.request(OP_LOAD, vpn << 12).status == STATUS_OK
+
+
+# TLB_FLUSH
+def window_store(model, window, address, word, be=0xFFFF):
+    return model.request(OP_STORE, (window << 12) | (address & 0xFFF), word, be=be)
+
+
+def test_tlb_flush_answers_and_keeps_the_registers():
+    model = translated_model({})
+    response = model.request(OP_CONFIG, CFG_TLB_FLUSH, (1 << 64) - 1, id=9)
+    assert (response.id, response.status, response.data, response.tag) == (9, STATUS_OK, 0, 0)
+    assert model.request(OP_CONFIG, 0x100 | CFG_TLB_FLUSH, 0).status == STATUS_OK
+    assert (model.table_base, model.hash_mask, model.enable) == (TABLE_BASE, HASH_MASK, EN_TRANSLATE | EN_WALK)
+    assert model.l2_writes == []
+
+
+def test_tlb_flush_lets_a_faulted_page_be_mapped():
+    vpn = 0x66
+    window = TABLE_BASE >> 12
+    model = translated_model(chain_memory(window, [window], match_at=0))
+    assert model.request(OP_LOAD, vpn << 12).status == STATUS_XLATE
+
+    window_store(model, window, entry_address(5), entry_word(vpn))
+    window_store(model, window, anchor_address(vpn), anchor_word(5), be=0x00FF)
+    with pytest.raises(OutsideModel):
+        model.request(OP_LOAD, vpn << 12)
+
+    model.request(OP_CONFIG, CFG_TLB_FLUSH, 0)
+    assert model.request(OP_LOAD, vpn << 12).status == STATUS_OK
+    assert model.request(OP_STORE, (vpn << 12) | 0x10, 1, be=1).status == STATUS_OK
+
+
+def test_tlb_flush_after_the_write_bit_is_cleared():
+    vpn = 0x55
+    window = TABLE_BASE >> 12
+    memory = chain_memory(vpn, [4], match_at=0)
+    memory.update(chain_memory(window, [window], match_at=0))
+    model = translated_model(memory)
+    assert model.request(OP_STORE, vpn << 12, 1, be=1).status == STATUS_OK
+
+    window_store(model, window, entry_address(4), entry_word(vpn, writable=False))
+    with pytest.raises(OutsideModel):
+        model.request(OP_STORE, vpn << 12, 2, be=1)
+
+    model.request(OP_CONFIG, CFG_TLB_FLUSH, 0)
+    assert model.request(OP_STORE, vpn << 12, 2, be=1).status == STATUS_PROTECT
+    load = model.request(OP_LOAD, vpn << 12)
+    assert (load.status, lane(load.data, 0)) == (STATUS_OK, 1)
+    assert len(model.l2_writes) == 2
+
+
+def test_a_page_moved_to_another_real_page_needs_a_full_flush():
+    vpn = 0x55
+    window = TABLE_BASE >> 12
+    memory = chain_memory(vpn, [4], match_at=0)
+    memory.update(chain_memory(window, [window], match_at=0))
+    memory[(4 << 12) | 0x100] = (0x44, 0)
+    memory[(6 << 12) | 0x100] = (0x66, 0)
+    model = translated_model(memory)
+    assert model.request(OP_LOAD, (vpn << 12) | 0x100).data == 0x44
+
+    window_store(model, window, entry_address(4), entry_word(vpn, valid=False))
+    window_store(model, window, entry_address(6), entry_word(vpn))
+    window_store(model, window, anchor_address(vpn), anchor_word(6), be=0x00FF)
+    model.request(OP_CONFIG, CFG_TLB_FLUSH, 0)
+    with pytest.raises(OutsideModel):
+        model.request(OP_LOAD, (vpn << 12) | 0x100)
+
+    model.request(OP_CONFIG, CFG_TABLE_BASE, TABLE_BASE)
+    assert model.request(OP_LOAD, (vpn << 12) | 0x100).data == 0x66
+
+
+def test_a_page_that_lost_its_mapping_needs_a_full_flush_for_loads():
+    vpn = 0x55
+    window = TABLE_BASE >> 12
+    memory = chain_memory(vpn, [4], match_at=0)
+    memory.update(chain_memory(window, [window], match_at=0))
+    model = translated_model(memory)
+    assert model.request(OP_LOAD, vpn << 12).status == STATUS_OK
+
+    window_store(model, window, entry_address(4), entry_word(vpn, valid=False))
+    model.request(OP_CONFIG, CFG_TLB_FLUSH, 0)
+    assert model.request(OP_STORE, vpn << 12, 1, be=1).status == STATUS_XLATE
+    with pytest.raises(OutsideModel):
+        model.request(OP_LOAD, vpn << 12)
+
+
+def test_tlb_flush_empties_the_buffer_for_walking_off():
+    vpn = 0x42
+    model = translated_model(chain_memory(vpn, [1], match_at=0))
+    assert model.request(OP_STORE, vpn << 12, 1, be=1).status == STATUS_OK
+    with pytest.raises(OutsideModel):
+        model.request(OP_CONFIG, CFG_ENABLE, EN_TRANSLATE)
+
+    model.request(OP_CONFIG, CFG_TLB_FLUSH, 0)
+    model.request(OP_CONFIG, CFG_ENABLE, EN_TRANSLATE)
+    assert model.request(OP_STORE, vpn << 12, 2, be=1).status == STATUS_XLATE
+    assert model.request(OP_LOAD, 0x43 << 12).status == STATUS_XLATE
+    with pytest.raises(OutsideModel):
+        model.request(OP_LOAD, vpn << 12)

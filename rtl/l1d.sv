@@ -162,12 +162,17 @@ module l1d
   // configuration
   logic                       config_write;
   logic                       config_remap;
+  logic                       config_flush;
   logic [QW_ADDR_BITS-1:0]    table_base;
   logic [HASH_BITS-1:0]       hash_mask;
   logic                       translate;
   logic                       walk_enable;
   logic                       gather;
   logic                       flush;
+  logic                       drop_translations;
+  logic                       flush_wait;
+  logic                       flush_hold;
+  logic                       flush_done;
   logic                       walking;
   logic [5:0]                 walk_set;
   logic                       config_busy_next;
@@ -329,6 +334,7 @@ module l1d
     .plru_update        (plru_update),
     .plru_way           (plru_way),
     .config_write       (config_write),
+    .config_flush       (config_flush),
     .config_remap       (config_remap),
     .critical           (critical),
     .critical_id        (critical_id),
@@ -337,6 +343,9 @@ module l1d
     .config_done        (config_done),
     .config_done_id     (config_done_id),
     .config_busy_next   (config_busy_next),
+    .flush_wait         (flush_wait),
+    .flush_hold         (flush_hold),
+    .flush_done         (flush_done),
     .response_gate      (response_gate),
     .response_data      (response_data),
     .response_offset    (response_offset),
@@ -417,7 +426,8 @@ module l1d
     .walk_fault    (walk_fault),
     .walk_rpn      (walk_rpn),
     .walk_writable (walk_writable),
-    .flush         (flush)
+    .flush         (flush),
+    .drop          (drop_translations)
   );
 
   l1d_walker u_walker (
@@ -538,25 +548,32 @@ module l1d
   );
 
   l1d_config u_config (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .write       (config_write),
-    .select      (fm_addr[7:0]),
-    .value       (fm_wdata[63:0]),
-    .write_id    (fm_id),
-    .remap       (config_remap),
-    .table_base  (table_base),
-    .hash_mask   (hash_mask),
-    .translate   (translate),
-    .walk_enable (walk_enable),
-    .gather      (gather),
-    .drained     (gather_count == '0 && reload_active == '0),
-    .flush       (flush),
-    .walking     (walking),
-    .walk_set    (walk_set),
-    .busy_next   (config_busy_next),
-    .done        (config_done),
-    .done_id     (config_done_id)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .write             (config_write),
+    .select            (fm_addr[7:0]),
+    .flush_write       (config_flush),
+    .value             (fm_wdata[63:0]),
+    .write_id          (fm_id),
+    .remap             (config_remap),
+    .table_base        (table_base),
+    .hash_mask         (hash_mask),
+    .translate         (translate),
+    .walk_enable       (walk_enable),
+    .gather            (gather),
+    .drained           (gather_count == '0 && reload_active == '0),
+    .gather_empty      (gather_count == '0),
+    .critical          (critical),
+    .flush             (flush),
+    .drop_translations (drop_translations),
+    .flush_wait        (flush_wait),
+    .flush_hold        (flush_hold),
+    .flush_done        (flush_done),
+    .walking           (walking),
+    .walk_set          (walk_set),
+    .busy_next         (config_busy_next),
+    .done              (config_done),
+    .done_id           (config_done_id)
   );
 
   l1d_plru u_plru (

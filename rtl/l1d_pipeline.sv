@@ -88,6 +88,7 @@ module l1d_pipeline
   output logic         plru_update,
   output logic [1:0]   plru_way,
   output logic         config_write,
+  output logic         config_flush,
   input  logic         config_remap,
 
   // critical beat and configuration responses
@@ -98,6 +99,9 @@ module l1d_pipeline
   input  logic         config_done,
   input  logic [3:0]   config_done_id,
   input  logic         config_busy_next,
+  input  logic         flush_wait,
+  input  logic         flush_hold,
+  input  logic         flush_done,
 
   // response data path
   output logic         response_gate,
@@ -138,7 +142,7 @@ module l1d_pipeline
 
   assign is_load   = tc_op == OP_LOAD;
   assign config_known = tc_addr[7:0] == CFG_TABLE_BASE || tc_addr[7:0] == CFG_HASH_MASK
-                        || tc_addr[7:0] == CFG_ENABLE;
+                        || tc_addr[7:0] == CFG_ENABLE || tc_addr[7:0] == CFG_TLB_FLUSH;
 
   assign tc_hit         = tag_hit | reload_hit_way;
   assign any_hit        = |tc_hit;
@@ -296,7 +300,7 @@ module l1d_pipeline
       fm_use_beat         <= |reload_hit_way && reload_beat_now;
       fm_reload_ptr_valid <= |reload_hit_way;
       fm_reload_ptr       <= reload_hit_ptr;
-      fm_ptr_load         <= is_load && tc_ptr;
+      fm_ptr_load         <= (is_load && tc_ptr) || (tc_op == OP_CONFIG && tc_addr[7:0] == CFG_TLB_FLUSH);
       gather_addr         <= real_qw;
     end
   end
@@ -327,6 +331,10 @@ module l1d_pipeline
   assign plru_way         = fm_alloc ? fm_victim : hit_way;
   assign config_write     = fm_go && fm_op == OP_CONFIG && fm_status == STATUS_OK;
 
+  // A configuration write loads no pointer, so fm_ptr_load marks a TLB_FLUSH in FM. The select is decoded in TC,
+  // where the address is a register of its own, since FM reads it through the request queue.
+  assign config_flush     = config_write && fm_ptr_load;
+
   // responses
   logic fm_answer;
   logic fm_data;
@@ -347,8 +355,9 @@ module l1d_pipeline
       lsu_rsp_id     <= '0;
       lsu_rsp_status <= STATUS_OK;
     end else begin
-      lsu_rsp_valid  <= rsp_valid_next;
-      lsu_rsp_id     <= critical ? critical_id : fm_answer ? fm_id : config_done ? config_done_id : '0;
+      lsu_rsp_valid  <= (rsp_valid_next && !flush_hold) || flush_done;
+      lsu_rsp_id     <= flush_done ? config_done_id : flush_hold ? '0
+                        : critical ? critical_id : fm_answer ? fm_id : config_done ? config_done_id : '0;
       lsu_rsp_status <= fm_answer ? fm_status : STATUS_OK;
     end
   end
@@ -366,7 +375,8 @@ module l1d_pipeline
                               + {2'b0, accept && lsu_req_op == OP_STORE
                                        && !(tc_store && lsu_req_row == tc_addr[12:4])}) >= 3'(BUFFER_ENTRIES);
 
-  // ready, low behind a configuration write, while a request waits, in a beat's write cycle and in the tag walk
+  // ready, low behind a configuration write, while a request waits, in a beat's write cycle, in the tag walk and
+  // while a TLB_FLUSH waits for the gathering queue
   logic config_pending;
   logic config_pending_next;
 
@@ -384,7 +394,7 @@ module l1d_pipeline
       lsu_req_ready  <= 1'b0;
     end else begin
       config_pending <= config_pending_next;
-      lsu_req_ready  <= ready_base && !(l2_ret_valid && !l2_ret_walker);
+      lsu_req_ready  <= ready_base && !(l2_ret_valid && !l2_ret_walker) && !flush_wait;
     end
   end
 

@@ -27,6 +27,7 @@ package l1d_pkg;
   localparam logic [7:0] CFG_TABLE_BASE = 8'h00;
   localparam logic [7:0] CFG_HASH_MASK  = 8'h08;
   localparam logic [7:0] CFG_ENABLE     = 8'h10;
+  localparam logic [7:0] CFG_TLB_FLUSH  = 8'h18;
 
   // ENABLE bits
   localparam int EN_TRANSLATE = 0;

@@ -27,7 +27,8 @@ module l1d_translation
   input  logic [RPN_BITS-1:0] walk_rpn,
   input  logic                walk_writable,
 
-  input  logic                flush
+  input  logic                flush,
+  input  logic                drop
 );
 
   localparam int INDEX_BITS = $clog2(TLB_ENTRIES);
@@ -95,6 +96,9 @@ module l1d_translation
       valid[victim] <= 1'b1;
       victim        <= victim == INDEX_BITS'(TLB_ENTRIES - 1) ? '0 : victim + 1'b1;
     end
+    if (drop) begin
+      valid <= '0;
+    end
   end
 
   // outcome of the last walk, a fault only
@@ -112,7 +116,7 @@ module l1d_translation
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fault_valid <= 1'b0;
-    end else if (flush || walk_start) begin
+    end else if (flush || walk_start || drop) begin
       fault_valid <= 1'b0;
     end else if (walk_fault) begin
       fault_valid <= 1'b1;

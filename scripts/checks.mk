@@ -45,9 +45,9 @@ check-reset-netlist:
 check-outline:
 	python3 scripts/outline.py $(CHECK_PLACED) --netlist $(CHECK_RESULTS)/1_2_yosys.v
 
-# Supply pins of a block's LEF against the release whose chip grid lands on them
-SUPPLY_LEF ?= build/views_950/l1d.lef
-SUPPLY_REFERENCE_LEF ?= build/views_tlb_flush/l1d.lef
+# Supply pins of the block's LEF against those of release 1.0, on which the chip grid lands
+SUPPLY_LEF ?= build/views/l1d.lef
+SUPPLY_REFERENCE_LEF ?= tests/cases/supply_pins/l1d_release.lef
 
 .PHONY: check-supply-pins
 check-supply-pins:

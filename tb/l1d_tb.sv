@@ -14,6 +14,9 @@ module l1d_tb;
   localparam longint REQUEST_AGE_LIMIT = 6000;
   localparam int     ERROR_LIMIT       = 20;
 
+  // configuration select of TLB_FLUSH, new in release 1.1
+  localparam logic [7:0] SELECT_TLB_FLUSH = 8'h18;
+
   // real address of the page tables, far above every data page
   localparam logic [49:0] TABLE_A = 50'h2_0000_0000_0000;
   localparam logic [49:0] TABLE_B = 50'h2_4000_0000_0000;
@@ -55,6 +58,12 @@ module l1d_tb;
     bit           remap;
     bit           marked;
     longint       deadline;
+    bit           tlb_flush;
+    bit           clean;
+    bit           translate_on;
+    bit           walk_on;
+    bit           walk_seen;
+    qaddr_t       anchor;
   } flight_t;
 
   typedef struct {
@@ -101,6 +110,34 @@ module l1d_tb;
   longint  marked_cycle_of [logic [63:0]];
   bit      marked_displaced;
   longint  critical_beat_cycle;
+  longint  marked_latency_of [logic [63:0]];
+  bit      marked_displaced_of [logic [63:0]];
+
+  // stores not yet carried to L2, and the last write that L2 took
+  longint  stores_unwritten;
+  longint  last_write_cycle;
+
+  // the previous cycle at the request port, for a configuration write's start
+  bit      last_ready;
+  longint  last_accept_cycle;
+  longint  config_accept_cycle;
+
+  // anchors read by the walker since the last flush took effect
+  bit      walked_anchor [qaddr_t];
+
+  // Virtual lines known to be cached, with the real line they were filled from. A directed
+  // case fills it where a load must hit without translation; every full flush empties it.
+  logic [42:0] cached_real [logic [56:0]];
+
+  // the latest TLB_FLUSH answered
+  longint  flush_count;
+  longint  flush_exact_count;
+  longint  flush_drain_count;
+  longint  flush_response_cycle;
+  longint  flush_latency;
+  longint  flush_drain_cycle;
+  bit      flush_drained;
+  int      flush_reloads_active;
 
   // ports
   logic         clk;
@@ -250,6 +287,17 @@ module l1d_tb;
   logic [19:0] build_mask;
   bit          rpn_high;
   bit          rpn_used [logic [37:0]];
+
+  // TLB_FLUSH cases: virtual pages onto the anchor table and onto entries 0 to 255 of the
+  // entry table, through which the bench changes the tables by stores
+  logic [51:0] anchors_window;
+  logic [51:0] entries_window;
+  bit          anchor_taken [int];
+  logic [37:0] small_rpn_next;
+  logic [63:0] warm_lines [4];
+  longint      last_line_read_cycle;
+  qaddr_t      write_log [$];
+  bit          write_logging;
 
   // the bench's pseudo-LRU tree of one set
   bit tree_root;
@@ -494,12 +542,16 @@ module l1d_tb;
         history_restart(q, old_value);
       end
       store_sequence++;
+      stores_unwritten++;
       history[q].push_back(new_value);
       history_store[q].push_back(store_sequence);
       history_gather[q].push_back(enable[EN_GATHER]);
     endfunction
 
     static function void history_restart(qaddr_t q, qword_t value);
+      if (history.exists(q)) begin
+        stores_unwritten -= longint'(history[q].size() - 1 - history_position[q]);
+      end
       history[q] = {};
       history_store[q] = {};
       history_gather[q] = {};
@@ -511,6 +563,18 @@ module l1d_tb;
 
     static function void flush_translation();
       tlb_flush();
+      cached_real.delete();
+    endfunction
+
+    // Every walker read is noted, so that an older request walking under the previous table
+    // after a configuration write has been taken still counts.
+    static function void note_walk(qaddr_t q);
+      walked_anchor[q] = 1'b1;
+      for (int i = 0; i < 16; i++) begin
+        if (busy[i] && flight[i].translate_on && flight[i].anchor == q) begin
+          flight[i].walk_seen = 1'b1;
+        end
+      end
     endfunction
 
     static function void accept_request(request_t request, logic [3:0] id);
@@ -529,7 +593,8 @@ module l1d_tb;
       entry = '{serial: serial_count, accept_cycle: cycle, op: request.op, ptr: request.ptr,
                 addr: request.addr, status: STATUS_OK, data: '0, tag: 1'b0, either: 1'b0,
                 translated: 1'b0, real_addr: '0, exempt: 1'b0,
-                displaced: critical_beat_cycle == cycle, beat_present: 1'b0, remap: 1'b0, marked: request.marked, deadline: 0};
+                displaced: critical_beat_cycle == cycle, beat_present: 1'b0, remap: 1'b0, marked: request.marked, deadline: 0,
+                tlb_flush: 1'b0, clean: 1'b0, translate_on: 1'b0, walk_on: 1'b0, walk_seen: 1'b0, anchor: '0};
 
       if (request.marked) begin
         marked_displaced = entry.displaced;
@@ -547,10 +612,25 @@ module l1d_tb;
         report_error_now("request accepted behind a configuration write that has not completed");
       end
 
+      // what a walk for this request would read first
+      if (request.op == OP_LOAD || request.op == OP_STORE) begin
+        entry.translate_on = enable[EN_TRANSLATE];
+        entry.walk_on = enable[EN_WALK];
+        entry.anchor = anchor_qaddr(table_base, page_hash(request.addr[63:12]) & hash_mask);
+        entry.walk_seen = walked_anchor.exists(entry.anchor);
+      end
+
       case (request.op)
         OP_LOAD: begin
           load_count++;
-          translation = translate(request.addr, 1'b0);
+          if (cached_real.exists(request.addr[63:7])) begin
+            // a hit needs no translation, so the line's own real address gives the data
+            translation = '{status: STATUS_OK, either: 1'b0, translated: 1'b1,
+                            real_addr: {cached_real[request.addr[63:7]], request.addr[6:0]}};
+            entry.walk_seen = 1'b1;
+          end else begin
+            translation = translate(request.addr, 1'b0);
+          end
           entry.status = translation.status;
           entry.either = translation.either;
           entry.translated = translation.translated;
@@ -579,6 +659,11 @@ module l1d_tb;
         OP_CONFIG: begin
           other_count++;
           config_in_flight = 1'b1;
+          config_accept_cycle = cycle;
+
+          // Only the request directly ahead, in TC now, can still be cancelled and hold the
+          // write back; without it the write's cycles are known exactly.
+          entry.clean = last_ready && last_accept_cycle != cycle - 1;
           case (request.addr[7:0])
             CFG_TABLE_BASE: begin
               table_base = {request.wdata[49:4], 4'b0000};
@@ -597,6 +682,10 @@ module l1d_tb;
               end
               enable = request.wdata[2:0];
             end
+            SELECT_TLB_FLUSH: begin
+              entry.tlb_flush = 1'b1;
+              tlb_flush();
+            end
             default: begin
               entry.status = STATUS_ILLEGAL;
             end
@@ -613,6 +702,7 @@ module l1d_tb;
       end
       flight[id] = entry;
       busy[id] = 1'b1;
+      last_accept_cycle = cycle;
     endfunction
 
     // A load answered later than the hit time must have missed, found its line reloading
@@ -687,18 +777,80 @@ module l1d_tb;
       if (entry.marked) begin
         marked_response_cycle = cycle;
         marked_cycle_of[entry.addr] = cycle;
+        marked_latency_of[entry.addr] = latency;
+        marked_displaced_of[entry.addr] = entry.displaced;
       end
+
+      // A translation, a protection fault or a held fault rests on a walk since the last flush.
+      if (entry.translate_on && !entry.either && !entry.walk_seen
+          && ((entry.op == OP_STORE && (lsu_rsp_status == STATUS_OK || lsu_rsp_status == STATUS_PROTECT))
+              || (entry.walk_on && lsu_rsp_status == STATUS_XLATE))) begin
+        report_error($sformatf("id %0d op %0d addr %h answered with status %0d, but its page has not been walked since the last flush",
+                               id, entry.op, entry.addr, lsu_rsp_status));
+      end
+
       if (entry.op == OP_CONFIG) begin
         config_in_flight = 1'b0;
         if (entry.remap && latency < WALK_CYCLES + HIT_LATENCY) begin
           report_error($sformatf("remapping configuration write answered %0d cycles after it entered, before a %0d-cycle tag walk could end",
                                  latency, WALK_CYCLES));
         end
+        if (entry.tlb_flush) begin
+          check_tlb_flush(entry);
+        end else if (!entry.remap && entry.clean && latency != HIT_LATENCY + entry.displaced) begin
+          report_error($sformatf("configuration write to select %h answered %0d cycles after it entered, expected %0d",
+                                 entry.addr[7:0], latency, HIT_LATENCY + entry.displaced));
+        end
+        if (entry.remap || entry.tlb_flush) begin
+          walked_anchor.delete();
+        end
       end
       if (entry.deadline != 0) begin
         critical_count++;
       end
       busy[id] = 1'b0;
+    endtask
+
+    // TLB_FLUSH answers once L2 has taken every older store: in its hit time when the gathering
+    // queue is empty at its FM cycle, else two cycles after L2 takes the last entry, or three
+    // when a critical beat's response is due then.
+    static task check_tlb_flush(flight_t entry);
+      longint fm_cycle;
+      longint expected;
+      string  reason;
+
+      flush_count++;
+      fm_cycle = entry.accept_cycle + 2 + longint'(entry.displaced);
+      flush_drained = last_write_cycle + 1 > fm_cycle;
+      if (flush_drained) begin
+        expected = last_write_cycle + 2 + longint'(critical_beat_cycle == last_write_cycle - 1);
+      end else begin
+        expected = fm_cycle + 1;
+      end
+      flush_response_cycle = cycle;
+      flush_latency = cycle - entry.accept_cycle;
+      flush_drain_cycle = last_write_cycle;
+      flush_reloads_active = int'(reload_busy[0]) + int'(reload_busy[1]);
+
+      if (stores_unwritten != 0) begin
+        report_error($sformatf("TLB_FLUSH answered while %0d older stores have not reached L2", stores_unwritten));
+      end else if (cycle < last_write_cycle + 2) begin
+        report_error($sformatf("TLB_FLUSH answered %0d cycles after L2 took the last queued write, expected at least 2",
+                               cycle - last_write_cycle));
+      end
+      if (cycle < entry.accept_cycle + HIT_LATENCY) begin
+        report_error($sformatf("TLB_FLUSH answered %0d cycles after it entered", flush_latency));
+      end
+      if (entry.clean) begin
+        flush_exact_count++;
+        flush_drain_count += longint'(flush_drained);
+        if (cycle != expected) begin
+          reason = flush_drained ? "after the drain" : "gathering queue empty";
+          report_error($sformatf("TLB_FLUSH answered %0d cycles after it entered, expected %0d (%s, last write taken in cycle %0d of it)",
+                                 flush_latency, expected - entry.accept_cycle, reason,
+                                 last_write_cycle - entry.accept_cycle));
+        end
+      end
     endtask
 
     static task check_deadlines();
@@ -754,6 +906,8 @@ module l1d_tb;
       qword_t   old_value;
       qword_t   new_value;
       qaddr_t   q;
+      bit       translated_load;
+      bit       walked_load;
 
       if (l2_req_addr[3:0] != 4'b0000) begin
         report_error($sformatf("L2 request address %h is not quadword aligned", l2_req_addr));
@@ -770,6 +924,7 @@ module l1d_tb;
       case (l2_req_cmd)
         CMD_READ_LINE: begin
           l2_line_reads++;
+          last_line_read_cycle = cycle;
           if (l2_req_id > L2ID_RELOAD1) begin
             report_error($sformatf("line read with id %0d", l2_req_id));
           end else if (reload_busy[l2_req_id[0]]) begin
@@ -777,6 +932,21 @@ module l1d_tb;
           end
           if (reload_active_in_l2(l2_req_addr[49:7])) begin
             report_error($sformatf("second line read of real line %h while the first is outstanding", l2_req_addr[49:7]));
+          end
+
+          // a translated miss must have walked its page since the last flush
+          translated_load = 1'b0;
+          walked_load = 1'b0;
+          for (int i = 0; i < 16; i++) begin
+            if (busy[i] && flight[i].op == OP_LOAD && flight[i].translated
+                && flight[i].real_addr[49:7] == l2_req_addr[49:7]) begin
+              translated_load = translated_load || flight[i].translate_on;
+              walked_load = walked_load || flight[i].walk_seen || !flight[i].translate_on;
+            end
+          end
+          if (translated_load && !walked_load) begin
+            report_error($sformatf("line read of real line %h for a load whose page has not been walked since the last flush",
+                                   l2_req_addr[49:7]));
           end
           for (int i = 0; i < 8; i++) begin
             read.line[i] = l2_read({l2_req_addr[49:7], i[2:0]});
@@ -799,9 +969,14 @@ module l1d_tb;
           read.line[l2_req_addr[6:4]] = l2_read(l2_req_addr[49:4]);
           walker_busy = 1'b1;
           l2_reads.push_back(read);
+          note_walk(l2_req_addr[49:4]);
         end
         CMD_WRITE_QW: begin
           l2_writes++;
+          last_write_cycle = cycle;
+          if (write_logging) begin
+            write_log.push_back(l2_req_addr[49:4]);
+          end
           if (l2_req_id != L2ID_STORE) begin
             report_error($sformatf("quadword write with id %0d", l2_req_id));
           end
@@ -850,6 +1025,7 @@ module l1d_tb;
                                q, first_store, last_first_store));
       end
       last_first_store = first_store;
+      stores_unwritten -= longint'(found - history_position[q]);
       history_position[q] = found;
     endtask
 
@@ -1033,6 +1209,9 @@ module l1d_tb;
       hash_mask = '0;
       enable = '0;
       tlb_flush();
+      cached_real.delete();
+      walked_anchor.delete();
+      stores_unwritten = 0;
     endfunction
 
     static task check_port_rules();
@@ -1066,7 +1245,8 @@ module l1d_tb;
 
       // idle response port
       if (!lsu_rsp_valid && (lsu_rsp_id != '0 || lsu_rsp_status != '0 || lsu_rsp_data != '0 || lsu_rsp_tag != 1'b0)) begin
-        report_error("response outputs not zero in a cycle without a response");
+        report_error($sformatf("response outputs not zero in a cycle without a response: id %0d status %0d tag %0d data %h",
+                               lsu_rsp_id, lsu_rsp_status, lsu_rsp_tag, lsu_rsp_data));
       end
 
       // L2 request held until taken
@@ -1111,6 +1291,12 @@ module l1d_tb;
           check_response();
         end
         check_deadlines();
+
+        // ready may rise in a configuration write's response cycle, not before
+        if (config_in_flight && lsu_req_ready && cycle > config_accept_cycle && sampled_rst_n) begin
+          report_error($sformatf("request ready %0d cycles after a configuration write was accepted, before its response",
+                                 cycle - config_accept_cycle));
+        end
       end
 
       if (rst_n_drive) begin
@@ -1140,6 +1326,7 @@ module l1d_tb;
         report_error(pending_message.pop_front());
       end
 
+      last_ready = lsu_req_ready && rst_n_drive;
       last_l2_valid = l2_req_valid;
       last_l2_ready = l2_req_ready_drive;
       last_l2_cmd = l2_req_cmd;
@@ -1219,6 +1406,10 @@ module l1d_tb;
     static task configure(logic [7:0] select, logic [63:0] value, int gap = 0);
       push(OP_CONFIG, {56'(random64()) & 56'hff00_0000_0000_00, select}, {64'(random64()), value},
            16'(random64()), 1'(random64()), gap, 1'b0);
+    endtask
+
+    static task flush_tlb(int gap = 0, logic [63:0] value = random64());
+      configure(SELECT_TLB_FLUSH, value, gap);
     endtask
 
     static task set_enable(bit translate_on, bit walk_on, bit gather_on);
@@ -1345,6 +1536,59 @@ module l1d_tb;
       end
     endtask
 
+    static task load_marked(logic [63:0] addr, logic ptr = 1'b0, int gap = 0);
+      push(OP_LOAD, addr, random128(), 16'(random64()), ptr, gap, 1'b0);
+      pending[pending.size() - 1].marked = 1'b1;
+      if (marked_latency_of.exists(addr)) begin
+        marked_latency_of.delete(addr);
+      end
+    endtask
+
+    static task expect_hit(logic [63:0] addr, string what);
+      if (!marked_latency_of.exists(addr)) begin
+        report_error($sformatf("%s: load of %h not answered", what, addr));
+      end else if (marked_latency_of[addr] != HIT_LATENCY + longint'(marked_displaced_of[addr])) begin
+        report_error($sformatf("%s: load of %h answered in %0d cycles, expected a hit in %0d",
+                               what, addr, marked_latency_of[addr], HIT_LATENCY + int'(marked_displaced_of[addr])));
+      end
+    endtask
+
+    static task wait_drained();
+      while (stores_unwritten != 0) begin
+        @(posedge clk);
+      end
+    endtask
+
+    static task wait_accepted(longint count);
+      while (accepted_count < count) begin
+        @(posedge clk);
+      end
+    endtask
+
+    // A case that needs a miss waits for its line reads. A load that hits instead would
+    // leave it waiting to the watchdog, so give up after 200 cycles with an error.
+    static task wait_line_reads(longint count, string what);
+      longint start;
+      start = cycle;
+      while (l2_line_reads < count) begin
+        if (cycle - start >= 200) begin
+          report_error($sformatf("bench: %s: %0d line reads after 200 cycles, expected %0d", what, l2_line_reads, count));
+          return;
+        end
+        @(posedge clk);
+      end
+    endtask
+
+    // The latest TLB_FLUSH was timed exactly, after a drain or not, so the case did what it meant to.
+    static task expect_flush(longint exact_before, bit drained, string what);
+      if (flush_exact_count != exact_before + 1) begin
+        report_error($sformatf("%s: %0d TLB_FLUSH timed exactly, expected 1", what, flush_exact_count - exact_before));
+      end else if (flush_drained != drained) begin
+        report_error($sformatf("%s: TLB_FLUSH %s", what,
+                               flush_drained ? "waited for a drain, expected the queue empty" : "found the queue empty, expected a drain"));
+      end
+    endtask
+
     static task expect_reloads(longint reads_before, longint expected, string what);
       if (l2_line_reads - reads_before != expected) begin
         report_error($sformatf("%s: %0d line reads, expected %0d", what, l2_line_reads - reads_before, expected));
@@ -1419,6 +1663,8 @@ module l1d_tb;
                latency_histogram[0], latency_histogram[1], latency_histogram[2], latency_histogram[3],
                latency_histogram[4], latency_histogram[5], latency_histogram[6], latency_histogram[7],
                latency_histogram[8]);
+      $display("summary %s: %0d TLB_FLUSH answered, %0d of them timed exactly, %0d of those after a drain",
+               test_name, flush_count, flush_exact_count, flush_drain_count);
       $display("summary %s: %0d errors", test_name, errors);
       $display("FIGURE cycles %0d", cycle);
     endtask
@@ -3203,13 +3449,601 @@ module l1d_tb;
       build_mask = 20'h0f;
       set_table(TABLE_A, 20'h0f);
 
+      tlb_flush_cases();
+      build_base = TABLE_A;
+      build_mask = 20'h0f;
+      set_table(TABLE_A, 20'h0f);
+      set_enable(1'b1, 1'b1, 1'b1);
+
       // illegal requests
       push(2'd3, line_address(pool[0], 6, 0), random128(), 16'hffff, 1'b0, 0, 1'b0);
-      configure(8'h18, 64'h7);
+      configure(8'h20, 64'h7);
       configure(8'hff, 64'h0);
-      configure(8'h04, 64'h0);
+      configure(8'h04, 64'h0, 2);
+      configure(8'h19, 64'h7, 2);
+
+      // only addr[7:0] selects, so 0x118 is TLB_FLUSH
+      push(OP_CONFIG, 64'h118, {64'(random64()), 64'h7}, 16'hffff, 1'b0, 2, 1'b0);
       load(line_address(pool[0], 6, 0));
       wait_idle();
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // TLB_FLUSH: translations and the held fault go, cached lines and registers stay
+
+    // A page with an anchor of its own in TABLE_D, so that a case can change its mapping alone.
+    static function logic [51:0] own_page(logic [31:0] salt);
+      qword_t anchor;
+      for (int index = 16; index < 240; index++) begin
+        anchor = reference_read(anchor_qaddr(TABLE_D, 20'(index)));
+        if (!anchor_taken.exists(index) && !anchor[63]) begin
+          anchor_taken[index] = 1'b1;
+          return vpn_with_hash(20'(index), salt);
+        end
+      end
+      report_error_now("bench: no free anchor left in TABLE_D");
+      return '0;
+    endfunction
+
+    // a real page whose entry lies in the entries window
+    static function logic [37:0] small_rpn();
+      while (rpn_used.exists(small_rpn_next)) begin
+        small_rpn_next++;
+      end
+      rpn_used[small_rpn_next] = 1'b1;
+      return small_rpn_next;
+    endfunction
+
+    static function logic [11:0] entry_offset(logic [37:0] rpn);
+      logic [49:0] address;
+      address = {entry_qaddr(TABLE_D, 20'hff, rpn), 4'b0000};
+      return address[11:0];
+    endfunction
+
+    // table changes by stores, as software makes them
+    static task store_entry(logic [51:0] vpn, logic [37:0] rpn, bit writable, bit valid);
+      qword_t value;
+      value = table_entry(vpn, writable, valid, '0, 1'b0);
+      store({entries_window, entry_offset(rpn)}, value[127:0], 16'hffff);
+    endtask
+
+    static task store_anchor(logic [51:0] vpn, logic [37:0] first);
+      logic [49:0] address;
+      address = {anchor_qaddr(TABLE_D, page_hash(vpn) & 20'hff), 4'b0000};
+      store({anchors_window, address[11:0]}, {64'(random64()), 1'b1, 25'(random64()), first}, 16'h00ff);
+    endtask
+
+    static task map_by_store(logic [51:0] vpn, logic [37:0] rpn);
+      store_entry(vpn, rpn, 1'b1, 1'b1);
+      store_anchor(vpn, rpn);
+      wait_idle();
+    endtask
+
+    // A store with no byte enabled changes only a pointer-tag bit, which the tables ignore;
+    // it puts the page's translation in the buffer.
+    static task touch_page(logic [63:0] va);
+      store(va, random128(), 16'h0000);
+    endtask
+
+    // every quadword of the warm lines hits, with no line read
+    static task expect_warm(string what);
+      longint lines_before;
+      logic [63:0] va;
+      lines_before = l2_line_reads;
+      for (int i = 0; i < 4; i++) begin
+        for (int q = 0; q < 8; q++) begin
+          load_marked(warm_lines[i] + 64'(16 * q + q), 1'(q % 2));
+        end
+      end
+      wait_idle();
+      for (int i = 0; i < 4; i++) begin
+        for (int q = 0; q < 8; q++) begin
+          va = warm_lines[i] + 64'(16 * q + q);
+          expect_hit(va, what);
+        end
+      end
+      expect_reloads(lines_before, 0, what);
+    endtask
+
+    static task tlb_flush_cases();
+      logic [50:0] warm [4];
+      logic [50:0] tag;
+      logic [51:0] page;
+      logic [37:0] rpn;
+      logic [37:0] old_rpn;
+      logic [63:0] va;
+      logic [63:0] line_a;
+      logic [63:0] misses [2];
+      logic [49:0] real_addr;
+      qaddr_t      expected_writes [$];
+      longint      reads_before;
+      longint      lines_before;
+      longint      writes_before;
+      longint      exact_before;
+      longint      mark;
+      longint      beat;
+
+      // TABLE_D with 256 anchors, four warm lines, and windows onto the anchors and entries
+      table_create(TABLE_D, 20'hff);
+      small_rpn_next = 38'd16;
+      for (int i = 0; i < 4; i++) begin
+        fresh_tag(warm[i]);
+        warm_lines[i] = line_address(warm[i], 40 + i, 0);
+      end
+      anchors_window = own_page(32'hb000);
+      entries_window = own_page(32'hb001);
+      map_page(anchors_window, TABLE_D[49:12], 1'b1);
+      map_page(entries_window, TABLE_D[49:12] + 38'd1, 1'b1);
+      set_table(TABLE_D, 20'hff);
+      set_enable(1'b1, 1'b1, 1'b1);
+      for (int i = 0; i < 4; i++) begin
+        load_line(warm[i], 40 + i);
+      end
+      wait_idle();
+
+      // (a) a page faults, is mapped by stores and TLB_FLUSH; a load of a cached page right
+      // behind the flush hits, and the retry walks and succeeds
+      page = own_page(32'hb100);
+      rpn = small_rpn();
+      reads_before = l2_quadword_reads;
+      load({page, 12'h800}, 1'b1);
+      wait_idle();
+      expect_walk(reads_before, page, "(a) load of an unmapped page");
+      reads_before = l2_quadword_reads;
+      load({page, 12'h810});
+      store_sized({page, 12'h820}, 8);
+      wait_idle();
+      if (l2_quadword_reads != reads_before) begin
+        report_error($sformatf("(a) %0d walker reads for a page whose fault is held", l2_quadword_reads - reads_before));
+      end
+      store_entry(page, rpn, 1'b1, 1'b1);
+      store_anchor(page, rpn);
+      flush_tlb(2);
+      load_marked(warm_lines[1] + 64'h35);
+      wait_idle();
+      expect_hit(warm_lines[1] + 64'h35, "(a) load of a cached page right behind TLB_FLUSH");
+      reads_before = l2_quadword_reads;
+      lines_before = l2_line_reads;
+      load({page, 12'h800}, 1'b1);
+      wait_idle();
+      expect_walk(reads_before, page, "(a) retry after TLB_FLUSH");
+      expect_reloads(lines_before, 1, "(a) retry after TLB_FLUSH");
+      expect_warm("(a) cached lines after TLB_FLUSH");
+
+      // (i) a store that faulted is retried after its page is mapped and TLB_FLUSH, the rest of
+      // the cache warm
+      page = own_page(32'hb180);
+      rpn = small_rpn();
+      store_sized({page, 12'h840}, 8, 1'b1);
+      wait_idle();
+      store_entry(page, rpn, 1'b1, 1'b1);
+      store_anchor(page, rpn);
+      flush_tlb();
+      store_sized({page, 12'h840}, 8, 1'b1);
+      load({page, 12'h840}, 1'b1);
+      wait_idle();
+      expect_warm("(i) cached lines after a faulted page is mapped");
+
+      // (b) the write bit taken away and TLB_FLUSH: the next store faults, the page's cached
+      // line still hits
+      page = own_page(32'hb200);
+      rpn = small_rpn();
+      map_by_store(page, rpn);
+      va = {page, 12'h880};
+      for (int q = 0; q < 8; q++) begin
+        load(va + 64'(16 * q), 1'b1);
+      end
+      store_sized(va + 4, 4, 1'b1);
+      wait_idle();
+      store_entry(page, rpn, 1'b0, 1'b1);
+      flush_tlb(1, 64'h0);
+      wait_idle();
+      reads_before = l2_quadword_reads;
+      lines_before = l2_line_reads;
+      store_sized(va + 8, 8);
+      wait_idle();
+      expect_walk(reads_before, page, "(b) store after the write bit was taken away");
+      for (int q = 0; q < 8; q++) begin
+        load_marked(va + 64'(16 * q + q), 1'(q % 2));
+      end
+      store_sized(va + 16, 16);
+      wait_idle();
+      for (int q = 0; q < 8; q++) begin
+        expect_hit(va + 64'(16 * q + q), "(b) load of a read-only page's cached line");
+      end
+      expect_reloads(lines_before, 0, "(b) loads of a read-only page's cached line");
+      expect_warm("(b) cached lines after TLB_FLUSH");
+
+      // (c) E1: TLB_FLUSH behind 1 to 8 queued stores while L2 holds off, the first of them the
+      // table store that takes a page's write bit away. It answers only after L2 has taken them
+      // all, in order, and the page's next store walks the drained table.
+      for (int round = 0; round < 8; round++) begin
+        page = own_page(32'hb300 + 32'(round));
+        rpn = small_rpn();
+        map_by_store(page, rpn);
+        store_sized({page, 12'h900}, 8);
+        for (int i = 0; i < 4; i++) begin
+          touch_page(warm_lines[i] + 64'h70);
+        end
+        wait_idle();
+        wait_drained();
+        l2_ready_percent = 0;
+        write_log.delete();
+        write_logging = 1'b1;
+        expected_writes.delete();
+        mark = accepted_count;
+        store_entry(page, rpn, 1'b0, 1'b1);
+        expected_writes.push_back(entry_qaddr(TABLE_D, 20'hff, rpn));
+        for (int i = 1; i <= round; i++) begin
+          va = warm_lines[i % 4] + 64'(16 * (i / 4 + 1));
+          store(va, random128(), 16'(random64()), 1'(chance(50)));
+          real_addr = mapped_real(va);
+          expected_writes.push_back(real_addr[49:4]);
+        end
+        exact_before = flush_exact_count;
+        flush_tlb(2, round % 2 == 0 ? 64'h0 : 64'hffff_ffff_ffff_ffff);
+        wait_accepted(mark + longint'(round) + 2);
+        wait_cycles(6 + round);
+        case (round % 3)
+          0: l2_ready_percent = 100;
+          1: l2_ready_percent = 30;
+          default: l2_ready_alternate = 1'b1;
+        endcase
+        wait_idle();
+        l2_ready_alternate = 1'b0;
+        l2_ready_percent = 100;
+        write_logging = 1'b0;
+        expect_flush(exact_before, 1'b1, $sformatf("(c) TLB_FLUSH behind %0d queued stores", round + 1));
+        if (write_log.size() != expected_writes.size()) begin
+          report_error($sformatf("(c) %0d writes reached L2 around TLB_FLUSH, expected %0d", write_log.size(), expected_writes.size()));
+        end else begin
+          for (int i = 0; i < write_log.size(); i++) begin
+            if (write_log[i] != expected_writes[i]) begin
+              report_error($sformatf("(c) write %0d went to real quadword %h, expected %h", i, write_log[i], expected_writes[i]));
+            end
+          end
+        end
+        reads_before = l2_quadword_reads;
+        store_sized({page, 12'h910}, 8);
+        wait_idle();
+        expect_walk(reads_before, page, "(c) store after the drained table change");
+      end
+
+      // (d) both reloads busy: TLB_FLUSH answers in its hit time while both lines are due
+      l2_latency_min = 40;
+      l2_latency_max = 40;
+      for (int rep = 0; rep < 2; rep++) begin
+        misses[0] = line_address(warm[0], 44 + rep, 3);
+        misses[1] = line_address(warm[1], 46 + rep, 5);
+        touch_page(warm_lines[0] + 64'h60);
+        touch_page(warm_lines[1] + 64'h60);
+        wait_idle();
+        lines_before = l2_line_reads;
+        load_marked(misses[0], 1'b1);
+        load_marked(misses[1]);
+        wait_line_reads(lines_before + 2, "(d) two load misses");
+        exact_before = flush_exact_count;
+        flush_tlb(rep);
+        wait_idle();
+        expect_flush(exact_before, 1'b0, "(d) TLB_FLUSH with both reloads busy");
+        if (flush_reloads_active != 2) begin
+          report_error($sformatf("(d) TLB_FLUSH answered with %0d reloads active, expected both", flush_reloads_active));
+        end
+      end
+
+      // (d) TLB_FLUSH waiting for its drain while a line returns: L2 takes the last queued write
+      // from 3 cycles before to 6 after the critical beat. With the beat 1 cycle ahead, the
+      // critical load's response falls in the flush's answer cycle, and the flush moves on.
+      l2_latency_min = 30;
+      l2_latency_max = 30;
+      for (int offset = -3; offset <= 6; offset++) begin
+        va = line_address(warm[2], 51 + offset, (offset + 3) % 8);
+        touch_page(warm_lines[2] + 64'h50);
+        touch_page(warm_lines[3] + 64'h50);
+        wait_idle();
+        lines_before = l2_line_reads;
+        load_marked(va, 1'b1);
+        wait_line_reads(lines_before + 1, "(d) load miss ahead of a drain");
+        beat = last_line_read_cycle + 30;
+        l2_ready_percent = 0;
+        mark = accepted_count;
+        store_sized(warm_lines[3] + 64'h58, 8, 1'b1);
+        exact_before = flush_exact_count;
+        flush_tlb(2);
+        wait_accepted(mark + 2);
+        if (cycle >= beat + longint'(offset) - 1) begin
+          report_error("bench: (d) TLB_FLUSH taken too late for its L2 ready pulse");
+        end
+        l2_ready_pulse_cycle = beat + longint'(offset);
+        wait_idle();
+        l2_ready_percent = 100;
+        l2_ready_pulse_cycle = -1;
+        real_addr = mapped_real(va);
+        expect_flush(exact_before, 1'b1, $sformatf("(d) TLB_FLUSH drained %0d cycles from a critical beat", offset));
+        if (beat_cycle_of[real_addr[49:4]] != beat || flush_drain_cycle != beat + longint'(offset)) begin
+          report_error($sformatf("bench: (d) beat in cycle %0d and last write in %0d, expected %0d and %0d",
+                                 beat_cycle_of[real_addr[49:4]], flush_drain_cycle, beat, beat + longint'(offset)));
+        end
+        if (flush_response_cycle - flush_drain_cycle != (offset == 1 ? 3 : 2)) begin
+          report_error($sformatf("(d) TLB_FLUSH answered %0d cycles after L2 took the last write, with the critical beat %0d cycles before it",
+                                 flush_response_cycle - flush_drain_cycle, offset));
+        end
+        if (marked_cycle_of[va] != beat + 3) begin
+          report_error($sformatf("(d) critical load answered %0d cycles after its beat, expected 3", marked_cycle_of[va] - beat));
+        end
+      end
+
+      // (d) TLB_FLUSH taken 2 cycles before to in the cycle of a critical beat, queue empty;
+      // taken with the beat, it is displaced from FM and answers in cycle 4. The loads use
+      // sets 58 to 60, because the drain sweep above leaves sets 48 to 57 cached.
+      for (int offset = -2; offset <= 0; offset++) begin
+        va = line_address(warm[2], 60 + offset, 7);
+        touch_page(warm_lines[2] + 64'h50);
+        wait_idle();
+        lines_before = l2_line_reads;
+        load_marked(va);
+        wait_line_reads(lines_before + 1, "(d) load miss ahead of TLB_FLUSH");
+        beat = last_line_read_cycle + 30;
+        while (cycle < beat + longint'(offset) - 1) begin
+          @(posedge clk);
+        end
+        exact_before = flush_exact_count;
+        flush_tlb();
+        wait_idle();
+        expect_flush(exact_before, 1'b0, "(d) TLB_FLUSH around a critical beat");
+        if (flush_response_cycle - flush_latency != beat + longint'(offset)) begin
+          report_error($sformatf("bench: (d) TLB_FLUSH taken %0d cycles from the critical beat, expected %0d",
+                                 flush_response_cycle - flush_latency - beat, offset));
+        end else if (flush_latency != (offset == 0 ? 4 : 3)) begin
+          report_error($sformatf("(d) TLB_FLUSH taken %0d cycles from a critical beat answered in %0d cycles", offset, flush_latency));
+        end
+        if (marked_cycle_of[va] != beat + 3) begin
+          report_error($sformatf("(d) critical load answered %0d cycles after its beat, expected 3", marked_cycle_of[va] - beat));
+        end
+      end
+
+      // (d) F2: a page's write bit cleared while its writable translation is buffered, then a
+      // TLB_FLUSH taken 1 cycle before and in the cycle of a critical beat, with a store to the
+      // page offered from the next cycle on. Ready stays low up to the flush's response, so
+      // the store walks, faults on the cleared bit and writes nothing. The line's later beats
+      // come 10 cycles apart, so that their write cycles do not hold ready low around the
+      // response.
+      l2_beat_spacing = 10;
+      for (int offset = -1; offset <= 0; offset++) begin
+        page = own_page(32'hb900 + 32'(offset + 1));
+        rpn = small_rpn();
+        map_by_store(page, rpn);
+        store_sized({page, 12'h100}, 8);
+        wait_idle();
+        store_entry(page, rpn, 1'b0, 1'b1);
+        touch_page(warm_lines[2] + 64'h50);
+        wait_idle();
+        wait_drained();
+        va = line_address(warm[2], 62 + offset, 5);
+        lines_before = l2_line_reads;
+        load_marked(va);
+        wait_line_reads(lines_before + 1, "(d) F2 load miss ahead of TLB_FLUSH");
+        beat = last_line_read_cycle + 30;
+        while (cycle < beat + longint'(offset) - 1) begin
+          @(posedge clk);
+        end
+        exact_before = flush_exact_count;
+        reads_before = l2_quadword_reads;
+        writes_before = l2_writes;
+        flush_tlb();
+        store_sized({page, 12'h140}, 8);
+        wait_idle();
+        wait_drained();
+        expect_flush(exact_before, 1'b0, "(d) F2 TLB_FLUSH around a critical beat");
+        if (flush_response_cycle - flush_latency != beat + longint'(offset)) begin
+          report_error($sformatf("bench: (d) F2 TLB_FLUSH taken %0d cycles from the critical beat, expected %0d",
+                                 flush_response_cycle - flush_latency - beat, offset));
+        end else if (flush_latency != (offset == 0 ? 4 : 3)) begin
+          report_error($sformatf("(d) F2 TLB_FLUSH taken %0d cycles from a critical beat answered in %0d cycles", offset, flush_latency));
+        end
+        expect_walk(reads_before, page, "(d) F2 store right behind TLB_FLUSH");
+        if (l2_writes != writes_before) begin
+          report_error($sformatf("(d) F2 %0d writes for a store to a page whose write bit was cleared", l2_writes - writes_before));
+        end
+        if (marked_cycle_of[va] != beat + 3) begin
+          report_error($sformatf("(d) F2 critical load answered %0d cycles after its beat, expected 3", marked_cycle_of[va] - beat));
+        end
+      end
+      l2_beat_spacing = 1;
+      l2_latency_min = 3;
+      l2_latency_max = 8;
+
+      // (f) TLB_FLUSH right behind a store and behind a load that wait for their walks; the
+      // page walks again after it
+      for (int kind = 0; kind < 2; kind++) begin
+        page = own_page(32'hb400 + 32'(kind));
+        rpn = small_rpn();
+        map_by_store(page, rpn);
+        reads_before = l2_quadword_reads;
+        if (kind == 0) begin
+          store_sized({page, 12'hb00}, 8, 1'b1);
+        end else begin
+          load({page, 12'hb00}, 1'b1);
+        end
+        flush_tlb();
+        wait_idle();
+        if (l2_quadword_reads - reads_before < 2) begin
+          report_error($sformatf("(f) %0d walker reads for the request ahead of TLB_FLUSH", l2_quadword_reads - reads_before));
+        end
+        reads_before = l2_quadword_reads;
+        store_sized({page, 12'hb10}, 8);
+        wait_idle();
+        expect_walk(reads_before, page, kind == 0 ? "(f) store after TLB_FLUSH behind a walking store"
+                                                  : "(f) store after TLB_FLUSH behind a walking load");
+      end
+
+      // (g) TLB_FLUSH right behind a request that faults: the held fault goes, the page walks again
+      for (int kind = 0; kind < 2; kind++) begin
+        page = own_page(32'hb500 + 32'(kind));
+        reads_before = l2_quadword_reads;
+        if (kind == 0) begin
+          load({page, 12'hc00});
+        end else begin
+          store_sized({page, 12'hc00}, 8);
+        end
+        flush_tlb();
+        wait_idle();
+        expect_walk(reads_before, page, "(g) faulting request ahead of TLB_FLUSH");
+        reads_before = l2_quadword_reads;
+        load({page, 12'hc40});
+        wait_idle();
+        expect_walk(reads_before, page, "(g) the faulted page after TLB_FLUSH");
+        reads_before = l2_quadword_reads;
+        load({page, 12'hc80});
+        wait_idle();
+        if (l2_quadword_reads != reads_before) begin
+          report_error($sformatf("(g) %0d walker reads for a page whose fault is held", l2_quadword_reads - reads_before));
+        end
+      end
+
+      // TLB_FLUSH with every register bit set and with none changes no register: gathering
+      // stays off, translation and walking on, and walks read TABLE_D
+      set_enable(1'b1, 1'b1, 1'b0);
+      flush_tlb(1, 64'hffff_ffff_ffff_ffff);
+      touch_page(warm_lines[0] + 64'h40);
+      wait_idle();
+      wait_drained();
+      l2_ready_percent = 0;
+      writes_before = l2_writes;
+      for (int i = 0; i < 3; i++) begin
+        store(warm_lines[0] + 64'h40, random128(), 16'h00ff << (4 * i), 1'(i % 2));
+      end
+      wait_cycles(12);
+      l2_ready_percent = 100;
+      wait_idle();
+      wait_drained();
+      if (l2_writes - writes_before != 3) begin
+        report_error($sformatf("registers: %0d writes for three stores to one quadword with gathering off", l2_writes - writes_before));
+      end
+      flush_tlb(1, 64'h0);
+      page = own_page(32'hb580);
+      rpn = small_rpn();
+      map_by_store(page, rpn);
+      reads_before = l2_quadword_reads;
+      store_sized({page, 12'hc80}, 8);
+      wait_idle();
+      expect_walk(reads_before, page, "registers: store after TLB_FLUSH with zero");
+      set_enable(1'b1, 1'b1, 1'b1);
+      expect_warm("registers: cached lines after TLB_FLUSH");
+
+      // (h) TLB_FLUSH and a TABLE_BASE write back to back, in both orders, behind queued stores
+      for (int order = 0; order < 2; order++) begin
+        page = own_page(32'hb600 + 32'(order));
+        rpn = small_rpn();
+        map_by_store(page, rpn);
+        for (int q = 0; q < 8; q++) begin
+          load({page, 12'hd80} + 64'(16 * q));
+        end
+        store_sized({page, 12'hd00}, 8);
+        wait_idle();
+        l2_ready_percent = 50;
+        for (int i = 0; i < 3; i++) begin
+          store_sized(warm_lines[i] + 64'h20, 4);
+        end
+        if (order == 0) begin
+          configure(CFG_TABLE_BASE, {14'b0, TABLE_D});
+          flush_tlb();
+        end else begin
+          flush_tlb();
+          configure(CFG_TABLE_BASE, {14'b0, TABLE_D});
+        end
+        wait_idle();
+        l2_ready_percent = 100;
+        reads_before = l2_quadword_reads;
+        store_sized({page, 12'hd04}, 4);
+        wait_idle();
+        expect_walk(reads_before, page, "(h) store after TLB_FLUSH and TABLE_BASE");
+        lines_before = l2_line_reads;
+        load({page, 12'hd90});
+        wait_idle();
+        expect_reloads(lines_before, 1, "(h) load of a line cached before the TABLE_BASE write");
+      end
+
+      // (i) E2: a page removed and mapped to a new real page. With TLB_FLUSH alone a line still
+      // cached from the old page keeps the old data, as specified; a miss in the page walks and
+      // reads the new one, and after a TABLE_BASE write the old line is gone as well.
+      page = own_page(32'hb700);
+      old_rpn = small_rpn();
+      rpn = small_rpn();
+      map_by_store(page, old_rpn);
+      line_a = {page, 12'he00};
+      for (int q = 0; q < 8; q++) begin
+        load(line_a + 64'(16 * q), 1'b1);
+      end
+      wait_idle();
+      cached_real[line_a[63:7]] = {old_rpn, line_a[11:7]};
+      store_entry(page, old_rpn, 1'b1, 1'b0);
+      store_entry(page, rpn, 1'b1, 1'b1);
+      store_anchor(page, rpn);
+      flush_tlb(1);
+      load_marked(line_a + 64'h23, 1'b1);
+      wait_idle();
+      expect_hit(line_a + 64'h23, "(i) E2 load of a line cached from the old page");
+      reads_before = l2_quadword_reads;
+      load({page, 12'he80}, 1'b1);
+      wait_idle();
+      expect_walk(reads_before, page, "(i) E2 miss in the remapped page");
+      configure(CFG_TABLE_BASE, {14'b0, TABLE_D});
+      lines_before = l2_line_reads;
+      load(line_a + 64'h23, 1'b1);
+      wait_idle();
+      expect_reloads(lines_before, 1, "(i) E2 load of the old line after a TABLE_BASE write");
+
+      // (j) TLB_FLUSH with translation off: lines stay and hit
+      set_enable(1'b0, 1'b1, 1'b1);
+      fresh_tag(tag, 1'b0);
+      load_line(tag, 60);
+      wait_idle();
+      lines_before = l2_line_reads;
+      flush_tlb(2);
+      for (int q = 0; q < 8; q++) begin
+        load_marked(line_address(tag, 60, q) + 64'(q), 1'b1);
+      end
+      store_sized(line_address(tag, 60, 2), 8);
+      wait_idle();
+      for (int q = 0; q < 8; q++) begin
+        expect_hit(line_address(tag, 60, q) + 64'(q), "(j) load after TLB_FLUSH with translation off");
+      end
+      expect_reloads(lines_before, 0, "(j) loads after TLB_FLUSH with translation off");
+
+      // (j) TLB_FLUSH with walking off: buffered pages fault at once, cached lines still hit
+      set_enable(1'b1, 1'b1, 1'b1);
+      page = own_page(32'hb800);
+      rpn = small_rpn();
+      map_by_store(page, rpn);
+      flush_tlb();
+      line_a = {page, 12'hf00};
+      store_sized(line_a + 8, 8);
+      for (int q = 0; q < 8; q++) begin
+        load(line_a + 64'(16 * q));
+      end
+      wait_idle();
+      set_enable(1'b1, 1'b0, 1'b1);
+      store_sized(line_a + 16, 4);
+      wait_idle();
+      real_addr = mapped_real(line_a);
+      cached_real[line_a[63:7]] = real_addr[49:7];
+      reads_before = l2_quadword_reads;
+      flush_tlb(1);
+      store_sized(line_a + 32, 4);
+      load_marked(line_a + 64'h33);
+      load({page, 12'hf80});
+      wait_idle();
+      if (l2_quadword_reads != reads_before) begin
+        report_error($sformatf("(j) %0d walker reads with walking off", l2_quadword_reads - reads_before));
+      end
+      expect_hit(line_a + 64'h33, "(j) load of a cached line after TLB_FLUSH with walking off");
+      set_enable(1'b1, 1'b1, 1'b1);
+      reads_before = l2_quadword_reads;
+      store_sized(line_a + 64, 4);
+      wait_idle();
+      expect_walk(reads_before, page, "(j) store once walking is back on");
+      cached_real.delete();
     endtask
 
     // ---------------------------------------------------------------------------
@@ -3339,6 +4173,74 @@ module l1d_tb;
         load(line_address(hot, 1, i % 8));
       end
       wait_idle();
+
+      // TLB_FLUSH and reset: reset while the flush waits for L2 to take its queued stores, 1 to
+      // 8 cycles after it is taken, then a load and a flush offered through the reset and in the
+      // first cycle after it
+      for (int delay = 1; delay <= 8; delay++) begin
+        set_enable(1'b0, 1'b0, 1'b1);
+        fresh_tag(tag, 1'b0);
+        load_line(tag, 50 + delay % 4);
+        wait_idle();
+        l2_ready_percent = 0;
+        mark = accepted_count;
+        for (int i = 0; i < 4; i++) begin
+          store_sized(line_address(tag, 50 + delay % 4, i), 8, 1'(i == delay % 4));
+        end
+        flush_tlb(delay % 3);
+        wait_accepted(mark + 5);
+        wait_cycles(delay - 1);
+        if (!config_in_flight) begin
+          report_error("reset case: TLB_FLUSH answered while L2 held its queued stores");
+        end
+        if (delay % 2 == 0) begin
+          flush_tlb();
+          load(line_address(hot, 1, delay % 8), 1'b1);
+        end else begin
+          load(line_address(hot, 1, delay % 8), 1'b1);
+          flush_tlb();
+        end
+        apply_reset(1 + delay % 2);
+        l2_ready_percent = 100;
+        wait_idle();
+        load_line(tag, 50 + delay % 4);
+        wait_idle();
+      end
+
+      // reset in the cycles between a TLB_FLUSH with the queue empty and its response
+      for (int delay = 0; delay < 3; delay++) begin
+        mark = accepted_count;
+        flush_tlb(2);
+        wait_accepted(mark + 1);
+        wait_cycles(delay);
+        apply_reset(1);
+        flush_tlb();
+        wait_idle();
+      end
+
+      // TLB_FLUSH in a burst of translated traffic, with a reset after 8 to 20 requests
+      for (int rep = 0; rep < 4; rep++) begin
+        translation_on(20'hff);
+        for (int i = 0; i < 3; i++) begin
+          fresh_tag(stored[i]);
+        end
+        load_line(stored[0], 13);
+        wait_idle();
+        l2_ready_percent = 50;
+        mark = accepted_count;
+        for (int i = 0; i < 24; i++) begin
+          case (i % 6)
+            2: flush_tlb();
+            4: load(line_address(stored[i % 3], 13, i % 8), 1'b1);
+            default: store_sized(line_address(stored[i % 3], 13, (i / 3) % 8) + 64'(i % 2) * 8, 8, 1'(i % 4 == 0));
+          endcase
+        end
+        wait_accepted(mark + 8 + 4 * rep);
+        apply_reset(1 + rep % 2);
+        pending.delete();
+        l2_ready_percent = 100;
+        wait_idle();
+      end
     endtask
 
     // ---------------------------------------------------------------------------
@@ -3441,6 +4343,8 @@ module l1d_tb;
           end
         end else if (choice < 99) begin
           push(2'd3, va, random128(), 16'hffff, 1'b1, 0, 1'b0);
+        end else if (translate_mode != 0 && chance(50)) begin
+          flush_tlb(random_below(3));
         end else begin
           configure(8'(8'h20 + random_below(200)), random64());
         end
@@ -3464,6 +4368,19 @@ module l1d_tb;
       critical_beat_cycle = -1;
       last_beat_cycle = -1;
       config_in_flight = 1'b0;
+      config_accept_cycle = -1;
+      last_ready = 1'b0;
+      last_accept_cycle = -1;
+      stores_unwritten = 0;
+      last_write_cycle = -1;
+      flush_count = 0;
+      flush_exact_count = 0;
+      flush_drain_count = 0;
+      flush_response_cycle = -1;
+      flush_latency = 0;
+      flush_drain_cycle = -1;
+      flush_drained = 1'b0;
+      flush_reloads_active = 0;
       marked_response_cycle = -1;
       marked_displaced = 1'b0;
       upper_bits = 14'h2c1;
