@@ -62,6 +62,7 @@ module l1d
   logic [VPN_BITS-1:0]        ac_page;
   logic                       older_waiting;
   logic                       older_waiting_line;
+  logic                       older_store_quadword;
   logic                       tc_cancel;
   logic [2:0]                 tc_cause;
   logic                       tc_cause_reload;
@@ -238,6 +239,7 @@ module l1d
     .ac_page            (ac_page),
     .older_waiting      (older_waiting),
     .older_waiting_line (older_waiting_line),
+    .older_store_quadword (older_store_quadword),
     .tc_cancel          (tc_cancel),
     .tc_cause           (tc_cause),
     .tc_cause_reload    (tc_cause_reload),
@@ -285,6 +287,7 @@ module l1d
     .tc_addr            (tc_addr[49:0]),
     .older_waiting      (older_waiting),
     .older_waiting_line (older_waiting_line),
+    .older_store_quadword (older_store_quadword),
     .tc_cancel          (tc_cancel),
     .tc_cause           (tc_cause),
     .tc_cause_reload    (tc_cause_reload),

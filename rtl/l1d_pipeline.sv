@@ -1,7 +1,9 @@
 // Pipeline control: acceptance, the TC decision and FM
 // A request is accepted in AC, decided at the end of TC and finished in FM. At the decision point it completes,
-// allocates a reload, or is cancelled back into the request queue with the reason it waits for. A cancelled
-// request takes every younger store and every younger access to its line with it, while other younger loads go on.
+// allocates a reload, or is cancelled back into the request queue with the reason it waits for. A waiting
+// request holds back every younger store, a younger load of a quadword that it writes and a younger load of its
+// line that misses, while other younger loads go on. A request that would start a walk waits behind any older
+// waiting request, so the walk's reads follow the gathering-queue entry of every older store.
 // FM gives way for one cycle to a reload's critical beat, whose load is answered from the beat copy.
 module l1d_pipeline
   import l1d_pkg::*;
@@ -33,6 +35,7 @@ module l1d_pipeline
   input  logic [49:0]  tc_addr,
   input  logic         older_waiting,
   input  logic         older_waiting_line,
+  input  logic         older_store_quadword,
   output logic         tc_cancel,
   output logic [2:0]   tc_cause,
   output logic         tc_cause_reload,
@@ -177,7 +180,7 @@ module l1d_pipeline
     walk_start      = 1'b0;
     case (tc_op)
       OP_LOAD: begin
-        if (older_waiting_line) begin
+        if (older_store_quadword) begin
           tc_cancel = 1'b1;
         end else if (beat_missing) begin
           tc_cancel = 1'b1;
@@ -186,10 +189,14 @@ module l1d_pipeline
           complete   = 1'b1;
           respond    = 1'b1;
           update_lru = 1'b1;
+        end else if (older_waiting_line) begin
+          tc_cancel = 1'b1;
         end else if (xlate_fault) begin
           complete = 1'b1;
           respond  = 1'b1;
           status   = STATUS_XLATE;
+        end else if (xlate_miss && older_waiting) begin
+          tc_cancel = 1'b1;
         end else if (xlate_miss) begin
           tc_cancel  = 1'b1;
           tc_cause   = WAIT_WALK;

@@ -32,6 +32,7 @@ module l1d_request_queue
   output logic [VPN_BITS-1:0] ac_page,
   output logic         older_waiting,
   output logic         older_waiting_line,
+  output logic         older_store_quadword,
   input  logic         tc_cancel,
   input  logic [2:0]   tc_cause,
   input  logic         tc_cause_reload,
@@ -145,6 +146,7 @@ module l1d_request_queue
   logic [1:0] tc_age;
   logic [QUEUE_ENTRIES-1:0] older_wait;
   logic [QUEUE_ENTRIES-1:0] older_wait_line;
+  logic [QUEUE_ENTRIES-1:0] older_store_qw;
 
   assign tc_age = tc_index - head;
 
@@ -152,11 +154,13 @@ module l1d_request_queue
     for (int i = 0; i < QUEUE_ENTRIES; i++) begin
       older_wait[i] = state[i] == WAIT && 2'(i - head) < tc_age;
       older_wait_line[i] = older_wait[i] && addr[i][63:7] == tc_addr[63:7];
+      older_store_qw[i] = older_wait_line[i] && op[i] == OP_STORE && addr[i][6:4] == tc_addr[6:4];
     end
   end
 
-  assign older_waiting      = |older_wait;
-  assign older_waiting_line = |older_wait_line;
+  assign older_waiting        = |older_wait;
+  assign older_waiting_line   = |older_wait_line;
+  assign older_store_quadword = |older_store_qw;
 
   // oldest waiting entry and whether its reason has cleared
   logic [QUEUE_ENTRIES-1:0] waiting;

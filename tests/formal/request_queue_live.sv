@@ -67,6 +67,7 @@ module request_queue_live (
     .ac_page            (),
     .older_waiting      (),
     .older_waiting_line (),
+    .older_store_quadword (),
     .tc_cancel          (tc_cancel),
     .tc_cause           (cause),
     .tc_cause_reload    (cause_reload),
