@@ -45,8 +45,8 @@ foreach line [split [read $cells] "\n"] {
 }
 close $cells
 
-# Buffers are added after the tree and in the ECO round. They are not added
-# where the caller sets ::macro_clock_insert to 0. After the tree the clock
+# Only the clock tree's repair sources this file, and buffers are added there.
+# A caller that sets ::macro_clock_insert to 0 gets no buffers. After the tree the clock
 # wires are estimated with M5's RC (parasitics.tcl); with the fitted mean
 # clock wire the long wires to the far data macros read about 60 ps slow.
 if {![info exists ::macro_clock_insert]} {
