@@ -308,8 +308,10 @@ left out.
 Timing at the boundary
 ======================
 
-Every port is driven from, or captured by, a register at the west edge, so the
-block's share of each boundary path is short. The budgets are the
+Every port is driven from, or captured by, a register at the west edge, except
+``lsu_req_addr``, which also goes from the port straight to the tag and data
+macros in AC (specification, Pipeline, and its budget row "LSU input to data
+macro address"). The block's share of each boundary path is short. The budgets are the
 specification's and hold in the functional mode at SS:
 
 =====================  ===========  ============  ===================  ========
@@ -351,7 +353,7 @@ What the LSU must do
 What L2 must do
 ===============
 
-- Keep requests in order, and answer a read after every write taken before it.
+- Answer a read after every write taken before it.
 - Return a line's eight beats back to back, critical quadword first and then
   wrapping, with no other beat between them. Idle cycles between beats are
   allowed.

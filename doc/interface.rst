@@ -8,9 +8,11 @@ four buses and every other pin are on one clock, ``clk``. This document gives
 what is seen at the pins and in the configuration registers, which is what a
 testbench checks. How the block does it is in the specification.
 
-This is the interface of release 1.1. Release 1.0 differs in one point only: it
-has no TLB_FLUSH, so select 0x18 is an unknown select there (status 3, no
-effect), and the sections below that mention TLB_FLUSH do not apply to it.
+This is the interface of release 1.3. Releases 1.0 and 1.1 break two of its
+rules: a walk there can read the page tables before the write of an older store
+that waits, and a load hit there waits behind any older waiting request to its
+line. Release 1.0 also has no TLB_FLUSH, so select 0x18 is an unknown select
+there (status 3, no effect).
 
 Conventions
 ===========
@@ -128,7 +130,8 @@ register and depends on no input in the same cycle, so the LSU may use it to
 decide what to offer. The block samples the request only at the transfer edge,
 so while ready is low the LSU may change or withdraw an offered request. The
 cycles in which ready is low are listed in Ready and replays. The LSU keeps the ids of the
-requests in flight distinct, so at most 16 are in flight.
+requests in flight distinct, so at most 16 are in flight. An id is free again in
+the cycle of its response.
 
 Every accepted request gets exactly one response. The response port has no
 back-pressure. ``lsu_rsp_valid`` is high for one cycle with the id, status, data
@@ -228,7 +231,6 @@ HASH_MASK        0x08        [19:0]        mask applied to the walker's hash, an
 ENABLE           0x10        [2:0]         see below
 TLB_FLUSH        0x18        none          not a register: drops every buffered
                                            translation and the held fault
-                                           (release 1.1)
 ===============  ==========  ============  ============================================
 
 =====  =========  ================================================================
@@ -254,15 +256,17 @@ answers:
 #. it flushes the translation buffer and the held fault,
 #. it runs the 64-cycle tag walk that invalidates every cached line.
 
-After it, every access misses at first and is translated under the new
+It answers in cycle D + 65, D being the first cycle after its FM cycle that
+follows L2's acceptance of the last gathering-queue entry and the write cycle of
+every reload's last beat. After it, every access misses at first and is translated under the new
 settings. An ENABLE write that changes only the walk or gather bit does none of
 this. Such a write is a full flush in the sections below.
 
 TLB_FLUSH
 ---------
 
-A write to TLB_FLUSH, of any value, drops translations without the tag walk
-(release 1.1). It
+A write to TLB_FLUSH, of any value, drops translations without the tag walk.
+It
 
 #. waits until L2 has accepted every gathering-queue entry, so that every older
    store is in L2 before it answers and before any younger request walks. It
@@ -443,8 +447,7 @@ The order of L2 requests follows these rules:
   entry of its real quadword that has not yet been offered to L2. L2 then sees
   its bytes and tag bit within that entry's write. The writes that remain still
   leave in acceptance order.
-- A READ_LINE leaves only after every write of a store accepted before the load
-  to that line.
+- A READ_LINE leaves only after every write of an older store to its line.
 - A READ_QW leaves only after every write of a store accepted before the
   request that started the walk.
 - The block never has two READ_LINE of one line outstanding, and at most two
@@ -461,7 +464,8 @@ on modulo 8), with no other beat between them. Idle cycles between them are
 allowed, and each beat needs a credit. ``l2_ret_id`` is the read's id, and
 ``l2_ret_qw`` is the beat's quadword index, which for a walker beat is
 ``addr[6:4]`` of its read. A line's beats are never interleaved with another
-line's beats or with a walker beat.
+line's beats or with a walker beat. L2 may answer reads in any order, each line's
+eight beats together.
 
 The block holds 4 beat credits. L2 may send a beat only while it holds a credit,
 and each beat uses one. ``l2_ret_credit`` comes from a register and returns one
@@ -490,8 +494,9 @@ The L2 side resets with the same ``rst_n``. Its credit count goes to 0 and it
 sends no beat for a read taken before the reset.
 
 After the first edge that samples ``rst_n`` high, the block runs the 64-cycle
-tag walk that clears every valid bit. ``lsu_req_ready`` stays low for at least
-those 64 cycles. A request offered in the first cycle after reset is therefore
+tag walk that clears every valid bit. The walk clears one set at each of the 64
+edges from the first edge that samples ``rst_n`` high, and ``lsu_req_ready`` can
+rise in the cycle after the last of them. A request offered in the first cycle after reset is therefore
 held until ready rises and is then taken like any other. The block also grants
 its 4 credits. After reset the cache and the translation buffer are empty,
 translation is off and every access misses at first.
@@ -508,10 +513,11 @@ The latencies count port to port as defined in Conventions.
   beat on the return port answers in cycle 4 instead of 3, because the beat
   takes its FM slot.
 
-Here a load hits when, at its first pass, its quadword is in the cache (or its
-beat has been written) and nothing cancels it. No such load answers later than
-cycle 4. A load that is cancelled because an older request to its line waits is
-not a hit in this sense, and answers 3 cycles after its last reissue.
+Here a load hits when, at its first pass, its quadword is in the cache or its
+beat has been written. Every hit answers by cycle 4, except a load of a
+quadword that an older waiting store writes. That load waits for the store,
+returns its bytes and answers 3 cycles after its last reissue. Older requests
+to other quadwords of its line, or to other lines, never delay a hit.
 
 Stores, faults, illegal requests and configuration writes that do not remap
 answer in cycle 3 as well (4 when displaced by a critical beat), unless they are
@@ -528,20 +534,21 @@ Ready and replays
   after reset,
 - while any cancelled request waits, until the cycle after the last one has been
   reissued,
-- from the cycle after a configuration write is accepted until the cycle after
-  its response,
+- from the cycle after a configuration write is accepted up to its response
+  cycle, in which it can rise,
 - in the cycle after a reload beat enters, when the beat is written, once for
   each of a line's eight beats.
 
 It can also be low for one cycle at a time to keep the array write buffer from
 filling, which happens in a stream of stores to one bank. A request is cancelled
-for one of these reasons: an older request to its line waits (a load), any
-older request waits (a store or a configuration write), a translation miss
-that starts a walk, no free reload entry, a line being reloaded, a full
-gathering queue or a full array write buffer.
+for one of these reasons: an older store to its quadword waits (a load), an
+older request to its line waits (a load that misses), any older request waits
+(a store, a configuration write, or a load that misses the translation buffer),
+a translation miss that starts a walk, no free reload entry, a line being
+reloaded, a full gathering queue or a full array write buffer.
 
 A load that hits is never cancelled by another request's replay unless that
-request is older and to the same line. While a store waits for a free entry in
+request is an older store to the same quadword. While a store waits for a free entry in
 the array write buffer, ready stays low until an entry has drained and the
 store has been reissued, so load hits cannot starve it.
 
@@ -598,8 +605,12 @@ TLB_FLUSH and reloads in flight                The reloads run on. The order of 
 TLB_FLUSH and a held fault                     The fault is dropped, so the next
                                                request to that page walks.
 store to a page table entry and a walk         A walk for a younger request sees the
-                                               store. A buffered translation may not
-                                               (see Tables and the translation buffer).
+                                               store, also while the store waits. A
+                                               buffered translation may not (see
+                                               Tables and the translation buffer).
+load hit to a line with an older store         The load answers in the hit time unless
+waiting                                        the store writes its quadword. Then it
+                                               waits and returns the store's bytes.
 responses of different requests                The order is free. Ids tell them apart.
 reads and writes on the L2 port                The order is free, except as given in
                                                L2 requests.
@@ -623,7 +634,7 @@ The LSU must:
 
 L2 must:
 
-- keep requests in order and answer a read after every write taken before it,
+- answer a read after every write taken before it,
 - send a line's eight beats back to back, critical quadword first and then
   wrapping, with no other beat between them,
 - send a beat only while it holds a credit,

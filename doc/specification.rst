@@ -21,10 +21,11 @@ chain in memory over the L2 port.
 The block is one level, module ``l1d``, on one clock ``clk`` at 850 MHz
 (1.176 ns) at the SS corner (0.63 V, 100 C) of ASAP7.
 
-This specification is that of release 1.1, which adds the TLB_FLUSH
-configuration select to release 1.0 as a functional ECO on 1.0's routed
-database. Where release 1.0 differs, the section says so. Both releases and
-the runs that built them are named in the README.
+This specification is that of release 1.3. It has the function of release 1.1,
+which added the TLB_FLUSH configuration select to release 1.0, with two repairs
+of the request order (rows W1 and W2 of the design review table), and it is
+built anew from its RTL. Every release and the run that built it are named in
+the README.
 
 =============================  =================================================
 Item                           Value
@@ -177,12 +178,15 @@ applies decides:
 =========================  ==================================================
 Request                    Order of checks
 =========================  ==================================================
-load                       older request to the same line waiting, cancel.
+load                       older store to the same quadword waiting, cancel.
                            Line being reloaded and its beat not yet written,
                            cancel. Hit in the tags or on a written beat,
-                           complete. Translation fault, complete with status 1.
-                           Translation miss, cancel and start the walker. No
-                           free reload entry, cancel. Otherwise allocate.
+                           complete. Older request to the same line waiting,
+                           cancel. Translation fault, complete with status 1.
+                           Translation miss with any older request waiting,
+                           cancel. Translation miss, cancel and start the
+                           walker. No free reload entry, cancel. Otherwise
+                           allocate.
 store                      any older request waiting, cancel. Translation
                            miss, cancel and start the walker. Translation
                            fault, status 1. Page not writable, status 2. Line
@@ -196,6 +200,16 @@ op 3                       complete at once with status 3.
 
 A load translates only when it misses, and only a store checks write
 permission. A faulting or illegal request has no effect.
+
+A hit waits only for an older store that writes its own quadword, whose data it
+needs. Other older requests to its line, waiting for a reload, the gathering
+queue, the write buffer or a walk, change nothing that the hit reads, so it
+completes and answers in cycle 3. A load that misses still waits behind any
+older request to its line, so its line read follows the write of every older
+store to the line. For example, with the gathering queue full, a store hit to
+quadword 0 of a line waits, and a load of quadword 1 of that line in the next
+cycle answers in the hit time. A load of quadword 0 waits for the store and
+returns its bytes.
 
 A cancelled request waits for one of these reasons:
 
@@ -253,8 +267,8 @@ these cycles:
 
 - while any cancelled request waits, until the cycle after the last one is
   reissued, so that a reissued request always finds AC free,
-- from the cycle after a configuration write is accepted until the cycle after
-  its response,
+- from the cycle after a configuration write is accepted up to its response
+  cycle, in which it can rise,
 - in the write cycle of a reload beat, the cycle after the beat enters,
 - for one cycle when the array write buffer would otherwise fill.
 
@@ -379,7 +393,7 @@ The line read (READ_LINE, with the real address of the critical quadword) is
 sent once every gathering-queue entry that was unsent at allocation has been
 sent, including one written by the store in FM in that cycle. That is stricter
 than waiting only for entries to the same line. L2 answers a read after every
-write sent before it, so the line comes back with every older store in it.
+write sent before it, so the line comes back with every older store to it.
 
 L2 returns the eight beats back to back, critical quadword first. Each beat is
 registered as it enters and written into its macro (the victim way, in the bank
@@ -425,13 +439,23 @@ dependent L2 quadword read a step. The formats and the walk are given in the
 interface specification. A chain that ends, or that would need more than 64
 entries, gives a translation fault. One walk runs at a time. One adder forms
 the entry base, the anchor address and each entry address on quadword addresses
-modulo 2^46, so a walk takes 3 cycles before its first read and 2 cycles plus
-an L2 round trip for each step.
+modulo 2^46. The first READ_QW is offered at the earliest 4 cycles after the TC
+cycle of the request that starts the walk, and each later one 4 cycles after
+the previous beat is on the return port.
 
-A walker read is sent only when no gathering-queue entry is unsent. While a
-walk runs no new store can enter the queue, because the store behind the
-walking request waits, so this is the same as waiting for every older store.
-The walker thus sees the page tables as older stores left them.
+A walk must see every store accepted before the request that starts it, and an
+older store can still be waiting in the request queue without a
+gathering-queue entry (its line being reloaded, a full gathering queue or write
+buffer, its own walk, or an older waiting request ahead of it). A request that
+would start a walk is therefore cancelled while any older request waits, and
+starts the walk only when it is reissued with none waiting. By then every older
+store has completed, and the youngest of them is in FM in the starting
+request's TC cycle at the latest, so its gathering-queue entry exists before
+the walker's first read. A walker read is sent only when no gathering-queue
+entry is unsent. While the walk runs no younger store can complete, because
+the walking request waits and every younger store is held behind it. Each
+walker read thus follows the write of every older store, and the walker sees
+the page tables as older stores left them.
 
 A success is installed in the translation buffer, and the reissued request
 hits it. A fault is held, as its page number alone, in the one-entry outcome
@@ -440,7 +464,7 @@ walking again. Without that register a faulting request would walk forever,
 because a buffer entry cannot hold a fault. The register is cleared when the
 next walk starts or at a flush, so until then every request to that page gets
 the fault without walking. With walking off, a miss faults at once.
-A TLB_FLUSH (release 1.1) clears the register as well.
+A TLB_FLUSH clears the register as well.
 
 Configuration
 =============
@@ -466,8 +490,8 @@ For example, a core that boots with translation off and then turns it on finds
 the cache empty, so a load to an address cached under the old mapping misses
 and is translated.
 
-TLB_FLUSH (release 1.1)
------------------------
+TLB_FLUSH
+---------
 
 A configuration write to select 0x18 drops every translation-buffer entry and
 the outcome register without the tag walk. The interface specification gives
@@ -1072,12 +1096,12 @@ Known limitations
 - Stores that all fall in one bank, such as a 32-byte stride, run at one per two
   cycles, because the single-port macro gives the bank either a read or a write
   in a cycle.
-- A load behind a waiting request to its own line is cancelled with it, even
-  when its line is present, and answers only after the replay. The 4-cycle hit
-  bound holds for loads that are not cancelled.
+- A load of a quadword that an older waiting store writes waits for that store
+  and answers 3 cycles after its last reissue, because the store's data is not
+  forwarded from the request queue. Every other hit answers within 4 cycles.
 - A translation fault is held until the next walk starts or the next
   translation flush. A page table that is fixed after a fault takes effect at
-  the next translation flush, a TLB_FLUSH in release 1.1.
+  the next translation flush, such as a TLB_FLUSH.
 - A TLB_FLUSH keeps every cached line, so it serves only the table changes that
   leave cached data right for its virtual address (interface specification,
   Tables and the translation buffer).
