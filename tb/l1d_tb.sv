@@ -26,6 +26,14 @@ module l1d_tb;
   // a table at the top of the real space, whose entries wrap around to address 0
   localparam logic [49:0] TABLE_TOP = 50'h3_ffff_ffff_f000;
 
+  // A table low in real memory with 16 anchors, whose own page 0x40 is seen at virtual page
+  // 0x5555. Page 0x1234 hashes to anchor 4, which names real page 0x21, and that page's entry
+  // lies in the table line at 0x40300.
+  localparam logic [49:0] TABLE_LOW    = 50'h4_0000;
+  localparam logic [51:0] TABLE_WINDOW = 52'h5555;
+  localparam logic [51:0] WALKED_PAGE  = 52'h1234;
+  localparam logic [37:0] WALKED_RPN   = 38'h21;
+
   typedef logic [45:0]  qaddr_t;
   typedef logic [128:0] qword_t;
 
@@ -64,7 +72,15 @@ module l1d_tb;
     bit           walk_on;
     bit           walk_seen;
     qaddr_t       anchor;
+    bit           behind_store;
+    bit           missed;
   } flight_t;
+
+  typedef struct {
+    longint       cycle;
+    logic [1:0]   cmd;
+    qaddr_t       q;
+  } l2_taken_t;
 
   typedef struct {
     logic [1:0]          cmd;
@@ -226,6 +242,8 @@ module l1d_tb;
   longint fault_count;
   longint hit_checked_count;
   longint exempt_count;
+  longint behind_store_count;
+  longint behind_store_worst;
   longint critical_count;
   longint latency_histogram [0:8];
 
@@ -298,6 +316,10 @@ module l1d_tb;
   longint      last_line_read_cycle;
   qaddr_t      write_log [$];
   bit          write_logging;
+
+  // every L2 request taken, in order, while a case watches the port
+  l2_taken_t   l2_log [$];
+  bit          l2_logging;
 
   // the bench's pseudo-LRU tree of one set
   bit tree_root;
@@ -594,7 +616,8 @@ module l1d_tb;
                 addr: request.addr, status: STATUS_OK, data: '0, tag: 1'b0, either: 1'b0,
                 translated: 1'b0, real_addr: '0, exempt: 1'b0,
                 displaced: critical_beat_cycle == cycle, beat_present: 1'b0, remap: 1'b0, marked: request.marked, deadline: 0,
-                tlb_flush: 1'b0, clean: 1'b0, translate_on: 1'b0, walk_on: 1'b0, walk_seen: 1'b0, anchor: '0};
+                tlb_flush: 1'b0, clean: 1'b0, translate_on: 1'b0, walk_on: 1'b0, walk_seen: 1'b0, anchor: '0,
+                behind_store: 1'b0, missed: 1'b0};
 
       if (request.marked) begin
         marked_displaced = entry.displaced;
@@ -706,21 +729,23 @@ module l1d_tb;
     endfunction
 
     // A load answered later than the hit time must have missed, found its line reloading
-    // before its own beat had entered, or waited behind an older request to its line that
-    // took longer than a hit; each leaves a trace at the ports, which marks it exempt.
+    // before its own beat had entered, or needed the data of an older store to its quadword
+    // that took longer than a hit. Waiting requests to other quadwords of its line exempt
+    // nothing, because a hit never waits for them.
     static function void mark_exemptions();
       for (int i = 0; i < 16; i++) begin
-        if (busy[i] && flight[i].op == OP_LOAD && !flight[i].exempt) begin
+        if (busy[i] && flight[i].op == OP_LOAD) begin
           for (int j = 0; j < 16; j++) begin
-            if (busy[j] && flight[j].serial < flight[i].serial
-                && (flight[j].op == OP_LOAD || flight[j].op == OP_STORE)
-                && same_line(flight[j].addr, flight[i].addr)
+            if (busy[j] && flight[j].serial < flight[i].serial && flight[j].op == OP_STORE
+                && flight[j].addr[63:4] == flight[i].addr[63:4]
                 && cycle - flight[j].accept_cycle > HIT_LIMIT) begin
               flight[i].exempt = 1'b1;
+              flight[i].behind_store = 1'b1;
             end
           end
           if (flight[i].translated && !flight[i].beat_present && reload_active(flight[i].real_addr[49:7])) begin
             flight[i].exempt = 1'b1;
+            flight[i].missed = 1'b1;
           end
         end
       end
@@ -758,10 +783,16 @@ module l1d_tb;
         latency_histogram[latency > 8 ? 8 : latency]++;
         if (entry.exempt) begin
           exempt_count++;
+          if (entry.behind_store && !entry.missed) begin
+            behind_store_count++;
+            if (latency > behind_store_worst) begin
+              behind_store_worst = latency;
+            end
+          end
         end else begin
           hit_checked_count++;
           if (latency != HIT_LATENCY + entry.displaced) begin
-            report_error($sformatf("load id %0d addr %h answered %0d cycles after it entered, expected %0d (limit %0d) with no miss or older request to its line",
+            report_error($sformatf("load id %0d addr %h answered %0d cycles after it entered, expected %0d (limit %0d) with no miss or older store to its quadword",
                                    id, entry.addr, latency, HIT_LATENCY + entry.displaced, HIT_LIMIT));
           end
         end
@@ -920,6 +951,9 @@ module l1d_tb;
       read.id = l2_req_id;
       read.addr = l2_req_addr;
       read.ready_cycle = cycle + l2_latency_min + random_below(l2_latency_max - l2_latency_min + 1);
+      if (l2_logging) begin
+        l2_log.push_back('{cycle: cycle, cmd: l2_req_cmd, q: l2_req_addr[49:4]});
+      end
 
       case (l2_req_cmd)
         CMD_READ_LINE: begin
@@ -1536,6 +1570,33 @@ module l1d_tb;
       end
     endtask
 
+    static task store_marked(logic [63:0] addr, logic [127:0] wdata, logic [15:0] be, logic ptr = 1'b0);
+      push(OP_STORE, addr, wdata, be, ptr, 0, 1'b0);
+      pending[pending.size() - 1].marked = 1'b1;
+      if (marked_latency_of.exists(addr)) begin
+        marked_latency_of.delete(addr);
+      end
+    endtask
+
+    // first L2 request of this command and quadword in the log, or -1
+    static function int logged_at(logic [1:0] cmd, qaddr_t q);
+      for (int i = 0; i < l2_log.size(); i++) begin
+        if (l2_log[i].cmd == cmd && l2_log[i].q == q) begin
+          return i;
+        end
+      end
+      return -1;
+    endfunction
+
+    static function int logged_count(logic [1:0] cmd, qaddr_t q);
+      int count;
+      count = 0;
+      foreach (l2_log[i]) begin
+        count += int'(l2_log[i].cmd == cmd && l2_log[i].q == q);
+      end
+      return count;
+    endfunction
+
     static task load_marked(logic [63:0] addr, logic ptr = 1'b0, int gap = 0);
       push(OP_LOAD, addr, random128(), 16'(random64()), ptr, gap, 1'b0);
       pending[pending.size() - 1].marked = 1'b1;
@@ -1556,6 +1617,18 @@ module l1d_tb;
     static task wait_drained();
       while (stores_unwritten != 0) begin
         @(posedge clk);
+      end
+    endtask
+
+    // A store answered with a fault that the bench did not expect never reaches L2, so a
+    // case gives up after 2,000 cycles with an error rather than wait for it.
+    static task wait_written();
+      for (int guard = 0; guard < 2000 && stores_unwritten != 0; guard++) begin
+        @(posedge clk);
+      end
+      if (stores_unwritten != 0) begin
+        report_error($sformatf("%0d stores not written to L2 after 2000 cycles", stores_unwritten));
+        stores_unwritten = 0;
       end
     endtask
 
@@ -1658,6 +1731,8 @@ module l1d_tb;
                test_name, cycle, accepted_count, load_count, store_count, other_count, response_count, fault_count);
       $display("summary %s: %0d loads held to the hit limit, %0d exempt, %0d critical quadwords, %0d resets",
                test_name, hit_checked_count, exempt_count, critical_count, reset_count);
+      $display("summary %s: %0d loads behind an older store to their quadword, worst %0d cycles",
+               test_name, behind_store_count, behind_store_worst);
       $display("summary %s: L2 %0d line reads, %0d quadword reads, %0d writes, %0d beats; load latency 0..8+: %0d %0d %0d %0d %0d %0d %0d %0d %0d",
                test_name, l2_line_reads, l2_quadword_reads, l2_writes, l2_beats,
                latency_histogram[0], latency_histogram[1], latency_histogram[2], latency_histogram[3],
@@ -2432,6 +2507,7 @@ module l1d_tb;
       drain_tag_cases();
       write_buffer_full_cases();
       queue_room_cases();
+      hit_behind_store_cases();
     endtask
 
     // Replacement follows a tree pseudo-LRU from the state that the tag walk leaves, updated in
@@ -3075,6 +3151,142 @@ module l1d_tb;
       end
     endtask
 
+    // A load hit waits only for an older store to its own quadword. Eight store misses fill
+    // the gathering queue while L2 holds l2_req_ready low, so that store S to a cached line
+    // waits for an entry, and the load right behind S is to another quadword of that line,
+    // to S's own quadword, or misses in the line of a waiting store miss. L2 is released in
+    // cycle 23 or 51 of the first store.
+    static task hit_behind_store_cases();
+      logic [63:0] cached;
+      logic [63:0] missing;
+      logic [63:0] store_va;
+      logic [63:0] load_va;
+      logic [50:0] tag;
+      qword_t      value;
+      longint      start;
+      longint      mark;
+      longint      store_accept;
+      longint      load_accept;
+      int          hold;
+      int          write_at;
+      int          read_at;
+
+      set_enable(1'b0, 1'b0, 1'b0);
+      cached = 64'h300_0000;
+      missing = 64'h310_0080;
+      for (int round = 0; round < 5; round++) begin
+        hold = round == 1 ? 51 : 23;
+        for (int q = 0; q < 8; q++) begin
+          load(cached + 64'(16 * q));
+        end
+        wait_idle();
+        wait_written();
+        wait_cycles(8);
+
+        l2_ready_percent = 0;
+        l2_log.delete();
+        l2_logging = 1'b1;
+        mark = accepted_count;
+        for (int i = 0; i < 8; i++) begin
+          store(64'h500_0000 + 64'(128 * i), random128(), 16'h00ff);
+        end
+        case (round)
+          0, 1: begin
+            store_va = cached;
+            load_va = cached + 64'h18;
+            store_marked(store_va, random128(), 16'h00ff, 1'(chance(50)));
+          end
+          2, 3: begin
+            store_va = cached + 64'(16 * (round + 2));
+            load_va = store_va + 64'(round);
+            value = reference_read(store_va[49:4]);
+            store_marked(store_va, random128(), round == 2 ? 16'h0ff0 : 16'h0000, ~value[128]);
+          end
+          default: begin
+            store_va = missing;
+            load_va = missing + 64'h30;
+            store_marked(store_va, random128(), 16'hff00, 1'(chance(50)));
+          end
+        endcase
+        load_marked(load_va, 1'b1);
+        wait_accepted(mark + 1);
+        start = cycle;
+        while (cycle < start + longint'(hold) - 1) begin
+          @(posedge clk);
+        end
+        l2_ready_percent = 100;
+        wait_idle();
+        wait_written();
+        l2_logging = 1'b0;
+
+        store_accept = marked_cycle_of[store_va] - marked_latency_of[store_va];
+        load_accept = marked_cycle_of[load_va] - marked_latency_of[load_va];
+        if (store_accept != start + 8 || load_accept != start + 9) begin
+          report_error($sformatf("bench: hit behind a waiting store, round %0d: store and load taken in cycles %0d and %0d, expected 8 and 9",
+                                 round, store_accept - start, load_accept - start));
+        end
+        if (marked_latency_of[store_va] <= HIT_LIMIT) begin
+          report_error($sformatf("bench: hit behind a waiting store, round %0d: the store answered in %0d cycles without waiting",
+                                 round, marked_latency_of[store_va]));
+        end
+        case (round)
+          0, 1: begin
+            expect_hit(load_va, $sformatf("load of another quadword of a store's line while the store waits for L2 (released in cycle %0d)", hold));
+          end
+          2, 3: begin
+            if (marked_cycle_of[load_va] <= marked_cycle_of[store_va]) begin
+              report_error($sformatf("load of a waiting store's quadword answered in cycle %0d, before the store in cycle %0d",
+                                     marked_cycle_of[load_va] - start, marked_cycle_of[store_va] - start));
+            end
+          end
+          default: begin
+            write_at = logged_at(CMD_WRITE_QW, store_va[49:4]);
+            read_at = logged_at(CMD_READ_LINE, load_va[49:4]);
+            if (write_at < 0 || read_at < 0) begin
+              report_error($sformatf("bench: miss behind a waiting store miss: write at %0d and line read at %0d in the log", write_at, read_at));
+            end else if (read_at < write_at) begin
+              report_error($sformatf("line read for a miss taken in cycle %0d, before the write of the older waiting store to its line in cycle %0d",
+                                     l2_log[read_at].cycle - start, l2_log[write_at].cycle - start));
+            end
+            load(store_va + 64'h9, 1'b1);
+            wait_idle();
+          end
+        endcase
+      end
+
+      // The store waits for the walk of its own page instead, with L2 answering reads in 20
+      // cycles; a TLB_FLUSH has dropped the page but kept the line. The load right behind it
+      // is to another quadword (hit) or to the store's own quadword (waits for the store).
+      set_enable(1'b1, 1'b1, 1'b1);
+      for (int round = 0; round < 4; round++) begin
+        fresh_tag(tag);
+        load_line(tag, 36 + round);
+        wait_idle();
+        flush_tlb();
+        wait_idle();
+        l2_latency_min = 20;
+        l2_latency_max = 20;
+        store_va = line_address(tag, 36 + round, 2);
+        load_va = round < 2 ? line_address(tag, 36 + round, 5 + round) + 64'(3 * round)
+                            : store_va + 64'(round);
+        store_marked(store_va, random128(), 16'h0ff0 << round, 1'(round % 2));
+        load_marked(load_va, 1'b1);
+        wait_idle();
+        l2_latency_min = 4;
+        l2_latency_max = 12;
+        if (marked_latency_of[store_va] <= HIT_LIMIT) begin
+          report_error($sformatf("bench: hit behind a walking store, round %0d: the store answered in %0d cycles without a walk",
+                                 round, marked_latency_of[store_va]));
+        end
+        if (round < 2) begin
+          expect_hit(load_va, "load of another quadword of a store's line while the store walks");
+        end else if (marked_cycle_of[load_va] <= marked_cycle_of[store_va]) begin
+          report_error($sformatf("load of a walking store's quadword answered %0d cycles before the store",
+                                 marked_cycle_of[store_va] - marked_cycle_of[load_va]));
+        end
+      end
+    endtask
+
     // ---------------------------------------------------------------------------
     // translation: walker, faults, buffer replacement and configuration changes
 
@@ -3450,6 +3662,7 @@ module l1d_tb;
       set_table(TABLE_A, 20'h0f);
 
       tlb_flush_cases();
+      walk_order_cases();
       build_base = TABLE_A;
       build_mask = 20'h0f;
       set_table(TABLE_A, 20'h0f);
@@ -4047,6 +4260,190 @@ module l1d_tb;
     endtask
 
     // ---------------------------------------------------------------------------
+    // walks behind waiting stores to the page table
+
+    // TABLE_LOW afresh, the table's own page buffered or not, and entry 0x21 either for
+    // another page or mapping WALKED_PAGE writable
+    static task walk_order_setup(bit page_mapped, bit window_buffered);
+      wait_idle();
+      wait_written();
+      table_create(TABLE_LOW, 20'hf);
+      map_page(TABLE_WINDOW, TABLE_LOW[49:12], 1'b1);
+      backdoor_write(anchor_qaddr(TABLE_LOW, 20'h4), {1'b0, 64'(random64()), 1'b1, 25'(random64()), WALKED_RPN});
+      backdoor_write(entry_qaddr(TABLE_LOW, 20'hf, WALKED_RPN),
+                     table_entry(page_mapped ? WALKED_PAGE : 52'hbad, 1'b1, 1'b1, '0, 1'b0));
+      set_table(TABLE_LOW, 20'hf);
+      set_enable(1'b1, 1'b1, 1'b0);
+      if (window_buffered) begin
+        touch_page({TABLE_WINDOW, 12'hf00});
+      end
+      wait_idle();
+      wait_written();
+    endtask
+
+    // Store S rewrites entry 0x21 through the table's window and must wait: for its line,
+    // which a load ahead of it is reloading (L2 latency 40), for a gathering queue that eight
+    // store misses fill while L2 holds l2_req_ready low (released at once, every other cycle
+    // or at 30%), for the walk of the window page, or behind an older store X that waits
+    // (first for its line, then for the full queue). The request right behind S misses the
+    // translation buffer for page 0x1234: a pointer load or a store. S either maps the page
+    // (entry 0x21 held page 0xbad) or clears its write bit alone. Every walker read of the
+    // page's anchor and entry must leave after S's write, and the page's next store must get
+    // the translation that S left.
+    static task walk_order_cases();
+      qword_t      entry;
+      qaddr_t      entry_q;
+      qaddr_t      anchor_q;
+      qaddr_t      data_q;
+      logic [63:0] store_va;
+      longint      mark;
+      longint      start;
+      longint      store_accept;
+      longint      beats_before;
+      int          write_at;
+      int          wait_kind;
+      string       what;
+      string       reason;
+
+      rpn_used[WALKED_RPN] = 1'b1;
+      rpn_used[TABLE_LOW[49:12]] = 1'b1;
+      entry_q = entry_qaddr(TABLE_LOW, 20'hf, WALKED_RPN);
+      anchor_q = anchor_qaddr(TABLE_LOW, 20'h4);
+      data_q = {WALKED_RPN, 8'h04};
+      store_va = {TABLE_WINDOW, 12'h310};
+      for (int variant = 0; variant < 24; variant++) begin
+        automatic bit mapped = variant % 2 == 0;
+        automatic bit by_store = (variant / 2) % 2 == 1;
+        wait_kind = variant / 4;
+        case (wait_kind)
+          0: reason = "line reloading";
+          1: reason = "queue full, L2 released";
+          2: reason = "queue full, L2 every other cycle";
+          3: reason = "queue full, L2 at 30%";
+          4: reason = "own walk";
+          default: reason = "behind a waiting store";
+        endcase
+        what = $sformatf("walk behind a table store that %s (%s, %s)", mapped ? "maps the page" : "clears the write bit",
+                         reason, by_store ? "a store walks" : "a load walks");
+
+        walk_order_setup(!mapped, wait_kind != 4);
+        l2_latency_min = 40;
+        l2_latency_max = 40;
+        l2_log.delete();
+        l2_logging = 1'b1;
+        mark = accepted_count;
+
+        // what S waits for
+        case (wait_kind)
+          0: begin
+            load({TABLE_WINDOW, 12'h300});
+          end
+          1, 2, 3: begin
+            l2_ready_percent = 0;
+            for (int i = 0; i < 8; i++) begin
+              store_sized({TABLE_WINDOW, 12'h800} + 64'(16 * i), 8);
+            end
+          end
+          5: begin
+            l2_writes_held = 1'b1;
+            load({TABLE_WINDOW, 12'h300});
+            for (int i = 0; i < 8; i++) begin
+              store_sized({TABLE_WINDOW, 12'h800} + 64'(16 * i), 8);
+            end
+            store_sized({TABLE_WINDOW, 12'h320}, 4);
+          end
+          default: begin
+          end
+        endcase
+
+        // S, then the request that walks
+        entry = reference_read(entry_q);
+        if (mapped) begin
+          entry = table_entry(WALKED_PAGE, 1'b1, 1'b1, '0, 1'b0);
+          store_marked(store_va, entry[127:0], 16'hffff);
+        end else begin
+          entry[52] = 1'b0;
+          store_marked(store_va, entry[127:0], 16'h0040);
+        end
+        if (by_store) begin
+          store_sized({WALKED_PAGE, 12'h040}, 8, 1'b1);
+        end else begin
+          load({WALKED_PAGE, mapped ? 12'h040 : 12'h080}, 1'b1);
+        end
+        wait_accepted(mark + 1);
+        start = cycle;
+
+        // X is reissued once the line is in and waits for the full queue, so that S behind it
+        // waits again. L2 then takes one write: X gets the entry, S is reissued and waits for
+        // the queue, and the request behind S enters in S's reissue cycle.
+        if (wait_kind == 5) begin
+          wait_accepted(mark + 11);
+          beats_before = l2_beats;
+          while (l2_beats < beats_before + 8) begin
+            @(posedge clk);
+          end
+          wait_cycles(6);
+          l2_ready_pulse_cycle = cycle + 1;
+          for (int guard = 0; guard < 100 && accepted_count < mark + 12; guard++) begin
+            @(posedge clk);
+          end
+          if (accepted_count < mark + 12) begin
+            report_error($sformatf("bench: %s: the request behind S was not taken after one write", what));
+          end
+          l2_ready_pulse_cycle = -1;
+        end
+
+        // L2 released once both are in
+        if ((wait_kind >= 1 && wait_kind <= 3) || wait_kind == 5) begin
+          wait_accepted(mark + (wait_kind == 5 ? 12 : 10));
+          wait_cycles(8);
+          case (wait_kind)
+            2: l2_ready_alternate = 1'b1;
+            3: l2_ready_percent = 30;
+            default: l2_ready_percent = 100;
+          endcase
+          l2_writes_held = 1'b0;
+        end
+        wait_idle();
+        l2_ready_alternate = 1'b0;
+        l2_ready_percent = 100;
+
+        // the page's next store, after a load walked it
+        if (!by_store) begin
+          store_sized({WALKED_PAGE, 12'h040}, 8, 1'b1);
+        end
+        wait_idle();
+        wait_written();
+        l2_logging = 1'b0;
+        l2_latency_min = 3;
+        l2_latency_max = 8;
+
+        store_accept = marked_cycle_of[store_va] - marked_latency_of[store_va];
+        if (marked_latency_of[store_va] <= HIT_LIMIT) begin
+          report_error($sformatf("bench: %s: the table store answered in %0d cycles without waiting", what, marked_latency_of[store_va]));
+        end
+        write_at = logged_at(CMD_WRITE_QW, entry_q);
+        if (write_at < 0) begin
+          report_error($sformatf("%s: no write of the table entry", what));
+        end else if (logged_at(CMD_READ_QW, anchor_q) < 0) begin
+          report_error($sformatf("%s: the page was not walked", what));
+        end else begin
+          foreach (l2_log[i]) begin
+            if (l2_log[i].cmd == CMD_READ_QW && (l2_log[i].q == anchor_q || l2_log[i].q == entry_q) && i < write_at) begin
+              report_error($sformatf("%s: walker read of %h taken in cycle %0d, before the write of the entry in cycle %0d (store taken in cycle %0d)",
+                                     what, {l2_log[i].q, 4'b0000}, l2_log[i].cycle - start,
+                                     l2_log[write_at].cycle - start, store_accept - start));
+            end
+          end
+        end
+        if (logged_count(CMD_WRITE_QW, data_q) != int'(mapped)) begin
+          report_error($sformatf("%s: %0d writes to real %h by the page's store, expected %0d",
+                                 what, logged_count(CMD_WRITE_QW, data_q), {data_q, 4'b0000}, int'(mapped)));
+        end
+      end
+    endtask
+
+    // ---------------------------------------------------------------------------
     // reset in mid-traffic
 
     static task test_reset();
@@ -4396,6 +4793,8 @@ module l1d_tb;
       fault_count = 0;
       hit_checked_count = 0;
       exempt_count = 0;
+      behind_store_count = 0;
+      behind_store_worst = 0;
       critical_count = 0;
       for (int i = 0; i <= 8; i++) begin
         latency_histogram[i] = 0;
@@ -4431,6 +4830,7 @@ module l1d_tb;
       l2_last_beat_spacing = 0;
       l2_ready_pulse_cycle = -1;
       l2_writes_held = 1'b0;
+      l2_logging = 1'b0;
       l2_line_reads = 0;
       l2_quadword_reads = 0;
       l2_writes = 0;
