@@ -253,6 +253,9 @@ module l1d_tb;
 
   // L2 model
   l2_read_t l2_reads [$];
+  int       l2_answer;
+  bit       l2_any_order;
+  bit       l2_held [logic [42:0]];
   int       beat_index;
   int       l2_credits;
   bit       reload_busy [2];
@@ -275,6 +278,7 @@ module l1d_tb;
   longint   l2_quadword_reads;
   longint   l2_writes;
   longint   l2_beats;
+  longint   l2_overtakes;
 
   // LSU driver
   request_t    pending [$];
@@ -899,7 +903,7 @@ module l1d_tb;
     endtask
 
     // ---------------------------------------------------------------------------
-    // L2 model: in order, snapshot at acceptance, bounded random latency, beat credits
+    // L2 model: snapshot at acceptance, bounded random latency, in order or any order, beat credits
 
     // The beat of this quadword has entered, on or before this cycle, for a line still reloading.
     static function bit beat_arrived(qaddr_t q);
@@ -925,6 +929,7 @@ module l1d_tb;
 
     static function void l2_reset();
       l2_reads.delete();
+      l2_answer = 0;
       beat_index = 0;
       l2_credits = 0;
       reload_busy[0] = 1'b0;
@@ -1090,23 +1095,49 @@ module l1d_tb;
       end
     endtask
 
+    // The read to answer next, or -1. Reads of a held line wait. In order, the oldest of the
+    // others goes once it is due. In any order, one of the due reads is picked at random.
+    static function int l2_next_read();
+      int due [$];
+      for (int i = 0; i < l2_reads.size(); i++) begin
+        if (l2_reads[i].cmd != CMD_READ_LINE || !l2_held.exists(l2_reads[i].addr[49:7])) begin
+          if (!l2_any_order) begin
+            return l2_reads[i].ready_cycle <= cycle ? i : -1;
+          end
+          if (l2_reads[i].ready_cycle <= cycle) begin
+            due.push_back(i);
+          end
+        end
+      end
+      return due.size() > 0 ? due[random_below(due.size())] : -1;
+    endfunction
+
     static task l2_step();
       l2_read_t head;
       int       beats;
       int       qw;
+      bit       send;
 
-      // return beat
+      // return beat, the line's next one or the first of another read
       l2_ret_valid_drive = 1'b0;
       l2_ret_id_drive = 2'(random64());
       l2_ret_qw_drive = 3'(random64());
       l2_ret_data_drive = random128();
       l2_ret_tag_drive = 1'(random64());
-      if (l2_reads.size() > 0 && l2_credits > 0
-          && (beat_index > 0 ? cycle >= last_beat_cycle + (beat_index == 7 && l2_last_beat_spacing > 0
-                                                           ? l2_last_beat_spacing : l2_beat_spacing)
-                               && !chance(l2_beat_gap_percent)
-                             : l2_reads[0].ready_cycle <= cycle)) begin
-        head = l2_reads[0];
+      send = 1'b0;
+      if (l2_reads.size() > 0 && l2_credits > 0) begin
+        if (beat_index > 0) begin
+          send = cycle >= last_beat_cycle + (beat_index == 7 && l2_last_beat_spacing > 0
+                                             ? l2_last_beat_spacing : l2_beat_spacing)
+                 && !chance(l2_beat_gap_percent);
+        end else begin
+          l2_answer = l2_next_read();
+          send = l2_answer >= 0;
+          l2_overtakes += longint'(l2_answer > 0);
+        end
+      end
+      if (send) begin
+        head = l2_reads[l2_answer];
         beats = head.cmd == CMD_READ_LINE ? 8 : 1;
         qw = (int'(head.addr[6:4]) + beat_index) % 8;
         if (trace) begin
@@ -1131,7 +1162,7 @@ module l1d_tb;
         beat_index++;
         if (beat_index == beats) begin
           beat_index = 0;
-          void'(l2_reads.pop_front());
+          l2_reads.delete(l2_answer);
           if (head.cmd == CMD_READ_LINE) begin
             reload_busy[head.id[0]] = 1'b0;
           end else begin
@@ -1681,6 +1712,7 @@ module l1d_tb;
       qword_t expected;
       int     mismatches;
 
+      l2_held.delete();
       wait_idle();
       configure(CFG_TABLE_BASE, {14'b0, table_base});
       wait_idle();
@@ -1738,6 +1770,7 @@ module l1d_tb;
                latency_histogram[0], latency_histogram[1], latency_histogram[2], latency_histogram[3],
                latency_histogram[4], latency_histogram[5], latency_histogram[6], latency_histogram[7],
                latency_histogram[8]);
+      $display("summary %s: %0d L2 reads answered ahead of an older read", test_name, l2_overtakes);
       $display("summary %s: %0d TLB_FLUSH answered, %0d of them timed exactly, %0d of those after a drain",
                test_name, flush_count, flush_exact_count, flush_drain_count);
       $display("summary %s: %0d errors", test_name, errors);
@@ -1856,9 +1889,13 @@ module l1d_tb;
       logic [50:0] base_tag;
       logic [50:0] tag;
       logic [50:0] other;
+      logic [50:0] held;
       logic [63:0] base;
       logic [63:0] neighbour;
       logic [63:0] waiting [2];
+      logic [63:0] other_va;
+      logic [63:0] held_va;
+      logic [63:0] last_va;
       longint      mark;
       longint      rate;
       longint      reads_before;
@@ -2052,6 +2089,59 @@ module l1d_tb;
             report_error($sformatf("load of reload %0d waiting for its beat answered %0d cycles after the beat entered, expected 5",
                                    k, marked_cycle_of[waiting[k]] - mark));
           end
+        end
+      end
+
+      // Out-of-order answers. Loads of lines Y (other) and Z (held) take both reload entries,
+      // load A of line X (tag) waits for a free entry and load L of another quadword of X
+      // waits behind A. L2 holds both lines until L is in, then answers Y and X, and holds Z
+      // until X is complete. L goes right behind A once A has allocated X, and waits only
+      // for its own beat. The earlier line's beats must be over first, because their write
+      // cycles would hold ready low and keep L out.
+      for (int rep = 0; rep < 4; rep++) begin
+        fresh_tag(tag, 1'b0);
+        fresh_tag(other, 1'b0);
+        fresh_tag(held, 1'b0);
+        other_va = line_address(other, 10 + rep, 0);
+        held_va = line_address(held, 14 + rep, 0);
+        last_va = line_address(tag, 50 + rep, 7);
+        neighbour = line_address(tag, 50 + rep, 1 + rep);
+        l2_held[other_va[49:7]] = 1'b1;
+        l2_held[held_va[49:7]] = 1'b1;
+        while (l2_reads.size() > 0) begin
+          @(posedge clk);
+        end
+        wait_cycles(2);
+
+        for (int i = 0; i < rep; i++) begin
+          load(base + 64'(16 * i), 1'b1);
+        end
+        load(other_va, 1'b1);
+        load(held_va, 1'b1);
+        load_marked(line_address(tag, 50 + rep, 0), 1'b1);
+        load_marked(neighbour, 1'b1);
+        mark = accepted_count + longint'(pending.size());
+        wait_accepted(mark);
+        wait_cycles(4);
+        l2_held.delete(other_va[49:7]);
+        for (int guard = 0; guard < 400 && !beat_cycle_of.exists(last_va[49:4]); guard++) begin
+          @(posedge clk);
+        end
+        l2_held.delete();
+        wait_idle();
+        if (!beat_cycle_of.exists(last_va[49:4]) || beat_cycle_of[held_va[49:4]] < beat_cycle_of[last_va[49:4]]) begin
+          report_error($sformatf("bench: out-of-order round %0d: line %h did not complete before the held line",
+                                 rep, last_va[49:7]));
+        end
+        mark = marked_cycle_of[line_address(tag, 50 + rep, 0)] - marked_latency_of[line_address(tag, 50 + rep, 0)];
+        if (marked_cycle_of[neighbour] - marked_latency_of[neighbour] != mark + 1) begin
+          report_error($sformatf("bench: out-of-order round %0d: second load of the line taken %0d cycles after the first, expected 1",
+                                 rep, marked_cycle_of[neighbour] - marked_latency_of[neighbour] - mark));
+        end
+        mark = beat_cycle_of[neighbour[49:4]];
+        if (marked_cycle_of[neighbour] > mark + 8) begin
+          report_error($sformatf("load behind a load waiting for a reload entry answered %0d cycles after its beat entered, expected at most 8 (L2 answering out of order)",
+                                 marked_cycle_of[neighbour] - mark));
         end
       end
       l2_beat_spacing = 1;
@@ -2508,6 +2598,7 @@ module l1d_tb;
       write_buffer_full_cases();
       queue_room_cases();
       hit_behind_store_cases();
+      walk_fault_order_cases();
     endtask
 
     // Replacement follows a tree pseudo-LRU from the state that the tag walk leaves, updated in
@@ -3284,6 +3375,66 @@ module l1d_tb;
           report_error($sformatf("load of a walking store's quadword answered %0d cycles before the store",
                                  marked_cycle_of[store_va] - marked_cycle_of[load_va]));
         end
+      end
+    endtask
+
+    // A walk that faults while L2 holds both reloads. Loads of lines Y (first) and Z (second)
+    // take both reload entries, and L2 keeps both lines back. Request A, a load or a store to
+    // line X of an unmapped page, walks, and load L of another quadword of X waits behind it.
+    // L2 answers the walker reads ahead of the lines, so the walk faults while neither entry
+    // is free. L is reissued right behind A and takes the held fault, so it answers one cycle
+    // after A, however long L2 keeps the lines. L2 lets them go 40 cycles after A's response.
+    static task walk_fault_order_cases();
+      logic [50:0] first;
+      logic [50:0] second;
+      logic [50:0] unmapped;
+      logic [63:0] older_va;
+      logic [63:0] load_va;
+      logic [49:0] real_addr;
+      string       older_kind;
+
+      for (int round = 0; round < 4; round++) begin
+        fresh_tag(first);
+        fresh_tag(second);
+        fresh_tag(unmapped, 1'b0);
+        load(line_address(first, 4, 0));
+        load(line_address(second, 5, 0));
+        wait_idle();
+
+        real_addr = mapped_real(line_address(first, 6, 0));
+        l2_held[real_addr[49:7]] = 1'b1;
+        real_addr = mapped_real(line_address(second, 7, 0));
+        l2_held[real_addr[49:7]] = 1'b1;
+        older_va = line_address(unmapped, 8, 2);
+        load_va = line_address(unmapped, 8, 5) + 64'(round);
+        for (int i = 0; i < round / 2; i++) begin
+          load(line_address(first, 4, i));
+        end
+        load(line_address(first, 6, 0));
+        load(line_address(second, 7, 0));
+        if (round % 2 == 0) begin
+          older_kind = "load";
+          load_marked(older_va, 1'b1);
+        end else begin
+          older_kind = "store";
+          store_marked(older_va, random128(), 16'h00ff);
+        end
+        load_marked(load_va, 1'b1);
+        for (int guard = 0; guard < 2000 && !marked_cycle_of.exists(older_va); guard++) begin
+          @(posedge clk);
+        end
+        wait_cycles(40);
+        l2_held.delete();
+        wait_idle();
+
+        if (!marked_cycle_of.exists(older_va) || !marked_cycle_of.exists(load_va)) begin
+          report_error($sformatf("bench: walk fault behind held reloads, round %0d: a marked request was not answered", round));
+        end else if (marked_cycle_of[load_va] != marked_cycle_of[older_va] + 1) begin
+          report_error($sformatf("load behind a %s whose walk faulted answered %0d cycles after it, expected 1 (both reloads held in L2)",
+                                 older_kind, marked_cycle_of[load_va] - marked_cycle_of[older_va]));
+        end
+        marked_cycle_of.delete(older_va);
+        marked_cycle_of.delete(load_va);
       end
     endtask
 
@@ -4668,6 +4819,9 @@ module l1d_tb;
       void'($value$plusargs("l2_ready=%d", l2_ready_percent));
       void'($value$plusargs("l2_latency_min=%d", l2_latency_min));
       void'($value$plusargs("l2_latency_max=%d", l2_latency_max));
+      // long L2 latencies, answered in any order
+      l2_any_order = l2_latency_max > 12;
+      void'($value$plusargs("l2_any_order=%d", l2_any_order));
       l2_beat_gap_percent = 10;
       void'($value$plusargs("beat_gaps=%d", l2_beat_gap_percent));
       l2_ready_bursts = 1'b1;
@@ -4813,6 +4967,9 @@ module l1d_tb;
       gap_left = 0;
       offered_id = '0;
       l2_credits = 0;
+      l2_answer = 0;
+      l2_any_order = 1'b0;
+      l2_held.delete();
       beat_index = 0;
       reload_busy[0] = 1'b0;
       reload_busy[1] = 1'b0;
@@ -4835,6 +4992,7 @@ module l1d_tb;
       l2_quadword_reads = 0;
       l2_writes = 0;
       l2_beats = 0;
+      l2_overtakes = 0;
       reset_cycles_left = 4;
       sampled_rst_n = 1'b1;
       reset_end_cycle = -1000;
