@@ -1006,10 +1006,13 @@ The 950 MHz grade (release 1.2)
 
 The faster part of the processor takes a faster grade of the block: release
 1.1's function and cycle timing, built again from synthesis with a 1,050 ps
-clock (952 MHz, sold as 950 MHz) at SS. Releases 1.0 and 1.1 stay as they are,
-and the grade is a third build beside them (``grade/``, ``make grade``). Its
-outline, signal pins, pin order and supply straps are release 1.1's, so it drops
-into the same slots of the chip.
+clock (952 MHz, sold as 950 MHz) at SS. Its outline, signal pins, pin order and
+supply straps are release 1.1's, so it drops into the same slots of the chip.
+The grade is built on release 1.1's RTL and database, and its work is deferred
+until it is taken up again on release 1.3's RTL. Its make targets
+(``grade/grade.mk``) are therefore left out of the build and CI, and they run at
+commit e2859b9, where ``make grade`` builds it. The figures below are those of
+its runs P16 to P18.
 
 What stays and what changes
 ---------------------------
@@ -1210,16 +1213,18 @@ outside CI. Both check data (every load and every critical beat returns
 the youngest older store's value), order (L2 ends with every store of a
 quadword), messages that a state does not expect, queue overflows, and that a
 state with nothing outstanding can always be reached. Each model runs in under
-four minutes on two threads.
+five minutes on four threads.
 
 =================  ================================================  ==================
 Model              Scope and size                                    Result
 =================  ================================================  ==================
 ``l2_messages.m``  reloads, gathering queue, walker reads, credits   no error, 12.9
-                   and one reset, with 2 lines of 2 beats, 2         million states
-                   reloads, a gathering queue of 2 and 2 credits
-``pipeline.m``     request queue, AC, TC, FM, replays, array write   no error, 1.1
-                   buffer, forwarding, beat writes and victim        million states
+                   and one reset, with 2 lines of 2 beats, 2         million states,
+                   reloads, a gathering queue of 2 and 2 credits,    181 to 253 s
+                   and a store that waits at the head
+``pipeline.m``     request queue, AC, TC, FM, replays, array write   no error, 1.2
+                   buffer, forwarding, beat writes and victim        million states,
+                                                                     135 s
                    choice, cycle by cycle, with 1 set of 2 ways, 2
                    lines of 2 quadwords, 2 reloads, a request queue
                    of 2, a gathering queue of 2 and a write buffer
@@ -1246,6 +1251,19 @@ carries every fix:
 - At reset, the L2 side drops every read it has taken and not finished
   returning, not only beats already on the wire.
 
+Two more rules were checked when the block's walk and hit rules changed, and
+each model fails when its rule is put back as it was:
+
+- A walk starts only while no older request waits. With the old rule, the
+  message model finds a store to a page-table quadword waiting for its line's
+  reload while a younger load of another line walks, and the walker's read
+  returns the old value because no gathering-queue entry is unsent.
+- A hit waits only for an older waiting store to its own quadword, and a miss
+  for any older waiting request to its line. Letting a load of the waiting
+  store's quadword pass gives a stale value, and letting a miss pass an older
+  store to its line fails the new check that no older store to the line is
+  still queued when a reload is allocated.
+
 The models leave out what would make their state space explode, and the bench
 covers those parts. The pipeline model has no reset, credits, translation,
 configuration writes, pointer tags, byte enables or ids, and only two lines, so
@@ -1253,7 +1271,11 @@ it cannot keep a victim's bank busy with a third line until the beats arrive.
 The rule that discards buffered updates of a victim way is therefore checked by
 the bench alone. The message model decides requests one at a time and has no
 configuration writes, chains of more than one step, gathering or cycle timing of
-credits. Liveness is checked in the weak sense that an idle state stays
+credits. Its younger load behind a waiting store exists only to show the old
+walk rule failing. With the new rule that load would only wait, and keeping it
+in the state pushed the reachability check past five minutes, so the model as
+run leaves it out. A run with it and without the reachability check found no
+error in 45.7 million states. Liveness is checked in the weak sense that an idle state stays
 reachable, so starvation under an endless request stream is left to the bench's
 throughput runs and watchdog.
 

@@ -13,6 +13,8 @@ const
   RESETS: 1;
   -- false reproduces an L2 side that keeps accepted reads across reset
   L2_DROPS_READS_AT_RESET: true;
+  -- false lets a younger load start a walk while an older store waits
+  WALK_WAITS_FOR_OLDER: true;
 
 type
   line_t: 0..LINES-1;
@@ -36,6 +38,12 @@ type
     store: boolean;
     address: address_t;
     data: bit_t;
+    missed: boolean;
+  end;
+
+  younger_t: record
+    valid: boolean;
+    address: address_t;
     missed: boolean;
   end;
 
@@ -82,6 +90,7 @@ var
 
   -- block side
   head: request_t;
+  behind: younger_t;
   lines: array [line_t] of line_entry_t;
   reloads: array [reload_t] of reload_entry_t;
   queue: array [queue_index_t] of queue_entry_t;
@@ -89,6 +98,7 @@ var
   port: port_t;
   credits_owed: credit_t;
   walker: walker_state_t;
+  walk_expected: bit_t;
   outcome_valid: boolean;
 
   -- value of every address after the stores accepted so far
@@ -125,16 +135,30 @@ begin
   return false;
 end;
 
+function walk_for_behind(): boolean;
+begin
+  if behind.valid then
+    return behind.missed;
+  end;
+  return false;
+end;
+
 -- The translation buffer is not modelled. A request that has not yet missed may hit it; one
--- that missed waits for the walk and then uses the walk's outcome register.
+-- that missed waits for the walk and then uses the walk's outcome register. A head store
+-- whose younger load holds the walker is taken to hit, and the outcome is left to the load.
 function translated(hit: boolean): boolean;
 begin
+  if walk_for_behind() then
+    return true;
+  end;
   return outcome_valid | (hit & !head.missed);
 end;
 
 procedure use_translation();
 begin
-  outcome_valid := false;
+  if !walk_for_behind() then
+    outcome_valid := false;
+  end;
 end;
 
 procedure start_walk();
@@ -142,7 +166,48 @@ begin
   if !head.missed then
     assert walker = WALK_IDLE & !outcome_valid "walk requested while one is held";
     walker := WALK_WAIT;
+    walk_expected := reference[WALK_ADDRESS];
     head.missed := true;
+  end;
+end;
+
+-- a store at the head that would be cancelled, other than for its own walk
+function head_store_waits(): boolean;
+var youngest_unsent: boolean;
+begin
+  if !head.valid then
+    return false;
+  end;
+  if !head.store then
+    return false;
+  end;
+  if lines[line_of(head.address)].state = FILLING then
+    return true;
+  end;
+  youngest_unsent := false;
+  for i: queue_index_t do
+    if i < queue_count then
+      if queue[i].address = head.address then
+        youngest_unsent := !queue[i].sent;
+      end;
+    end;
+  end;
+  return !youngest_unsent & queue_count = QUEUE_SIZE;
+end;
+
+procedure retire_head();
+begin
+  if behind.valid then
+    head.valid := true;
+    head.store := false;
+    head.address := behind.address;
+    undefine head.data;
+    head.missed := behind.missed;
+    undefine behind;
+    behind.valid := false;
+  else
+    undefine head;
+    head.valid := false;
   end;
 end;
 
@@ -150,6 +215,8 @@ procedure clear_block();
 begin
   undefine head;
   head.valid := false;
+  undefine behind;
+  behind.valid := false;
   for l: line_t do
     undefine lines[l];
     lines[l].state := INVALID;
@@ -163,6 +230,7 @@ begin
   undefine port;
   port.command := IDLE;
   walker := WALK_IDLE;
+  undefine walk_expected;
   outcome_valid := false;
   credits_owed := CREDITS;
 end;
@@ -229,6 +297,37 @@ ruleset a: address_t; store: boolean; d: bit_t do
   end;
 end;
 
+-- A load taken behind a waiting store. With walks held behind waiting requests the load
+-- would only wait here, so it is left out then, which keeps the liveness proof in time.
+ruleset a: address_t do
+  rule "accept load behind"
+    !WALK_WAITS_FOR_OLDER & !behind.valid & head_store_waits()
+  ==>
+  begin
+    behind.valid := true;
+    behind.address := a;
+    behind.missed := false;
+  end;
+end;
+
+-- A younger load of another line that misses the cache and the translation buffer, decided
+-- while the store ahead of it waits. The store has no gathering-queue entry yet, so the
+-- walker read can pass the store's write.
+rule "younger load starts walk"
+  !WALK_WAITS_FOR_OLDER & behind.valid & head_store_waits()
+  & walker = WALK_IDLE & !outcome_valid & !behind.missed
+  & line_of(behind.address) != line_of(head.address)
+  & lines[line_of(behind.address)].state = INVALID
+==>
+begin
+  walker := WALK_WAIT;
+  walk_expected := reference[WALK_ADDRESS];
+  if head.address = WALK_ADDRESS then
+    walk_expected := head.data;
+  end;
+  behind.missed := true;
+end;
+
 -- decision point for the oldest request
 ruleset hit: boolean do
 rule "decide load"
@@ -242,15 +341,13 @@ begin
   switch lines[l].state
   case VALID:
     assert lines[l].data[b] = reference[head.address] "load hit returns stale data";
-    undefine head;
-    head.valid := false;
+    retire_head();
 
   case FILLING:
     r := lines[l].reload;
     if (BEATS + b - reloads[r].critical) % BEATS < reloads[r].written then
       assert lines[l].data[b] = reference[head.address] "load of a written beat returns stale data";
-      undefine head;
-      head.valid := false;
+      retire_head();
     end;
 
   case INVALID:
@@ -274,8 +371,7 @@ begin
         reloads[r].expected := reference[head.address];
         lines[l].state := FILLING;
         lines[l].reload := r;
-        undefine head;
-        head.valid := false;
+        retire_head();
       end;
     end;
   end;
@@ -320,8 +416,7 @@ begin
         lines[l].data[beat_of(head.address)] := head.data;
       end;
       reference[head.address] := head.data;
-      undefine head;
-      head.valid := false;
+      retire_head();
     end;
   end;
 end;
@@ -421,9 +516,10 @@ begin
 
   if id = RELOADS then
     assert walker = WALK_SENT "walker beat while no walker read is outstanding";
-    assert d = reference[WALK_ADDRESS] "walker read misses an older store";
+    assert d = walk_expected "walker read misses an older store";
     outcome_valid := true;
     walker := WALK_IDLE;
+    undefine walk_expected;
   else
     assert reloads[id].active & reloads[id].requested "beat for an idle reload entry";
     assert b = (reloads[id].critical + reloads[id].written) % BEATS "beat out of order";

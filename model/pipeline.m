@@ -24,6 +24,8 @@ const
   MERGE_SKIPS_SENDING: true;
   FORWARD_CAPTURED_IN_TC: true;
   READ_AFTER_ALLOCATION_CYCLE: true;
+  HIT_WAITS_FOR_QUADWORD_STORE: true;
+  MISS_WAITS_FOR_LINE: true;
 
 type
   line_t: 0..LINES-1;
@@ -340,15 +342,25 @@ begin
   return v;
 end;
 
-function older_waiting_blocks(index: request_index_t): boolean;
+-- A load waits for an older store to the same quadword, and a load that misses (whole_line)
+-- for any older request to its line, because its line read has to follow the store's write.
+function older_waiting_blocks(index: request_index_t; whole_line: boolean): boolean;
 begin
   for i: request_index_t do
     if i < index then
       if requests[i].progress != ISSUED then
         if CANCEL_BEHIND_WAITING then
-          if requests[index].op = STORE
-             | line_of(requests[i].address) = line_of(requests[index].address) then
+          if requests[index].op = STORE then
             return true;
+          end;
+          if line_of(requests[i].address) = line_of(requests[index].address) then
+            if whole_line & MISS_WAITS_FOR_LINE then
+              return true;
+            end;
+            if requests[i].op = STORE & requests[i].address = requests[index].address
+               & HIT_WAITS_FOR_QUADWORD_STORE then
+              return true;
+            end;
           end;
         else
           if requests[i].op = STORE & requests[index].op = LOAD
@@ -583,7 +595,7 @@ begin
     end;
     r := reload_of_line(line_of(requests[i].address), found);
 
-    if older_waiting_blocks(i) then
+    if older_waiting_blocks(i, false) then
       tc_replay := true;
       cause := BEHIND;
 
@@ -614,8 +626,15 @@ begin
           cause := BEAT_MISSING;
           cause_reload := r;
         end;
+      elsif older_waiting_blocks(i, true) then
+        tc_replay := true;
+        cause := BEHIND;
       elsif exists k: reload_t do !reloads[k].active end then
         -- allocate a reload; pseudo-LRU victim, never the other reload's way
+        assert !exists k: request_index_t do
+                  k < i & requests[k].op = STORE
+                  & line_of(requests[k].address) = line_of(requests[i].address)
+                end "line read passes an older store";
         victim := lru;
         if is_victim(victim) then
           victim := WAYS - 1 - victim;
@@ -734,18 +753,6 @@ begin
         requests[i].reload := cause_reload;
       else
         undefine requests[i].reload;
-      end;
-      -- cancel the younger request in AC when it is a store or of the same line
-      if ac_valid then
-        if ac_index > i then
-          if requests[ac_index].op = STORE
-             | line_of(requests[ac_index].address) = line_of(requests[i].address) then
-            requests[ac_index].progress := WAITING;
-            requests[ac_index].cause := BEHIND;
-            undefine requests[ac_index].reload;
-            ac_valid := false;
-          end;
-        end;
       end;
     end;
   end;
