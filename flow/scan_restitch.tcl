@@ -217,7 +217,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 close $report
 
 # Buffers that served only the old hops go, back to the flop that fed them.
+# They go through the resizer, one name at a time: removed with odb calls, a
+# buffer stayed in the resizer's list of drivers, and the repair below stopped
+# on it with ORD-2033 or a crash (run P20). An unloaded inverter cannot be taken
+# out as a buffer and stays, counted.
 set removed 0
+set kept 0
 set pending [lsort -unique $previous_nets]
 while {[llength $pending]} {
   set pending [lassign $pending net]
@@ -233,15 +238,35 @@ while {[llength $pending]} {
       set driver [$iterm getInst]
     }
   }
-  if {$loaded || $driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+  if {$loaded || $driver eq ""} {
     continue
   }
+  if {![string match BUF* [[$driver getMaster] getName]]} {
+    if {[string match INV* [[$driver getMaster] getName]]} {
+      incr kept
+    }
+    continue
+  }
+  set upstream ""
   set input [[$driver findITerm A] getNet]
-  odb::dbInst_destroy $driver
-  odb::dbNet_destroy $net
-  incr removed
   if {$input ne "NULL"} {
-    lappend pending $input
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set upstream $iterm
+      }
+    }
+  }
+  set name [$driver getName]
+  remove_buffers $name
+  if {[$block findInst $name] ne "NULL"} {
+    error "scan restitch: buffer $name was not removed"
+  }
+  incr removed
+  if {$upstream ne ""} {
+    set output [$upstream getNet]
+    if {$output ne "NULL"} {
+      lappend pending $output
+    }
   }
 }
 
@@ -270,7 +295,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   lappend lengths [llength $members]
   set start $end
 }
-puts "Scan: $count flops restitched in $chains chains of [join $lengths {, }], $removed buffers removed"
+puts "Scan: $count flops restitched in $chains chains of [join $lengths {, }], $removed buffers removed, $kept unloaded inverters kept"
 puts "Scan: hops $same_leaf within a leaf, $same_group within a gate group, $across across groups, $later into a clock later by over $scan_window ps"
 
 # The new hops can be long, so slew and load are repaired on them here. The
