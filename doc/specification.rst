@@ -425,11 +425,13 @@ entering address and registered for TC, so the decision does not wait for a
 20-entry compare. A request that is in AC in the very cycle a walk installs its
 page, or records its fault, therefore still sees a miss and walks again. The
 result is the same translation, in a second identical entry, or the same fault,
-at the cost of the extra walker reads. No request is accepted during a walk, so
-only a reissued request can meet this. Likewise, an entry that a walk replaces
+at the cost of the extra walker reads. Likewise, an entry that a walk replaces
 at the edge that ends a request's AC drops out of that request's registered
 match. TC would otherwise read the new page's real page number for the old
-page. The request walks again instead and finds its own translation. With
+page. The request walks again instead and finds its own translation. Neither
+case arises as the block stands, because no request is accepted during a walk,
+and the walking request, the oldest that waits, is reissued only after the walk
+has ended. The match drop is kept as a guard. With
 translation off, the real address is ``addr[49:0]`` and every page is writable.
 
 On a miss, with walking on, the request is cancelled and starts the walker if it
@@ -1108,8 +1110,6 @@ Known limitations
 - A TLB_FLUSH keeps every cached line, so it serves only the table changes that
   leave cached data right for its virtual address (interface specification,
   Tables and the translation buffer).
-- A reissued request that is looked up in the cycle in which its page's walk
-  ends walks again. The result is the same, at the cost of the walker's reads.
 - The size of 48,000 cells was an estimate. With 20 translation buffer entries,
   the top of the accepted 12 to 20 and the setting nearest the estimate, the
   frozen RTL still synthesizes to about a third fewer cells. Nothing is added
@@ -1139,17 +1139,13 @@ and each change that the RTL made to the reviewed architecture, with the run and
 case that cover it.
 
 The mutant check draws 30 mutants over all modules and 20 more in control logic.
-On the default draw the bench catches 30 of 30 and 19 of 20 in the function
-sign-off run of the frozen RTL with the current testbench (``signoff run
-signoff/l1d.toml --only lock,design,bench,coverage,mutants``). The same check on
-the testbench before the five cases below were added caught 26 of 30 and 18 of
-20 and left six survivors. Five of them change behaviour that the specification
+On the draw of release 1.3's RTL the bench catches 29 of 30 and 19 of 20
+(``signoff run signoff/l1d.toml --only mutants``, the testbench of commit
+3dfc769). Earlier draws, of release 1.0's RTL, left six survivors before the
+cases below were added. Five of them change behaviour that the specification
 fixes, and each now has a directed case that fails on it. The numbers are those
-of the check's report. Release 1.1's testbench, on the patched RTL, catches 29
-of 30 and 19 of 20 of its own draw, every mutant in the TLB_FLUSH and
-translation logic among them. Its survivors are the two below, drawn there as
-22 and 103 (``signoff run signoff/l1d_tlb_flush.toml --only mutants``, before
-the case for mutant 21 was merged into it).
+of the check's report on the RTL that it drew from: 0, 10, 21, 26 and 95 on
+release 1.0's, and 26 again on release 1.3's, where it names another mutant.
 
 ===  ======================================  ==============  ====================================
 No.  Mutant                                  Run             Case that catches it
@@ -1163,11 +1159,12 @@ No.  Mutant                                  Run             Case that catches i
      being the youngest of its quadword in                   L2 holds off give exactly five
      every cycle without an allocation, so                   writes.
      a later store takes a new entry.
-26   Bit 4 of the translation buffer's       test=translate  A store waiting for its line's
-     victim is inverted where the entry                      reload is reissued as a younger
-     replaced at the install edge drops out                  load's walk installs over the
-     of the match, so a request keeps that                   store's entry.
-     match and takes the new page.
+26   A load that misses behind an older      test=pipeline   Both reloads held in L2 while an
+     waiting request to its line waits for                   older request to an unmapped page
+     a free reload entry instead of its                      walks and faults, with L2 answering
+     turn behind that request (release                       the walker reads first: the load
+     1.3's draw).                                            gets the held fault 1 cycle after
+                                                             the older request.
 95   The FM copy of the victim way is        test=pipeline   A miss displaced from FM by a
      loaded in every cycle, so an                            critical beat, then two more misses
      allocation held in FM by a critical                     in its set.
@@ -1198,7 +1195,15 @@ RTL never accepts into an entry that holds a request, counting one that FM
 releases at the same edge, and the same harness fails on the mutant and on a
 room test at 6.
 
-One survivor remains. Mutant 103 lets
+Two survivors remain, and neither can be told apart at the ports. Mutant 28 of
+release 1.3's draw inverts bit 4 of the translation buffer's victim where the
+entry replaced at a walk's install edge drops out of the match of the request
+in AC (release 1.0's mutant 26, which a directed case caught there). In release
+1.3 no request is in AC at an install edge. A walk starts only when no older
+request waits, the walking request itself waits until the walk ends, ready is
+low while it waits, and only the oldest waiting request can be reissued, which
+happens after the install. The drop therefore never acts, and the mutant is
+equivalent. This rests on that argument, not on a proof. Mutant 103 lets
 entry 1 of the gathering queue take only the enabled bytes of a new store, so
 the bytes of its WRITE_QW outside the byte enables keep older data. The
 interface lets those bytes hold any value and L2 ignores them, so the mutant is
