@@ -147,9 +147,11 @@ First review
        with it and answered 8 cycles after it entered. With a register in front
        of the arrays, a hit displaced by a critical beat took 5 cycles.
      - medium
-     - A replay cancels only its request, younger stores and younger accesses
-       to the same line. The array address comes from the port, so a hit takes
-       3 cycles, 4 when displaced. The counting convention is stated.
+     - A replay cancels only its request, younger stores, younger loads of a
+       quadword that it writes and younger misses to its line (W2 narrowed the
+       line rule to the quadword). The array address comes from the port, so a
+       hit takes 3 cycles, 4 when displaced. The counting convention is
+       stated.
      - the latency check of every run. ``test=pipeline``: hits behind each
        replay reason and a critical beat. Faults, illegal requests and hits
        offered in every cycle while a critical beat arrives
@@ -186,8 +188,10 @@ Second review
        of A, accepted after the replay, hits and returns the old bytes, so it
        overtakes S.
      - high
-     - A younger load whose line matches an older cancelled store still in the
-       request queue is cancelled too, until that store has completed.
+     - A younger load of the quadword that an older cancelled store still in
+       the request queue writes, or a younger load of its line that misses, is
+       cancelled too, until that store has completed (W2 narrowed the first
+       from the line to the quadword).
      - ``test=pipeline``: a store that walks after its page left the
        translation buffer, and a store replayed on a full gathering queue, each
        followed at once by loads of its quadword, at four request queue
@@ -641,6 +645,58 @@ signoff/l1d_tlb_flush.toml --only design,bench``, on the patched copy.
      - ``test=translate``: TLB_FLUSH waiting while a line returns, with L2
        taking the last write from 3 cycles before to 6 cycles after the
        critical beat. ``test=random`` with translation on
+     - passes
+
+Faults in releases 1.0 and 1.1
+==============================
+
+Working the interface's ordering rules and the latency target through the
+signed-off releases, case by case at the ports, found two faults that both
+releases carry. Release 1.3 repairs both in one RTL change, laid out anew. The
+runs are those of ``signoff run signoff/l1d.toml --only design,bench`` on its
+RTL, and each case was seen to fail on release 1.1's RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 17 5
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - W1
+     - A load of the page table's line misses, and a store to that line, which
+       rewrites the entry that maps page P, waits for the reload. A pointer
+       load of P in the next cycle misses the translation buffer and walks.
+       L2 takes the walker's READ_QW of the entry in cycle 55 and the store's
+       WRITE_QW only in cycle 56, so the walk reads the old entry and P faults
+       until the next flush. With the store clearing P's writable bit, the
+       walk buffers a writable translation and a later store to P writes L2.
+     - high
+     - A request that would start a walk is cancelled while any older request
+       waits, so a walk starts only once every older store has its
+       gathering-queue entry, and walker reads still wait for every unsent
+       entry.
+     - ``test=translate``: both cases, and the older store waiting for a full
+       gathering queue, its own walk and an older waiting request, with the
+       walk started by a load and by a store. The message model's waiting
+       store. The wait for a full array write buffer has no case
+     - passes
+   * - W2
+     - Eight stores fill the gathering queue while L2 holds off until cycle
+       23. A store hit to quadword 0 of a cached line waits, and a load of
+       quadword 1 of that line, in the next cycle, is cancelled with it and
+       answers 19 cycles after it entered (47 with L2 holding off to cycle
+       51, and 54 or 78 when the store waits for its page's walk).
+     - medium
+     - A hit waits only for an older waiting store to its own quadword. A load
+       that misses still waits behind any older waiting request to its line.
+       The testbench's latency check bounds every other hit.
+     - ``test=pipeline``: both cases, a load of the store's own quadword, which
+       waits and returns its bytes, and a miss to its line, which waits. The
+       latency check of every run. The pipeline model's quadword rule
      - passes
 
 Review of the 950 MHz grade
