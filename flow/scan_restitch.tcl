@@ -220,7 +220,9 @@ close $report
 # They go through the resizer, one name at a time: removed with odb calls, a
 # buffer stayed in the resizer's list of drivers, and the repair below stopped
 # on it with ORD-2033 or a crash (run P20). An unloaded inverter cannot be taken
-# out as a buffer and stays, counted.
+# out as a buffer and stays, counted. The resizer needs the parasitics of the
+# new hops first (EST-0104).
+estimate_parasitics -placement
 set removed 0
 set kept 0
 set pending [lsort -unique $previous_nets]
