@@ -6,38 +6,28 @@ Zumbrota-L1D is one core's L1 data cache, hardened as the block ``l1d``, and the
 chip places one instance beside each core's load-store unit (LSU). These notes
 give what chip integration needs to place, connect, clock, test and time it. The
 behaviour at the ports is in the interface specification and the design in the
-specification. Figures come from run P10, the release build of release 1.0,
-whose databases equal those of run P9, except where a section gives release
-1.1's.
+specification. Figures come from run P10, the release build of release 1.0, except where a
+section gives another release's. Release 1.3 is laid out with the same scripts, and its
+own figures are in the README until it signs off.
 
 Releases
 ========
 
-Release 1.1 is release 1.0 with the TLB_FLUSH configuration select, made as a
-functional ECO on 1.0's routed database. No port, pin, outline, clock-tree cell
-or placed cell of 1.0 changed, so everything below about the outline, pins,
-clocks, reset, scan and power applies to both releases. The timing views
-differ, because 63 cells were added. ``make signoff`` builds release 1.0's
-views in ``build/views`` and release 1.1's in ``build/views_tlb_flush``.
-Release 1.1 passed sign-off in run P14, with a setup slack of +27.7 ps at SS
-(release 1.0: +53.1 ps) and a hold slack of +6.5 ps at FF (1.0: +7.1 ps), so
-chip integration can take it in place of 1.0 with its own views. On release
-1.0 software gets status 3 from select 0x18.
+Release 1.3 is the block to integrate once it signs off. It has release 1.1's function
+(release 1.0 with the TLB_FLUSH configuration select) with two repairs of the request
+order, and it is built anew from synthesis by the same floorplan, pin, grid and clock
+scripts. Its outline, signal pins and pin order are therefore those of releases 1.0 and
+1.1, and its VDD and VSS pins match release 1.0's LEF shape for shape
+(``make check-supply-pins``), so it drops into the same slots. Its timing views are its own.
+Releases 1.0 and 1.1 carry both faults that 1.3 repairs: a walk can read a page table
+entry before the write of an older store to it that waits in the request queue, and a load
+hit can wait behind any older waiting request to its line. Software on them should not
+rewrite a page table entry while a translation of that page may be walked on the same core
+without a store-ordering point in between. On release 1.0 software gets status 3 from
+select 0x18.
 
-Release 1.2 is a 950 MHz grade of release 1.1's function, for the faster part
-of the processor: the same ports, cycle behaviour, outline, signal pins and
-supply straps, built again from synthesis at 1.050 ns (``make grade``, views in
-``build/views_950``). Sign-off's frozen check holds its outline, ports, pins
-and pin order to release 1.1's, and the block's own check
-(``make check-supply-pins``) holds its VDD and VSS pin shapes to release 1.1's
-LEF, so it drops into the same slots. It is not signed off yet: its first routed
-run, P17, missed hold at FF by 16.4 ps and one clock slew, and dropped 2.69% on
-VDD on release 1.0's grid (record of run P17). Its power on the workload at TT
-was 104.8 mW in P17, against 88.5 mW for release 1.0. The grade's own share of
-the IR budget is 2.3% (16.1 mV), because at its 12% higher current the chip
-grid drops about 4.6 mV to the block's straps, which leaves the chip grid 4.9 mV
-of the specification's 21.0 mV on VDD. Its timing views and the rest of its
-figures will be given here once it signs off.
+Release 1.2, the 950 MHz grade of release 1.1, is deferred and not signed off (run P17e).
+Its make targets run at commit e2859b9.
 
 A TLB_FLUSH acts on its own core's translation buffer only. To make a table
 change visible on every core, each core that may hold the page's translation or

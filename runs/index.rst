@@ -37,6 +37,9 @@ P16     grade, tree      +21.3      0          n/a       n/a         n/a    see 
 P17     grade, sign-off  +2.7       0          -16.4     0           0      6,517        p17_grade_routed.rst
 P17e    grade, OPEN      +2.7       0          -15.0     n/a         0      see record   p17_grade_routed.rst
 P18     grade, stopped   +47.2      0          n/a       0           n/a    see record   p18_grade_grid.rst
+P19     1.3, stopped     n/a        n/a        n/a       n/a         n/a    n/a          none (stopped in the tree step)
+P20     1.3, tree crash  n/a        n/a        n/a       n/a         n/a    n/a          p20_clock_tree_crash.rst
+P21     1.3, FAIL        +37.4      0          +10.3     0           0      5,701        p21_release_1_3.rst
 ======  ===============  =========  =========  ========  ==========  =====  ===========  ============================
 
 P6s, P7, P7v and P8 are whole ``signoff run`` results: setup at SS and hold at FF on extracted
@@ -83,3 +86,10 @@ again with its new hold step, which left 4 hold misses of 12, and sign-off gave
 ``SIGNOFF OPEN`` with every miss on the pending list.
 P18 is the grade with its own power grid. It was stopped in detailed routing when the
 session ended, and its WNS is that of the tree stage, 5.3 ps under the bar.
+
+P19 was a trial of release 1.3 in a copy of the working tree, stopped in the tree step to
+free its threads for the release build. P20, the release build of release 1.3, stopped in
+the tree step's repair after the scan restitch, because buffers removed with odb calls
+stayed in the resizer's list of drivers. P21 is the release build with the removal through
+the resizer: routed with 0 violations, and sign-off failed one check, a clock slew of
+61.3 ps at TT on 6 pins, with the tree stage's setup 8.6 ps under its margin.
