@@ -21,9 +21,9 @@ scripts. Its outline, signal pins and pin order are therefore those of releases 
 (``make check-supply-pins``), so it drops into the same slots. Its timing views are its own.
 Releases 1.0 and 1.1 carry both faults that 1.3 repairs: a walk can read a page table
 entry before the write of an older store to it that waits in the request queue, and a load
-hit can wait behind any older waiting request to its line. Software on them should not
-rewrite a page table entry while a translation of that page may be walked on the same core
-without a store-ordering point in between. On release 1.0 software gets status 3 from
+hit can wait behind any older waiting request to its line. Software on them avoids the
+first by waiting for a page-table store's response before it offers any access that may
+walk. On release 1.0 software gets status 3 from
 select 0x18.
 
 Release 1.2, the 950 MHz grade of release 1.1, is deferred and not signed off (run P17e).
