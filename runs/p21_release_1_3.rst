@@ -49,6 +49,13 @@ power at TT (mW)         88.5       88.9
 wire length (um)         439,558    446,241
 =======================  =========  =========
 
+``make views-check`` had started before that report existed and failed for it. Run again
+afterwards on the same views it passed::
+
+   views_timing: PASS, every figure within 1.0 ps of sign-off
+   views_readback: budgets PASS
+   views-check: PASS
+
 Two items fail. The clock slew at TT is 61.3 ps on 6 register clock pins behind reload
 entry 0's clock gate, against 60 ps. The ECO round repairs slew on signal nets only, and
 the tree step's repair does not look at TT, so nothing in the flow sees this net. After the

@@ -72,6 +72,7 @@ database, and the own checks of the same `make signoff`).
 | RC correlation | 5% mean, 10% worst, 200 worst endpoints | 1.19% and +4.53% with the flow's estimate, 2.55% and +5.45% with a fresh fit | `scripts/rc_correlation.py` |
 | DRC, LVS, routing | clean | pass, pass, 0 router violations | `signoff` drc, lvs, routing |
 | Scan, four-state reset | 8 chains; no control output unknown | pass, pass (RTL and final netlist) | own scripts |
+| Views | read back by their tools, timing within 1 ps of sign-off | pass (`make views-check` run after the sign-off, record of run P21) | `make views-check` |
 
 Release 1.0's figures are in its run records (P10, P15), and release 1.1's in P14's.
 The planned size of 48,000 cells was an estimate: with `TLB_ENTRIES` at 20, the top of its
@@ -83,8 +84,6 @@ is one level, so flat timing across a hierarchy does not apply.
 - Clock slew at TT, 61.3 ps on 6 pins (`l1d:clocks` in `signoff/pending`). A repair of
   that clock net on the routed database is still to be written.
 - The tree-stage margin, +50.2 ps against +58.8 ps (`stage_margins` in `signoff/pending`).
-- The views were written from P21's database, and their read-back against sign-off's
-  report is in the record of run P21 where it ran.
 - The wait for a full array write buffer has no case among the walk cases (design review,
   W1); the mend covers every wait reason alike.
 - Macro timing and power rest on typical-only models, so every figure through the macros,
