@@ -64,7 +64,10 @@ export PLACE_SETUP_MARGIN = 150
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_constraints.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
-export SETUP_SLACK_MARGIN = 60
+# Setup repair after the tree and at global route aims 70 ps above zero, so that the tree-stage
+# margin (5% of the period, 58.8 ps) survives legalization and the hold cells.
+# With 60 it stopped at +49 ps on the gathering queue's gate enables (run P21).
+export SETUP_SLACK_MARGIN = 70
 export HOLD_SLACK_MARGIN = 15
 
 # global route

@@ -17,12 +17,17 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 
-repair_timing_helper -setup
-
-# Delay cells are released for hold repair alone.
-unset_dont_use $::env(HOLD_CELLS)
-repair_timing_helper -hold
-set_dont_use $::env(DONT_USE_CELLS)
+# Delay cells are released for hold repair alone. Hold cells on shared input
+# nets cost setup margin on paths that the first setup pass had left (a delay
+# cell on lsu_req_valid took the path to lsu_req_ready from +60 to +50 ps in run
+# P21), so setup is repaired once more and the few hold misses that this opens
+# are mended again.
+foreach pass {1 2} {
+  repair_timing_helper -setup
+  unset_dont_use $::env(HOLD_CELLS)
+  repair_timing_helper -hold
+  set_dont_use $::env(DONT_USE_CELLS)
+}
 
 detailed_placement
 check_placement -verbose
