@@ -1,20 +1,67 @@
 # Timing ECO round on the routed database
 
 # Inputs: ECO_ODB (routed database), ECO_SPEF (its extracted parasitics; the kit
-# has one set of extraction rules, used at both corners), ECO_OUT (database
+# has one set of extraction rules, used at every corner), ECO_OUT (database
 # written when something is repaired) and ECO_UNCHANGED (a file written instead
-# when nothing fails, so that the database is left as it is).
+# when nothing fails, so that the database is left as it is). The round loads the
+# typical corner beside the slow and fast ones for the clock pin slew.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design [file tail $::env(ECO_ODB)] [file rootname [file tail $::env(ECO_ODB)]].sdc
+if {"typical" ni $::env(CORNERS)} {
+  error "ECO: the typical corner is not loaded (CORNERS is $::env(CORNERS))"
+}
 
 # The port budgets take their reference register from the clock arrivals, so the
 # parasitics are read before the SDC, and again after it for its loads.
-read_spef -corner slow $::env(ECO_SPEF)
-read_spef -corner fast $::env(ECO_SPEF)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
-read_spef -corner slow $::env(ECO_SPEF)
-read_spef -corner fast $::env(ECO_SPEF)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+set block [ord::get_db_block]
+
+# Register clock pin slew at the typical corner, which sign-off limits to 60 ps. Leaf
+# slew on this block is set by the wire rather than the driver: in run P21 a
+# BUFx24 leaf of reload entry 0's gated tree reached 61.3 ps on sinks spread over
+# 110 um. This round read 61.4 ps on that pin where sign-off read 61.3, and it
+# aims 3 ps under the limit.
+set clock_slew_bar 57.0
+proc typical_slew {pin} {
+  sta::redirect_string_begin
+  report_slews -scenes typical -digits 2 $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $text all rise fall]} {
+    error "ECO: no typical slew for [get_full_name $pin]: $text"
+  }
+  return [expr {max($rise, $fall)}]
+}
+set clock_pins 0
+set clock_worst 0.0
+set clock_over {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    continue
+  }
+  set pin_slew [typical_slew $pin]
+  incr clock_pins
+  if {$pin_slew > $clock_worst} {
+    set clock_worst $pin_slew
+    set clock_worst_pin [get_full_name $pin]
+  }
+  if {$pin_slew > $clock_slew_bar} {
+    dict lappend clock_over [[$iterm getNet] getName] $pin
+  }
+}
+if {!$clock_pins} {
+  error "ECO: no clock pins found"
+}
+set clock_count [tcl::mathop::+ 0 {*}[lmap {net pins} $clock_over {llength $pins}]]
+puts [format "ECO: clock pin slew at TT %.1f ps worst (%s), %d of %d pins over %.1f ps on %d nets" \
+  $clock_worst $clock_worst_pin $clock_count $clock_pins $clock_slew_bar [dict size $clock_over]]
 
 # what fails against the limits
 set setup [worst_slack -max]
@@ -27,16 +74,15 @@ report_check_types -max_slew -max_capacitance -violators
 
 # Neither Liberty nor the SDC limits fanout, and OpenSTA's fanout count crashes
 # without a limit, so fanout is not counted.
-if {$setup >= 0 && $hold >= 0 && $slew + $capacitance == 0} {
+if {$setup >= 0 && $hold >= 0 && $slew + $capacitance == 0 && ![dict size $clock_over]} {
   puts "ECO: nothing fails on extracted parasitics, so the database is left as it is"
   set marker [open $::env(ECO_UNCHANGED) w]
-  puts $marker "nothing to repair: setup WNS $setup ps, hold WNS $hold ps, no electrical violation"
+  puts $marker "nothing to repair: setup WNS $setup ps, hold WNS $hold ps, no electrical violation, clock pin slew at TT $clock_worst ps"
   close $marker
   exit
 }
 
 # state before the round
-set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
@@ -45,6 +91,49 @@ foreach inst [$block getInsts] {
 remove_fillers
 source [file join [file dirname [info script]] route_layers.tcl]
 global_route -start_incremental
+
+# A clock net with slow pins is split in two halves along the longer side of
+# its loads' box, each behind a clock buffer at its own centre, which shortens
+# the wire that each driver charges. The halves' sinks get one buffer more, and
+# the next round times them on fresh parasitics.
+set clock_buffer [lindex $::env(CTS_BUF_LIST) 1]
+set split 0
+dict for {name pins} $clock_over {
+  set net [$block findNet $name]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    lappend loads [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
+      [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  if {[llength $loads] < 2} {
+    error "ECO: clock net $name has a slow pin and one load, which a split cannot help"
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set loads [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set middle [expr {[llength $loads] / 2}]
+  set sta_net [get_nets -of_objects [lindex $pins 0]]
+  foreach half [list [lrange $loads 0 [expr {$middle - 1}]] [lrange $loads $middle end]] {
+    set x [expr {[tcl::mathop::+ {*}[lmap load $half {lindex $load 1}]] / [llength $half]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $half {lindex $load 2}]] / [llength $half]}]
+    set dbu [$block getDbUnitsPerMicron]
+    set half_pins {}
+    foreach load $half {
+      lappend half_pins [get_pins [lindex $load 0]]
+    }
+    insert_buffer -buffer_cell $clock_buffer -net $sta_net -load_pins $half_pins \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_clock_$split -net_name eco_clock_net_$split
+    incr split
+  }
+}
+puts "ECO: $split clock buffers in front of the halves of [dict size $clock_over] clock nets"
 
 # Repair works to the limits themselves, so that only what fails is changed.
 if {$slew + $capacitance > 0} {

@@ -12,7 +12,7 @@ FLOW_CORES ?= 8
 ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES)
 
-.PHONY: platform synth floorplan place cts route gds flow-ci check-floorplan eco flow-clean
+.PHONY: platform synth floorplan place cts route gds flow-ci check-floorplan eco eco-round flow-clean
 
 $(PLATFORM_CONFIG): flow/platform.py $(wildcard flow/cells/*.txt)
 	python3 flow/platform.py --out $(dir $@)
@@ -60,31 +60,45 @@ check-floorplan: $(PLATFORM_CONFIG)
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_floorplan \
 		ODB_FILE=$(abspath $(CHECKED_ODB)) SYNTH_STAT=$(FLOW_REPORTS)/synth_stat.txt
 
-# ECO round on the routed database. Its result is the flow variant "eco",
-# finished and streamed by ORFS like the base run, for signoff -D results=...
-# When nothing fails on extracted parasitics, the base run's results are copied
-# unchanged.
+# ECO rounds on the routed database. Each round extracts its input, repairs what
+# fails (flow/eco.tcl), routes the change and writes the flow variant
+# eco_roundN, finished and streamed by ORFS like the base run. The next round
+# judges that database on fresh parasitics, and the rounds end with one that
+# finds nothing to repair. Its input, unchanged, is copied to ECO_RESULTS for
+# signoff -D results=... A round that still repairs after ECO_ROUNDS fails.
 ECO_ODB ?= $(FLOW_RESULTS)/6_final.odb
 ECO_RESULTS ?= $(FLOW_WORK)/results/asap7/l1d/eco
-# the grade runs the same round with its own flow settings
-ECO_ORFS ?= $(ORFS)
+ECO_ROUNDS ?= 3
+# the round times clock pin slew at the typical corner as well
+ECO_CORNERS = CORNERS="slow fast typical" TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 
 eco: $(PLATFORM_CONFIG)
-	rm -rf $(ECO_RESULTS)
-	mkdir -p $(ECO_RESULTS)
-	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/extract.tcl) RUN_LOG_NAME_STEM=eco_extract \
-		RESULTS_DIR=$(dir $(abspath $(ECO_ODB))) ECO_ODB=$(abspath $(ECO_ODB)) ECO_SPEF=$(ECO_RESULTS)/eco_in.spef
-	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=eco \
-		RESULTS_DIR=$(dir $(abspath $(ECO_ODB))) ECO_ODB=$(abspath $(ECO_ODB)) ECO_SPEF=$(ECO_RESULTS)/eco_in.spef \
-		ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_UNCHANGED=$(ECO_RESULTS)/unchanged.txt
-	if [ -f $(ECO_RESULTS)/unchanged.txt ]; then \
-		for view in odb gds v def spef; do cp $(basename $(ECO_ODB)).$$view $(ECO_RESULTS)/; done; \
-	else \
-		cp $(basename $(ECO_ODB)).sdc $(ECO_RESULTS)/6_1_fill.sdc && \
-		$(ECO_ORFS) FLOW_VARIANT=eco do-6_report do-gds; \
+	rm -rf $(ECO_RESULTS) $(FLOW_WORK)/results/asap7/l1d/eco_round*
+	odb=$(abspath $(ECO_ODB)); \
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+		$(MAKE) --no-print-directory eco-round ECO_ROUND=$$round ECO_ROUND_ODB=$$odb || exit 1; \
+		if [ -f $(FLOW_WORK)/results/asap7/l1d/eco_round$$round/unchanged.txt ]; then break; fi; \
+		if [ $$round -eq $(ECO_ROUNDS) ]; then echo "eco: round $$round still repaired"; exit 1; fi; \
+		odb=$(FLOW_WORK)/results/asap7/l1d/eco_round$$round/6_final.odb; \
+	done; \
+	mkdir -p $(ECO_RESULTS) && \
+	for view in odb gds v def spef sdc; do cp $${odb%.odb}.$$view $(ECO_RESULTS)/; done && \
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
+
+ECO_ROUND_RESULTS = $(FLOW_WORK)/results/asap7/l1d/eco_round$(ECO_ROUND)
+
+eco-round: $(PLATFORM_CONFIG)
+	mkdir -p $(ECO_ROUND_RESULTS)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/extract.tcl) RUN_LOG_NAME_STEM=eco_round$(ECO_ROUND)_extract \
+		RESULTS_DIR=$(dir $(ECO_ROUND_ODB)) ECO_ODB=$(ECO_ROUND_ODB) ECO_SPEF=$(ECO_ROUND_RESULTS)/eco_in.spef
+	$(ORFS) $(ECO_CORNERS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=eco_round$(ECO_ROUND) \
+		RESULTS_DIR=$(dir $(ECO_ROUND_ODB)) ECO_ODB=$(ECO_ROUND_ODB) ECO_SPEF=$(ECO_ROUND_RESULTS)/eco_in.spef \
+		ECO_OUT=$(ECO_ROUND_RESULTS)/6_1_fill.odb ECO_UNCHANGED=$(ECO_ROUND_RESULTS)/unchanged.txt
+	if [ ! -f $(ECO_ROUND_RESULTS)/unchanged.txt ]; then \
+		cp $(basename $(ECO_ROUND_ODB)).sdc $(ECO_ROUND_RESULTS)/6_1_fill.sdc && \
+		$(ORFS) FLOW_VARIANT=eco_round$(ECO_ROUND) do-6_report do-gds && \
+		cp $(basename $(ECO_ROUND_ODB)).sdc $(ECO_ROUND_RESULTS)/6_final.sdc; \
 	fi
-	cp $(basename $(ECO_ODB)).sdc $(ECO_RESULTS)/6_final.sdc
-	cp $(dir $(ECO_ODB))1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
 
 flow-clean:
 	rm -rf $(FLOW_WORK)
