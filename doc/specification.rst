@@ -632,6 +632,19 @@ below it, so its enable has about 100 ps less than a path between registers.
 An enable should therefore come straight from a register or through a few gates
 after one.
 
+Sign-off limits the slew at a register's clock pin to 60 ps at the typical
+corner. On this block a leaf's slew is set by its wire rather than its driver.
+The registers below one reload entry's gate are spread along the compare logic,
+and in run P21 a BUFx24 leaf of reload entry 0 served sinks 110 um apart and
+reached 61.3 ps. The tree's estimate cannot judge this, since with clock wires
+estimated on M5 it puts the TC data leaves near 88 ps where they extract well
+under 60. The ECO round therefore times every register clock pin at the typical
+corner on extracted parasitics. A leaf net with a pin over 57 ps is split in two
+halves along the longer side of its loads, each behind a BUFx8 at its centre,
+and the next round times the result afresh. On P21's database the first round
+split three leaves and the second read 54.3 ps at worst with setup and hold
+unchanged.
+
 Technology set-up
 =================
 
@@ -937,6 +950,13 @@ The expected use of each budget is:
 The step from +117.6 ps to +58.8 ps after clock tree synthesis leaves room for
 the 80 ps skew target and the derate on the clock paths that are not shared.
 The last 58.8 ps covers the difference between estimated and extracted wires.
+
+After the tree, setup repair aims at +70 ps, and setup and hold repair run twice
+in turn. A hold cell that lands on a net shared with a setup path takes back
+margin that the first setup pass left. In run P21, with one pass aimed at +60 ps,
+setup repair stopped at +49 ps on the gathering queue's gate enables and a delay
+cell on ``lsu_req_valid`` left the path to ``lsu_req_ready`` at +50 ps. On the
+same placement the two passes end at +60.8 ps.
 
 Hold
 ----
