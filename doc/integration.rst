@@ -6,14 +6,13 @@ Zumbrota-L1D is one core's L1 data cache, hardened as the block ``l1d``, and the
 chip places one instance beside each core's load-store unit (LSU). These notes
 give what chip integration needs to place, connect, clock, test and time it. The
 behaviour at the ports is in the interface specification and the design in the
-specification. Figures come from run P10, the release build of release 1.0, except where a
-section gives another release's. Release 1.3 is laid out with the same scripts, and its
-own figures are in the README until it signs off.
+specification. Figures come from run P22, the release build of release 1.3, except where a
+section names another run.
 
 Releases
 ========
 
-Release 1.3 is the block to integrate once it signs off. It has release 1.1's function
+Release 1.3 (run P22) is the block to integrate. It has release 1.1's function
 (release 1.0 with the TLB_FLUSH configuration select) with two repairs of the request
 order, and it is built anew from synthesis by the same floorplan, pin, grid and clock
 scripts. Its outline, signal pins and pin order are therefore those of releases 1.0 and
@@ -174,20 +173,21 @@ groups of registers (those below each clock gate, and the ungated ones) and the
 macros toward the latest group's mean arrival.
 
 The insertion delay from the ``clk`` pin, routed and extracted, was as follows
-in run P10, over the 6,971 registers and the 16 macro clock pins:
+in run P22, over the 6,971 registers and the 16 macro clock pins:
 
 ======  ========  =======  ========  ======
 Corner  Earliest  Mean     Latest    Skew
 ======  ========  =======  ========  ======
-SS      370.2     394.4    417.8     47.5
-FF      226.0     247.2    265.4     39.4
+SS      498.5     517.3    566.9     68.5
+FF      307.3     324.4    356.3     49.0
 ======  ========  =======  ========  ======
 
 All figures are in ps, and the skew is taken before rounding. They are late
 arrivals with the 5% derate, from the
 block's own skew check. Every port is timed against the mean clock arrival at
-the block's registers, which sign-off put at 367.5 ps at SS, 280.0 ps at TT and
-230.6 ps at FF in the same run. The chip's tree should deliver ``clk`` to the
+the block's registers, which sign-off put at 483.5 ps at SS, 368.6 ps at TT and
+303.4 ps at FF in the same run. Release 1.0's tree (run P10) was about 120 ps shorter
+at SS, so a chip tree balanced to 1.0's views must be balanced again for 1.3's. The chip's tree should deliver ``clk`` to the
 block's pin that much ahead of the clock of the LSU's and L2's registers. The
 Liberty view carries the delay of the build that it comes from.
 

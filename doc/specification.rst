@@ -907,7 +907,8 @@ at SS.
 
 Setup slack must be at least +117.6 ps (10% of the period) after placement,
 +58.8 ps (5%) after clock tree synthesis and zero or better when routed and
-extracted. Run P10 met all three (+134.0, +64.2 and +53.1 ps), and the
+extracted. Run P10 met all three (+134.0, +64.2 and +53.1 ps), as did release 1.3's
+run P22 (+150.6, +60.8 and +42.8 ps), and the
 stage-margin table gives each stage's worst path. The placement figure is the
 one that sizes the logic, so the budgets below are the nominal delay that a
 path may use at placement:

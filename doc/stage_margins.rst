@@ -109,6 +109,42 @@ reload entry. The gate's clock arrives at 219.6 ps and the launching
 register's at 403.3 ps. The path starts at a bit of the request's address in
 its TC register.
 
+Release 1.3
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 8 8 46
+
+   * - Stage
+     - Margin
+     - P21
+     - P22
+     - Worst path in P22
+   * - After placement
+     - +117.6
+     - +150.6
+     - +150.6
+     - ``l2_ret_id[0]`` (input) to ``u_reload.complete`` (D)
+   * - After clock tree synthesis
+     - +58.8
+     - +50.2
+     - +60.8
+     - ``u_pipeline.gather_addr[20]`` to the clock gate of
+       ``u_gather_queue.entry[3]`` (enable)
+   * - Routed, extracted
+     - 0
+     - +37.4
+     - +42.8
+     - ``lsu_req_addr[55]`` (input) to ``u_translation.matched[16]`` (D)
+
+All figures are in ps, from the stage-margin script. Release 1.3 has the same
+placement in both runs. P21 missed the tree-stage margin because its one pass of
+setup repair stopped at +49.2 ps on the gathering queue's gate enables and hold
+repair then put delay cells on shared input nets. In P22 setup repair after the
+tree aims at +70 ps and setup and hold repair run twice in turn (specification,
+Timing budgets), which leaves 2 ps above the margin.
+
 Not covered
 ===========
 

@@ -40,6 +40,7 @@ P18     grade, stopped   +47.2      0          n/a       0           n/a    see 
 P19     1.3, stopped     n/a        n/a        n/a       n/a         n/a    n/a          none (stopped in the tree step)
 P20     1.3, tree crash  n/a        n/a        n/a       n/a         n/a    n/a          p20_clock_tree_crash.rst
 P21     1.3, FAIL        +37.4      0          +10.3     0           0      5,701        p21_release_1_3.rst
+P22     1.3, PASS        +42.8      0          +7.1      0           0      5,706        p22_release_1_3.rst
 ======  ===============  =========  =========  ========  ==========  =====  ===========  ============================
 
 P6s, P7, P7v and P8 are whole ``signoff run`` results: setup at SS and hold at FF on extracted
@@ -92,4 +93,8 @@ free its threads for the release build. P20, the release build of release 1.3, s
 the tree step's repair after the scan restitch, because buffers removed with odb calls
 stayed in the resizer's list of drivers. P21 is the release build with the removal through
 the resizer: routed with 0 violations, and sign-off failed one check, a clock slew of
-61.3 ps at TT on 6 pins, with the tree stage's setup 8.6 ps under its margin.
+61.3 ps at TT on 6 pins, with the tree stage's setup 8.6 ps under its margin. P22 is
+the release build with setup and hold repaired in two passes after the tree and the clock
+pin slew held at TT in the ECO rounds, which split three leaf nets of the reload entries'
+trees. It gave ``SIGNOFF PASS`` with every own check passing, and ``SIGNOFF PASS`` with
+``--release``.

@@ -7,9 +7,9 @@ flat block, `l1d`, with 12 SRAM macros (8 data, 4 tag), built for 850 MHz (1.176
 SS corner of ASAP7 with OpenROAD-flow-scripts and the project's own floorplan, power grid,
 clock and repair scripts.
 
-![routed layout of run P21, release 1.3](runs/p21_release_1_3.png)
+![routed layout of run P22, release 1.3](runs/p22_release_1_3.png)
 
-**State: release 1.3 (commit 6cfc35f, run P21) is routed and not signed off: `SIGNOFF FAIL l1d`, 26 checks passed, one failed (clock slew 61.3 ps at TT on 6 pins, limit 60 ps), and its tree-stage setup is +50.2 ps against +58.8 ps. Both stand in `signoff/pending`. Releases 1.0 (run P10) and 1.1 (run P14) are signed off and carry the two faults that 1.3 repairs.**
+**State: release 1.3 is signed off: `SIGNOFF PASS l1d` (28 checks, and 29 with `--release`), run P22, a `make signoff` from a fresh clone (flow of commit 7781a84), with every own check, the views and the supply pins passing and nothing pending for `l1d`. Releases 1.0 (run P10) and 1.1 (run P14) are also signed off and carry the two faults that 1.3 repairs.**
 
 ## Releases
 
@@ -18,7 +18,7 @@ clock and repair scripts.
 | 1.0 | the block as frozen (RTL of commit a763ee8) | run P10, commit 74dc796 | `SIGNOFF PASS l1d` | both |
 | 1.1 | 1.0 with the TLB_FLUSH configuration select, a functional ECO on 1.0's database | run P14, commit 552ea43 | `SIGNOFF PASS l1d_tlb_flush` | both |
 | 1.2 | the 950 MHz grade of 1.1, deferred | runs P16 to P18, not signed off | `SIGNOFF OPEN l1d_950` (run P17e) | both |
-| 1.3 | 1.1's function with W1 and W2 repaired, laid out anew from synthesis | run P21, commit 6cfc35f | `SIGNOFF FAIL l1d` (clocks) | repaired |
+| 1.3 | 1.1's function with W1 and W2 repaired, laid out anew from synthesis | run P22, commit 7781a84 | `SIGNOFF PASS l1d` | repaired |
 
 Releases 1.0 and 1.1 carry two faults of the request order (design review, W1 and W2):
 
@@ -46,33 +46,33 @@ commit e2859b9, where `make signoff` builds releases 1.0 and 1.1 and the grade.
 
 ## Targets and results
 
-Release 1.3's figures, from run P21 (sign-off run with `--record` on the ECO round's
+Release 1.3's figures, from run P22 (sign-off run with `--record` on the ECO rounds'
 database, and the own checks of the same `make signoff`).
 
-| Target | Specification | Release 1.3 (P21) | Source |
+| Target | Specification | Release 1.3 (P22) | Source |
 |---|---|---|---|
 | Load and store hits, workload | 1000 and 1000 per kcycle | 1000 and 1000 | bench `test=workload` |
 | 32-byte-stride stores | one per two cycles (specification) | 503 per kcycle | bench `test=streams` |
 | Load-hit latency | at most 4 cycles | 3, or 4 behind a critical beat, on every hit, except a load of a quadword that an older waiting store writes, which waits for that store (counted apart in each run, worst 294 cycles, in `test=pipeline`) | every bench run |
 | Critical quadword latency | at most 3 cycles after the beat | 3, asserted | every bench run |
 | Coverage | 90% lines and branches | pass | `signoff` coverage |
-| Mutants | 85% of all, 70% of control | 29 of 30 (96.7%), 19 of 20 (95%); survivors 28 and 103, both equivalent at the ports (specification, Verification) | `signoff` mutants, run P21 |
+| Mutants | 85% of all, 70% of control | 29 of 30 (96.7%), 19 of 20 (95%); survivors 28 and 103, both equivalent at the ports (specification, Verification) | `signoff` mutants, run P22 |
 | Size | about 48,000 cells | 31,792 after synthesis | `signoff` size |
 | Setup WNS after placement | at least +117.6 ps | +150.6 ps | `scripts/stage_margins.py` |
-| Setup WNS after clock tree | at least +58.8 ps | **+50.2 ps, missed** (gathering-queue clock gate enable, and `lsu_req_valid` behind a hold delay cell) | `scripts/stage_margins.py` |
-| Setup WNS routed, extracted | 0 or better | +37.4 ps at SS | `signoff` slack |
-| Hold | 0 or better, FF and SS | +10.3 ps at FF | `signoff` slack |
-| Clock slew | 60 ps at TT | **61.3 ps on 6 pins behind reload entry 0's clock gate** | `signoff` clocks |
-| Skew | 80 ps | 35.2 ps at SS, 31.8 ps at FF | `scripts/clock_skew.py` |
-| Vt mix | SLVT at most 35% of cells | 0% (36,632 LVT cells) | `scripts/vt_mix.py` |
+| Setup WNS after clock tree | at least +58.8 ps | +60.8 ps (gathering-queue clock gate enable) | `scripts/stage_margins.py` |
+| Setup WNS routed, extracted | 0 or better | +42.8 ps at SS | `signoff` slack |
+| Hold | 0 or better, FF and SS | +7.1 ps at FF | `signoff` slack |
+| Clock slew | 60 ps at TT | 56.8 ps after the ECO rounds split three leaf nets | `signoff` clocks |
+| Skew | 80 ps | 68.5 ps at SS, 49.0 ps at FF (the split leaves' registers are the latest) | `scripts/clock_skew.py` |
+| Vt mix | SLVT at most 35% of cells | 0% (36,687 LVT cells) | `scripts/vt_mix.py` |
 | Outline | 1.5:1, long side west, from 53% | die 146.880 x 220.320 um, core 142.560 x 216.000 um, 53.8% at the start, 56.3% placed | `scripts/outline.py` |
 | Supply pins | release 1.0's | 26 shapes as in release 1.0's LEF | `scripts/supply_pins.py` |
 | Static IR drop | 3% per rail | pass (macro power from the specification, an estimate) | `signoff` ir |
 | Power | none | 88.9 mW on the workload at TT | `signoff` power |
-| RC correlation | 5% mean, 10% worst, 200 worst endpoints | 1.19% and +4.53% with the flow's estimate, 2.55% and +5.45% with a fresh fit | `scripts/rc_correlation.py` |
+| RC correlation | 5% mean, 10% worst, 200 worst endpoints | 1.19% and +4.11% with the flow's estimate, 2.95% and +5.69% with a fresh fit | `scripts/rc_correlation.py` |
 | DRC, LVS, routing | clean | pass, pass, 0 router violations | `signoff` drc, lvs, routing |
 | Scan, four-state reset | 8 chains; no control output unknown | pass, pass (RTL and final netlist) | own scripts |
-| Views | read back by their tools, timing within 1 ps of sign-off | pass (`make views-check` run after the sign-off, record of run P21) | `make views-check` |
+| Views | read back by their tools, timing within 1 ps of sign-off | pass | `make views-check` |
 
 Release 1.0's figures are in its run records (P10, P15), and release 1.1's in P14's.
 The planned size of 48,000 cells was an estimate: with `TLB_ENTRIES` at 20, the top of its
@@ -81,9 +81,9 @@ is one level, so flat timing across a hierarchy does not apply.
 
 ## What is open
 
-- Clock slew at TT, 61.3 ps on 6 pins (`l1d:clocks` in `signoff/pending`). A repair of
-  that clock net on the routed database is still to be written.
-- The tree-stage margin, +50.2 ps against +58.8 ps (`stage_margins` in `signoff/pending`).
+- The ECO rounds' clock split delays the registers of three leaves of the reload entries'
+  trees, so the skew rose from 35.2 ps (P21) to 68.5 ps at SS, under the 80 ps target, and
+  the hold WNS at FF is +7.1 ps (P21 +10.3 ps).
 - The wait for a full array write buffer has no case among the walk cases (design review,
   W1); the mend covers every wait reason alike.
 - Macro timing and power rest on typical-only models, so every figure through the macros,
@@ -129,10 +129,10 @@ HOME, with a layout run beside it.
 
 | Target | What it does |
 |---|---|
-| `make signoff` | builds the block from a clean checkout to GDS, runs the ECO round, then `signoff`, the own checks, the views and their read-back and the supply-pin check on the ECO round's database; a failed `signoff` run still gives every figure before make fails |
+| `make signoff` | builds the block from a clean checkout to GDS, runs the ECO rounds, then `signoff`, the own checks, the views and their read-back and the supply-pin check on the ECO rounds' database; a failed `signoff` run still gives every figure before make fails |
 | `make proofs` | the request queue's unbounded proof with sby, which must pass on the RTL and fail on mutant 21 |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | one stage of the flow, saving its database |
-| `make eco` | the ECO round on the routed database: it repairs only what fails on extracted parasitics (slew, load, setup, hold, to the limits) and routes only the nets that it changed, or leaves the database as it is when nothing fails |
+| `make eco` | ECO rounds on the routed database: each repairs only what fails on extracted parasitics (slew, load, setup, hold, to the limits, and register clock pin slew at TT, by splitting the leaf net) and routes only the nets that it changed; the rounds end with one that finds nothing to repair |
 | `make checks` | Vt mix, skew, stage margins, RC correlation, scan shift, four-state reset on the RTL and on the final netlist, outline |
 | `make views` | the hand-off views: GDS, LEF, Liberty at SS and FF, netlists, SPEF and one SDC per mode |
 | `make views-check` | reads every view back with the tool that uses it and compares it with the database and the sign-off report |
