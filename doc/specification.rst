@@ -641,9 +641,11 @@ estimated on M5 it puts the TC data leaves near 88 ps where they extract well
 under 60. The ECO round therefore times every register clock pin at the typical
 corner on extracted parasitics. A leaf net with a pin over 57 ps is split in two
 halves along the longer side of its loads, each behind a BUFx8 at its centre,
-and the next round times the result afresh. On P21's database the first round
-split three leaves and the second read 54.3 ps at worst with setup and hold
-unchanged.
+and the next round times the result afresh. In run P22 the first round found
+15 pins over 57 ps on three leaves (67.3 ps at worst) and split them, and the
+second read 56.8 ps at worst with setup at +43.2 ps and hold at +7.1 ps. The split
+registers arrive up to 50 ps after the mean, which raised the skew at SS to
+68.5 ps (target 80 ps).
 
 Technology set-up
 =================

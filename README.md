@@ -122,8 +122,8 @@ This is what `.ci/run` calls. It runs signoff's `lock`, `design`, `bench`, `cove
 `mutants` checks, the flow through global placement with its constraint and supply checks,
 `signoff run --early` on the globally placed database, detailed placement, the floorplan and
 scan check, the reference model's tests, the supply-pin check's test and the request queue's
-proof. On this machine it took 19 minutes on a clean clone of commit 6cfc35f with an empty
-HOME, with a layout run beside it.
+proof. On this machine it took 9 minutes on a clean clone of commit 78f23f0 with an empty
+HOME and the Debian packages already installed.
 
 ## Other targets
 
