@@ -83,7 +83,8 @@ is one level, so flat timing across a hierarchy does not apply.
 
 - The ECO rounds' clock split delays the registers of three leaves of the reload entries'
   trees, so the skew rose from 35.2 ps (P21) to 68.5 ps at SS, under the 80 ps target, and
-  the hold WNS at FF is +7.1 ps (P21 +10.3 ps).
+  the hold WNS at FF is +7.1 ps (P21 +10.3 ps). The tree-stage setup is only 2 ps above
+  its bar (+60.8 ps against +58.8 ps).
 - The wait for a full array write buffer has no case among the walk cases (design review,
   W1); the mend covers every wait reason alike.
 - Macro timing and power rest on typical-only models, so every figure through the macros,
