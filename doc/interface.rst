@@ -369,10 +369,7 @@ faults after 64 entries. Note that an entry that is not valid but has next
 valid set continues the chain. Every read is a READ_QW with id 2 and waits for
 the previous beat, so at most one walker read is outstanding.
 
-A page can be walked twice in a row. A request that waited for a walk and is
-looked up again in the very cycle in which that walk ends still misses, and
-walks again. The second walk reads the tables as every older store left them,
-like any walk, so a testbench should not count on one walk for each page.
+A page is not walked while the translation buffer holds it.
 
 For example, with TABLE_BASE at ``0x40000`` and HASH_MASK at ``0xF``, VPN
 ``0x12345`` has hash ``0x12345`` and index 5. If the anchor at ``0x40050`` holds
