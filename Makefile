@@ -28,7 +28,7 @@ ci-flow: flow-ci
 	$(MAKE) check-floorplan CHECKED_ODB=$(FLOW_RESULTS)/3_place.odb
 
 ci-model:
-	/usr/bin/python3 -m pytest -q -p no:cacheprovider model tests/test_supply_pins.py
+	/usr/bin/python3 -m pytest -q -p no:cacheprovider model tests/test_supply_pins.py tests/test_metal_rules.py
 
 # Whole build from a clean checkout to GDS and through the ECO round, then sign-off,
 # the block's own checks, the views with their read-back and the supply pins against

@@ -873,7 +873,12 @@ through via stacks, and so do the macros' M4 supply pins. Horizontal M8 straps,
 0.288 um wide at the same pitch, join M9 over the rows. Each is centred on a
 rail of its own net, because an M8 strap over a rail of the other net would
 block that rail's via stacks. The M9 straps are the block's supply pins.
-Every via stack and array uses a cut pitch of 0.114 um, the one that V8 needs.
+A macro pin's stack is four cuts wide (0.374 um), so that its pads on M5 and M7,
+which lie across those layers' direction, stay within their width limits of 0.48 and
+0.64 um. The rail stacks' M3 pads are drawn 38 nm tall (``flow/pdn_pads.tcl``). At
+pdngen's 34 nm their upright sides are short edges, which the design rules keep 25 nm
+from a wire's side, while the router keeps 18 nm. Every via stack and array uses a cut
+pitch of 0.114 um, the one that V8 needs.
 At pdngen's default pitch the V6 and V8 cuts of the stacks stood 34 and 57 nm
 apart and broke the deck's spacing rules. Because each M8 strap lies on a rail
 of its own net, the M8-M9 array of the upper grid and the rail's M2-M9 stack

@@ -63,5 +63,8 @@ add_pdn_stripe -grid upper -layer M8 -width $m8_width -spacing $m8_spacing -pitc
 add_pdn_connect -grid upper -layers {M8 M9} -cut_pitch 0.114
 
 # macros, from their M4 pins to the M9 straps
+# Seven cuts would fit under an M9 strap, but their pads on the upright M5 and M7
+# would then be 0.708 and 0.716 um wide, over those layers' width limits of 0.48
+# and 0.64 um. Four cuts span 0.374 um.
 define_pdn_grid -name macros -macro -cells {fakeram_256x128 fakeregfile_64x64} -halo {0 0 0 0}
-add_pdn_connect -grid macros -layers {M4 M9} -max_rows 2 -cut_pitch 0.114
+add_pdn_connect -grid macros -layers {M4 M9} -max_rows 2 -max_columns 4 -cut_pitch 0.114

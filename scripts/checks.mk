@@ -4,6 +4,7 @@ CHECK_RESULTS ?= $(if $(FLOW_RESULTS),$(FLOW_RESULTS),build/flow/results/asap7/l
 CHECK_PLACED ?= $(CHECK_RESULTS)/3_place.odb
 CHECK_ROUTED ?= $(CHECK_RESULTS)/6_final.odb
 CHECK_NETLIST ?= $(dir $(CHECK_ROUTED))6_final.v
+CHECK_GDS ?= $(dir $(CHECK_ROUTED))6_final.gds
 CHECK_RC ?= $(firstword $(wildcard flow/parasitics.tcl) $(FLOW_HOME)/platforms/asap7/setRC.tcl)
 CHECK_PERIOD_PS ?= 1176
 
@@ -12,11 +13,11 @@ ifdef CHECK_BUILD
 export CHECK_BUILD
 endif
 
-.PHONY: checks check-vt check-skew check-margins check-rc check-scan check-reset check-reset-netlist check-outline
+.PHONY: checks check-vt check-skew check-margins check-rc check-scan check-reset check-reset-netlist check-outline check-metal
 
 # each check runs up to four threads, so they run one after another
 checks:
-	$(MAKE) -k check-reset check-reset-netlist check-vt check-outline check-scan check-skew check-margins check-rc
+	$(MAKE) -k check-reset check-reset-netlist check-vt check-outline check-scan check-skew check-margins check-rc check-metal
 
 check-vt:
 	python3 scripts/vt_mix.py $(CHECK_ROUTED)
@@ -44,6 +45,9 @@ check-reset-netlist:
 
 check-outline:
 	python3 scripts/outline.py $(CHECK_PLACED) --netlist $(CHECK_RESULTS)/1_2_yosys.v
+
+check-metal:
+	python3 scripts/metal_rules.py $(CHECK_GDS)
 
 # Supply pins of the block's LEF against those of release 1.0, on which the chip grid lands
 SUPPLY_LEF ?= build/views/l1d.lef

@@ -1,0 +1,94 @@
+"""scripts/metal_rules.py on small layouts drawn here, with and without faults"""
+
+import subprocess
+import sys
+from pathlib import Path
+
+import klayout.db as db
+
+ROOT = Path(__file__).resolve().parent.parent
+SCRIPT = ROOT / "scripts" / "metal_rules.py"
+LAYERS = {"M2": 20, "M3": 30, "M4": 40, "M5": 50, "M6": 60, "M7": 70}
+
+
+def draw(tmp_path, shapes):
+    """A GDS with top cell l1d: one legal wire on every layer, plus the given (layer, box in nm)."""
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("l1d")
+    legal = {
+        "M2": (0, 5000, 2000, 5018),
+        "M3": (3000, 5000, 3018, 7000),
+        "M4": (0, 8000, 2000, 8024),
+        "M5": (3000, 8000, 3024, 10000),
+        "M6": (0, 11000, 2000, 11032),
+        "M7": (3000, 11000, 3032, 13000),
+    }
+    for layer, box in list(legal.items()) + shapes:
+        top.shapes(layout.layer(LAYERS[layer], 0)).insert(db.Box(*box))
+    path = tmp_path / "l1d.gds"
+    layout.write(str(path))
+    return path
+
+
+def check(tmp_path, shapes):
+    path = draw(tmp_path, shapes)
+    return subprocess.run([sys.executable, str(SCRIPT), str(path), "--out", str(tmp_path / "out")],
+                          capture_output=True, text=True, check=False)
+
+
+def test_legal_wires_pass(tmp_path):
+    shapes = [
+        # tips 31 nm apart, sides 18 nm apart, a tip 25 nm from a side
+        ("M2", (0, 0, 1000, 18)), ("M2", (1031, 0, 2000, 18)), ("M2", (0, 36, 1000, 54)),
+        ("M3", (6000, 0, 6018, 1000)), ("M3", (5975, 1025, 6100, 1300)),
+        # a supply pad of 374 nm on M7, as the macro stacks have
+        ("M7", (8000, 0, 8374, 54)),
+    ]
+    result = check(tmp_path, shapes)
+    assert result.returncode == 0, result.stdout
+    assert "metal_rules: PASS" in result.stdout
+
+
+def test_wide_m7_pad_fails(tmp_path):
+    result = check(tmp_path, [("M7", (8000, 0, 8716, 54))])
+    assert result.returncode == 1
+    assert "M7.W.2: 1 shapes over 640 nm, widest 716 nm, at (8.358, 0.027) um" in result.stdout
+
+
+def test_wide_m5_pad_fails(tmp_path):
+    result = check(tmp_path, [("M5", (8000, 0, 8708, 46))])
+    assert result.returncode == 1
+    assert "M5.W.2: 1 shapes over 480 nm, widest 708 nm" in result.stdout
+
+
+def test_short_edge_gaps_fail(tmp_path):
+    shapes = [
+        # tip to tip 25 nm (31 needed)
+        ("M2", (0, 0, 1000, 18)), ("M2", (1025, 0, 2000, 18)),
+        # tip to side 20 nm (25 needed)
+        ("M2", (5000, 0, 6000, 18)), ("M2", (6020, -100, 6120, 100)),
+        # sides 16 nm apart with their ends in line (18 needed)
+        ("M3", (10000, 0, 10018, 1000)), ("M3", (10034, 0, 10052, 1000)),
+        # corners 15 by 10 nm apart (20 needed)
+        ("M3", (15000, 0, 15018, 1000)), ("M3", (15033, 1010, 15051, 2000)),
+    ]
+    result = check(tmp_path, shapes)
+    assert result.returncode == 1
+    for line in ("M2.S.4: 1 gaps under 31 nm, narrowest 25.0 nm",
+                 "M2.S.2: 1 gaps under 25 nm, narrowest 20.0 nm",
+                 "M3.S.1: 1 gaps under 18 nm, narrowest 16.0 nm",
+                 "M3.S.6: 1 gaps under 20 nm, narrowest 18.0 nm"):
+        assert f"metal_rules: {line}" in result.stdout, result.stdout
+
+
+def test_missing_layer_fails(tmp_path):
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("l1d")
+    top.shapes(layout.layer(20, 0)).insert(db.Box(0, 0, 1000, 18))
+    path = tmp_path / "l1d.gds"
+    layout.write(str(path))
+    result = subprocess.run([sys.executable, str(SCRIPT), str(path)], capture_output=True, text=True, check=False)
+    assert result.returncode == 1
+    assert "metal_rules: FAIL: " in result.stdout
