@@ -41,6 +41,8 @@ P19     1.3, stopped     n/a        n/a        n/a       n/a         n/a    n/a 
 P20     1.3, tree crash  n/a        n/a        n/a       n/a         n/a    n/a          p20_clock_tree_crash.rst
 P21     1.3, FAIL        +37.4      0          +10.3     0           0      5,701        p21_release_1_3.rst
 P22     1.3, PASS        +42.8      0          +7.1      0           0      5,706        p22_release_1_3.rst
+P23     1.3 rebuilt      n/a        n/a        n/a       n/a         0      n/a          p24_release_1_4.rst
+P24     1.4, PASS        +62.0      0          +2.1      0           0      5,703        p24_release_1_4.rst
 ======  ===============  =========  =========  ========  ==========  =====  ===========  ============================
 
 P6s, P7, P7v and P8 are whole ``signoff run`` results: setup at SS and hold at FF on extracted
@@ -98,3 +100,9 @@ the release build with setup and hold repaired in two passes after the tree and 
 pin slew held at TT in the ECO rounds, which split three leaf nets of the reload entries'
 trees. It gave ``SIGNOFF PASS`` with every own check passing, and ``SIGNOFF PASS`` with
 ``--release``.
+
+P23 is release 1.3's flow rebuilt to the GDS, read whole by the own check of metal width
+and short-edge spacing: 1,900 pads over M5.W.2, 1,900 over M7.W.2 and 398 gaps under
+M3.S.2, none of which sign-off's DRC showed. P24 is release 1.4, the build with the macro
+stacks 4 cuts wide and the rail stacks' M3 pads 38 nm tall: ``SIGNOFF PASS`` and every own
+check passing, the new one with no place.

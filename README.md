@@ -7,9 +7,9 @@ flat block, `l1d`, with 12 SRAM macros (8 data, 4 tag), built for 850 MHz (1.176
 SS corner of ASAP7 with OpenROAD-flow-scripts and the project's own floorplan, power grid,
 clock and repair scripts.
 
-![routed layout of run P22, release 1.3](runs/p22_release_1_3.png)
+![routed layout of run P24, release 1.4](runs/p24_release_1_4.png)
 
-**State: release 1.3 is signed off: `SIGNOFF PASS l1d` (28 checks, and 29 with `--release`), run P22, a `make signoff` from a fresh clone (flow of commit 7781a84), with every own check, the views and the supply pins passing and nothing pending for `l1d`. Releases 1.0 (run P10) and 1.1 (run P14) are also signed off and carry the two faults that 1.3 repairs.**
+**State: release 1.4 is signed off: `SIGNOFF PASS l1d` (28 checks), run P24, a `make signoff` from a fresh clone of commit 6116475, with every own check (among them the whole-die metal check), the views and the supply pins passing and nothing pending for `l1d`. Release 1.4 is release 1.3 with the power grid's pads redrawn to the metal width and short-edge spacing rules, which release 1.3 breaks in places that sign-off's DRC does not read (run P23). Releases 1.0 (run P10) and 1.1 (run P14) are also signed off and carry the two faults that 1.3 repairs.**
 
 ## Releases
 
@@ -18,7 +18,8 @@ clock and repair scripts.
 | 1.0 | the block as frozen (RTL of commit a763ee8) | run P10, commit 74dc796 | `SIGNOFF PASS l1d` | both |
 | 1.1 | 1.0 with the TLB_FLUSH configuration select, a functional ECO on 1.0's database | run P14, commit 552ea43 | `SIGNOFF PASS l1d_tlb_flush` | both |
 | 1.2 | the 950 MHz grade of 1.1, deferred | runs P16 to P18, not signed off | `SIGNOFF OPEN l1d_950` (run P17e) | both |
-| 1.3 | 1.1's function with W1 and W2 repaired, laid out anew from synthesis | run P22, commit 7781a84 | `SIGNOFF PASS l1d` | repaired |
+| 1.3 | 1.1's function with W1 and W2 repaired, laid out anew from synthesis | run P22, commit 7781a84 | `SIGNOFF PASS l1d`; breaks M5.W.2, M7.W.2 and M3.S.2 outside what sign-off reads (run P23) | repaired |
+| 1.4 | 1.3's function; macro stacks 4 cuts wide and rail stacks' M3 pads 38 nm tall | run P24, commit 6116475 | `SIGNOFF PASS l1d`, own metal check clean | repaired |
 
 Releases 1.0 and 1.1 carry two faults of the request order (design review, W1 and W2):
 
@@ -46,31 +47,32 @@ commit e2859b9, where `make signoff` builds releases 1.0 and 1.1 and the grade.
 
 ## Targets and results
 
-Release 1.3's figures, from run P22 (sign-off run with `--record` on the ECO rounds'
+Release 1.4's figures, from run P24 (sign-off run with `--record` on the ECO rounds'
 database, and the own checks of the same `make signoff`).
 
-| Target | Specification | Release 1.3 (P22) | Source |
+| Target | Specification | Release 1.4 (P24) | Source |
 |---|---|---|---|
 | Load and store hits, workload | 1000 and 1000 per kcycle | 1000 and 1000 | bench `test=workload` |
 | 32-byte-stride stores | one per two cycles (specification) | 503 per kcycle | bench `test=streams` |
 | Load-hit latency | at most 4 cycles | 3, or 4 behind a critical beat, on every hit, except a load of a quadword that an older waiting store writes, which waits for that store (counted apart in each run, worst 294 cycles, in `test=pipeline`) | every bench run |
 | Critical quadword latency | at most 3 cycles after the beat | 3, asserted | every bench run |
 | Coverage | 90% lines and branches | pass | `signoff` coverage |
-| Mutants | 85% of all, 70% of control | 29 of 30 (96.7%), 19 of 20 (95%); survivors 28 and 103, both equivalent at the ports (specification, Verification) | `signoff` mutants, run P22 |
+| Mutants | 85% of all, 70% of control | 29 of 30 (96.7%), 19 of 20 (95%); survivors 28 and 103, both equivalent at the ports (specification, Verification) | `signoff` mutants, run P24 |
 | Size | about 48,000 cells | 31,792 after synthesis | `signoff` size |
-| Setup WNS after placement | at least +117.6 ps | +150.6 ps | `scripts/stage_margins.py` |
-| Setup WNS after clock tree | at least +58.8 ps | +60.8 ps (gathering-queue clock gate enable) | `scripts/stage_margins.py` |
-| Setup WNS routed, extracted | 0 or better | +42.8 ps at SS | `signoff` slack |
-| Hold | 0 or better, FF and SS | +7.1 ps at FF | `signoff` slack |
-| Clock slew | 60 ps at TT | 56.8 ps after the ECO rounds split three leaf nets | `signoff` clocks |
-| Skew | 80 ps | 68.5 ps at SS, 49.0 ps at FF (the split leaves' registers are the latest) | `scripts/clock_skew.py` |
-| Vt mix | SLVT at most 35% of cells | 0% (36,687 LVT cells) | `scripts/vt_mix.py` |
+| Setup WNS after placement | at least +117.6 ps | +147.7 ps | `scripts/stage_margins.py` |
+| Setup WNS after clock tree | at least +58.8 ps | +64.2 ps | `scripts/stage_margins.py` |
+| Setup WNS routed, extracted | 0 or better | +62.0 ps at SS | `signoff` slack |
+| Hold | 0 or better, FF and SS | +2.1 ps at FF | `signoff` slack |
+| Clock slew | 60 ps at TT | 51.3 ps after the ECO rounds split one leaf net | `signoff` clocks |
+| Skew | 80 ps | 52.0 ps at SS, 38.3 ps at FF | `scripts/clock_skew.py` |
+| Vt mix | SLVT at most 35% of cells | 0% (36,625 LVT cells) | `scripts/vt_mix.py` |
 | Outline | 1.5:1, long side west, from 53% | die 146.880 x 220.320 um, core 142.560 x 216.000 um, 53.8% at the start, 56.3% placed | `scripts/outline.py` |
 | Supply pins | release 1.0's | 26 shapes as in release 1.0's LEF | `scripts/supply_pins.py` |
 | Static IR drop | 3% per rail | pass (macro power from the specification, an estimate) | `signoff` ir |
-| Power | none | 88.9 mW on the workload at TT | `signoff` power |
-| RC correlation | 5% mean, 10% worst, 200 worst endpoints | 1.19% and +4.11% with the flow's estimate, 2.95% and +5.69% with a fresh fit | `scripts/rc_correlation.py` |
+| Power | none | 88.9 mW (88.86) on the workload at TT | `signoff` power |
+| RC correlation | 5% mean, 10% worst, 200 worst endpoints | 1.37% and +4.48% with the flow's estimate, 2.32% and +5.55% with a fresh fit | `scripts/rc_correlation.py` |
 | DRC, LVS, routing | clean | pass, pass, 0 router violations | `signoff` drc, lvs, routing |
+| Metal width and short-edge spacing, whole die | M4 to M7 W.2, M2 and M3 S.1 to S.6 (ASAP7 design rule manual) | 0 places (P23, release 1.3's flow: 1,900 M5.W.2, 1,900 M7.W.2, 398 M3.S.2) | `scripts/metal_rules.py` |
 | Scan, four-state reset | 8 chains; no control output unknown | pass, pass (RTL and final netlist) | own scripts |
 | Views | read back by their tools, timing within 1 ps of sign-off | pass | `make views-check` |
 
@@ -81,10 +83,18 @@ is one level, so flat timing across a hierarchy does not apply.
 
 ## What is open
 
-- The ECO rounds' clock split delays the registers of three leaves of the reload entries'
-  trees, so the skew rose from 35.2 ps (P21) to 68.5 ps at SS, under the 80 ps target, and
-  the hold WNS at FF is +7.1 ps (P21 +10.3 ps). The tree-stage setup is only 2 ps above
-  its bar (+60.8 ps against +58.8 ps).
+- Hold at FF is +2.1 ps (release 1.3: +7.1 ps), the ECO rounds' last hold repair leaving
+  +2.4 ps on their own reading. The tree-stage setup is 5.4 ps above its bar (+64.2 ps
+  against +58.8 ps).
+- Sign-off's DRC reads 69 of the die's 345 windows of 10 um, and its deck drops the M1 to
+  M3 spacing rules by edge length wherever a marker touches an edge of the length class
+  that the rule leaves out. `scripts/metal_rules.py` stands in for M4 to M7 W.2 and for M2
+  and M3 S.1 to S.6 over the whole die. Not measured: M1's spacing by edge length (kit
+  cells and vias onto their pins; a rule sign-off does not judge), and M4 to M7 S.3 (ends
+  on adjacent tracks), where the deck missed a diagonal case on a small test layout and the
+  own check has no measure. The flow's M2 to V9 deck sections, run whole on P24's GDS,
+  gave markers only in rules that sign-off lists as broken by stock blocks (run P24's
+  record).
 - The wait for a full array write buffer has no case among the walk cases (design review,
   W1); the mend covers every wait reason alike.
 - Macro timing and power rest on typical-only models, so every figure through the macros,
@@ -114,6 +124,10 @@ The project needs the `signoff` command, which is the project's sign-off. Only i
 `SIGNOFF PASS` signs the block off. It also uses OpenROAD-flow-scripts with OpenROAD and Yosys,
 Verilator, Icarus Verilog, KLayout, SymbiYosys (`sby`) and the ASAP7 kit as installed on the machine, plus
 `python3-pytest`, `xvfb`, `imagemagick` and `rumur` from Debian (`make deps` installs them).
+
+`signoff`'s DRC does not read the whole die and misses gaps at short edges (see What is
+open), so `make check-metal` (`scripts/metal_rules.py`, part of `make checks` and of
+`make signoff`) measures metal width and short-edge spacing over the whole GDS.
 
 ## Test command
 
