@@ -280,16 +280,26 @@ set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$len
 result [expr {[llength $lengths] == 8 && $spread <= 1 && $total == $scan_flops}] "[llength $lengths] chains, lengths differ by $spread, $total of $scan_flops flops chained"
 
 # routing layers: signals up to M7, supply rails and straps on M1, M2, M8 and M9
-# only (the small fill shapes in the via stacks aside)
+# only (the small fill shapes in the via stacks aside, and the rail stacks' M3
+# pads that flow/pdn_pads.tcl draws 38 nm tall, counted apart)
 result [expr {$::env(MAX_ROUTING_LAYER) eq "M7"}] "top signal routing layer $::env(MAX_ROUTING_LAYER) (M7)"
+set pad_width [expr {round(0.2 * [$block getDbUnitsPerMicron])}]
+set pad_height [expr {round(0.038 * [$block getDbUnitsPerMicron])}]
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set layers {}
+  set pads 0
   foreach swire [$net getSWires] {
     foreach shape [$swire getWires] {
-      if {![$shape isVia] && [$shape getWireShapeType] ne "DRCFILL"} {
-        dict set layers [[$shape getTechLayer] getName] 1
+      if {[$shape isVia] || [$shape getWireShapeType] eq "DRCFILL"} {
+        continue
       }
+      set layer [[$shape getTechLayer] getName]
+      if {$layer eq "M3" && [$shape getDX] <= $pad_width && [$shape getDY] == $pad_height} {
+        incr pads
+        continue
+      }
+      dict set layers $layer 1
     }
   }
   set layers [lsort [dict keys $layers]]
@@ -302,7 +312,7 @@ foreach net_name {VDD VSS} {
     }
   }
   set pin_layers [dict keys $pin_layers]
-  result [expr {$layers eq {M1 M2 M8 M9} && $pin_layers eq {M9}}] "$net_name straps and rails on [join $layers {, }], pins on [join $pin_layers {, }]"
+  result [expr {$layers eq {M1 M2 M8 M9} && $pin_layers eq {M9}}] "$net_name straps and rails on [join $layers {, }], pins on [join $pin_layers {, }], $pads M3 stack pads"
 }
 
 puts "check_floorplan: $failures failed"
