@@ -53,7 +53,9 @@ The fix (commit 6116475):
 
 ``make signoff SIGNOFF_ARGS=--record`` ran at 6116475 in a fresh clone with an empty HOME
 and build folder, from 09:23 to 11:06. It gave ``SIGNOFF PASS l1d: 28 passed`` and
-every own check, the views and the supply pins passed. The DRC check reported::
+every own check, the views and the supply pins passed. ``signoff run --release`` on the
+same results, with these figures committed in ``runs/signoff.csv``, gave
+``SIGNOFF PASS l1d: 29 passed``. The DRC check reported::
 
    PASS  drc          3 of 3 items passed, 640 s
            note: the deck ran on 69 of the die's 345 windows; --seed draws others

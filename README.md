@@ -9,7 +9,7 @@ clock and repair scripts.
 
 ![routed layout of run P24, release 1.4](runs/p24_release_1_4.png)
 
-**State: release 1.4 is signed off: `SIGNOFF PASS l1d` (28 checks), run P24, a `make signoff` from a fresh clone of commit 6116475, with every own check (among them the whole-die metal check), the views and the supply pins passing and nothing pending for `l1d`. Release 1.4 is release 1.3 with the power grid's pads redrawn to the metal width and short-edge spacing rules, which release 1.3 breaks in places that sign-off's DRC does not read (run P23). Releases 1.0 (run P10) and 1.1 (run P14) are also signed off and carry the two faults that 1.3 repairs.**
+**State: release 1.4 is signed off: `SIGNOFF PASS l1d` (28 checks, and 29 with `--release`), run P24, a `make signoff` from a fresh clone of commit 6116475, with every own check (among them the whole-die metal check), the views and the supply pins passing and nothing pending for `l1d`. Release 1.4 is release 1.3 with the power grid's pads redrawn to the metal width and short-edge spacing rules, which release 1.3 breaks in places that sign-off's DRC does not read (run P23). Releases 1.0 (run P10) and 1.1 (run P14) are also signed off and carry the two faults that 1.3 repairs.**
 
 ## Releases
 
@@ -137,7 +137,7 @@ This is what `.ci/run` calls. It runs signoff's `lock`, `design`, `bench`, `cove
 `mutants` checks, the flow through global placement with its constraint and supply checks,
 `signoff run --early` on the globally placed database, detailed placement, the floorplan and
 scan check, the reference model's tests, the supply-pin check's test and the request queue's
-proof. On this machine it took 9 minutes on a clean clone of commit 78f23f0 with an empty
+proof. On this machine it took 10 minutes on a clean clone of commit 7a82f83 with an empty
 HOME and the Debian packages already installed.
 
 ## Other targets
