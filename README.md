@@ -136,7 +136,7 @@ open), so `make check-metal` (`scripts/metal_rules.py`, part of `make checks` an
 This is what `.ci/run` calls. It runs signoff's `lock`, `design`, `bench`, `coverage` and
 `mutants` checks, the flow through global placement with its constraint and supply checks,
 `signoff run --early` on the globally placed database, detailed placement, the floorplan and
-scan check, the reference model's tests, the supply-pin check's test and the request queue's
+scan check, the reference model's tests, the tests of the supply-pin and metal checks, and the request queue's
 proof. On this machine it took 10 minutes on a clean clone of commit 7a82f83 with an empty
 HOME and the Debian packages already installed.
 
