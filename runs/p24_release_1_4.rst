@@ -8,7 +8,7 @@ are therefore not shown by ``SIGNOFF PASS``: a rule outside that list in a windo
 draw leaves out, and a gap that the deck itself does not measure. Both were measured over
 the whole die with the own check ``scripts/metal_rules.py`` (``make check-metal``), which
 reads the GDS and applies, from the ASAP7 design rule manual, the largest width of M4 to M7
-(W.2) and the spacing of M2 and M3 by the lengths of the facing edges (S.1 to S.6).
+(W.2) and the spacing of M1 to M3 by the lengths of the facing edges (S.1 to S.6).
 
 P23: release 1.3's layout rebuilt
 =================================
@@ -87,13 +87,28 @@ as broken by stock blocks: M8.W.2 13,166, M4.S.5 1,694, V1.S.4 1,424, M8.S.8 919
 M8.S.6 422, M5.S.5 302, M4.S.3 32, M9.S.7 13, M9.S.8 13, M4.S.4 10 and 14 markers of
 V2 to V7 AUX.2. Its M1 and front-end sections were not run on the whole die.
 
-What is still not measured:
+M1 was added to the own check after the run, and the check was run again on P24's ECO GDS
+(1 min) and on P23's GDS. The cells' M1 alone has no place. With the flow's V1 landing pads
+and rails added there are places under four of the six rules, where a pad (18 x 22 nm)
+juts a nanometre or two out of a cell's pin and leaves short edges next to the
+neighbouring pin::
 
-- M1 spacing by edge length: M1 is the kit's cells and the vias onto their pins, and its
-  rules are among those that sign-off does not judge.
-- The M4 to M7 S.3 rule (ends on adjacent tracks): on the synthetic layout the deck missed
-  a diagonal case; the rule is among those that sign-off does not judge, and the own check
-  does not measure it.
+   metal_rules: M1.S.1: no gap under its spacing
+   metal_rules: M1.S.2: 4261 gaps under 25 nm, narrowest 18.0 nm, a rule that stock blocks break, not judged
+   metal_rules: M1.S.3: no gap under its spacing
+   metal_rules: M1.S.4: 5063 gaps under 31 nm, narrowest 19.0 nm, a rule that stock blocks break, not judged
+   metal_rules: M1.S.5: 1765 gaps under 31 nm, narrowest 20.0 nm, a rule that stock blocks break, not judged
+   metal_rules: M1.S.6: 3325 gaps under 20 nm, narrowest 19.2 nm, a rule that stock blocks break, not judged
+
+P23 had 4,298, 5,013, 1,743 and 3,389 under the same rules. ORFS's stock asap7 ``gcd``
+example, built here with its own configuration, measured the same way gives 84, 19, 10
+and 17 places under the same four rules with the same narrowest gaps, none under M1.S.1
+or M1.S.3, and none in its cells alone. These four rules are among those that sign-off
+lists as broken by stock blocks, so the check counts them and does not judge them.
+
+Not measured over the whole die: the M4 to M7 S.3 rule (ends on adjacent tracks). On a
+synthetic layout the deck missed a diagonal case; the rule is among those that sign-off
+does not judge, and the own check has no measure of it.
 
 ECO rounds and figures
 ======================

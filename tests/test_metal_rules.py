@@ -8,7 +8,7 @@ import klayout.db as db
 
 ROOT = Path(__file__).resolve().parent.parent
 SCRIPT = ROOT / "scripts" / "metal_rules.py"
-LAYERS = {"M2": 20, "M3": 30, "M4": 40, "M5": 50, "M6": 60, "M7": 70}
+LAYERS = {"M1": 19, "M2": 20, "M3": 30, "M4": 40, "M5": 50, "M6": 60, "M7": 70}
 
 
 def draw(tmp_path, shapes):
@@ -17,6 +17,7 @@ def draw(tmp_path, shapes):
     layout.dbu = 0.001
     top = layout.create_cell("l1d")
     legal = {
+        "M1": (0, 2000, 18, 4000),
         "M2": (0, 5000, 2000, 5018),
         "M3": (3000, 5000, 3018, 7000),
         "M4": (0, 8000, 2000, 8024),
@@ -80,6 +81,31 @@ def test_short_edge_gaps_fail(tmp_path):
                  "M3.S.1: 1 gaps under 18 nm, narrowest 16.0 nm",
                  "M3.S.6: 1 gaps under 20 nm, narrowest 18.0 nm"):
         assert f"metal_rules: {line}" in result.stdout, result.stdout
+
+
+def test_m1_gaps(tmp_path):
+    shapes = [
+        # long sides 16 nm apart (18 needed), judged
+        ("M1", (20000, 0, 20018, 1000)), ("M1", (20034, 0, 20052, 1000)),
+        # two 30 nm pads 25 nm apart (27 needed), judged
+        ("M1", (25000, 0, 25030, 30)), ("M1", (25055, 0, 25085, 30)),
+        # tip to side 20 nm (25 needed), a rule that stock blocks break
+        ("M1", (30000, 0, 30018, 1000)), ("M1", (29000, 1020, 31000, 1038)),
+    ]
+    result = check(tmp_path, shapes)
+    assert result.returncode == 1
+    for line in ("M1.S.1: 1 gaps under 18 nm, narrowest 16.0 nm",
+                 "M1.S.3: 1 gaps under 27 nm, narrowest 25.0 nm",
+                 "M1.S.2: 1 gaps under 25 nm, narrowest 20.0 nm, a rule that stock blocks break, not judged"):
+        assert f"metal_rules: {line}" in result.stdout, result.stdout
+    misses = [line for line in result.stdout.splitlines() if "miss:" in line]
+    assert len(misses) == 2 and not any("M1.S.2" in line for line in misses), result.stdout
+
+
+def test_stock_m1_gap_alone_passes(tmp_path):
+    result = check(tmp_path, [("M1", (30000, 0, 30018, 1000)), ("M1", (29000, 1020, 31000, 1038))])
+    assert result.returncode == 0, result.stdout
+    assert "metal_rules: PASS" in result.stdout
 
 
 def test_missing_layer_fails(tmp_path):
