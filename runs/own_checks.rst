@@ -59,11 +59,11 @@ depend on the state of our own layout. ``G`` below is its results folder.
        layouts drawn by ``tests/test_metal_rules.py`` (716 nm M7 and 708 nm M5 pads, M2 tip
        to tip at 25 nm and tip to side at 20 nm, M3 sides 16 nm apart with aligned ends,
        M3 corners 18 nm apart, M1 sides 16 nm apart, two 30 nm M1 pads 25 nm apart, a
-       GDS with no M2)
+       GDS with no M2, M4 ends on adjacent tracks 20 nm apart)
      - ``miss: M7.W.2: 1900 shapes over 640 nm, widest 716 nm``, the same for M5 (708 nm),
        and ``miss: M3.S.2: 398 gaps under 25 nm, narrowest 21.0 nm``; each small layout
        fails with its rule, and an M1 tip 20 nm from a side (M1.S.2, a rule that stock
-       blocks break) is printed and not judged
+       blocks break) and the M4 ends (M4.S.3, the same) are printed and not judged
    * - ``make views-check``
      - P8's views with one LEF pin moved 0.072 um, a GDS label removed, a sign-off
        figure shifted by 2 ps, or ``l1d_shift.sdc`` missing
@@ -77,7 +77,7 @@ Every script also fails on a missing file, for example
 Results on our own design, run P10 (the release build) unless stated:
 
 * ``metal_rules`` passes on run P24's ECO GDS (release 1.4), read whole, with no judged place
-  and 14,414 M1 places under rules that stock blocks break (see run P24's record).
+  and 14,414 M1 and 19 M4.S.3 places under rules that stock blocks break (see run P24's record).
 * ``four_state_reset`` passes on the RTL and on P10's final netlist (``make checks``, both).
 * ``vt_mix`` passes. Every one of the 35,834 standard cells is LVT.
 * ``scan_shift_sim`` passes on the routed netlist, with 8 chains of 871 or 872 and every bit

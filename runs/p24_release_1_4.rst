@@ -61,6 +61,12 @@ same results, with these figures committed in ``runs/signoff.csv``, gave
            note: the deck ran on 69 of the die's 345 windows; --seed draws others
            note: 25336 markers lie in 18 rules that stock blocks break too, and are not judged
 
+``signoff run --only drc --seed 11``, one of whose windows holds the first M7.W.2 place
+of release 1.3's layout at (50.102, 54.864) um, passed on the same GDS::
+
+   PASS  drc          3 of 3 items passed, 694 s
+           note: 25619 markers lie in 20 rules that stock blocks break too, and are not judged
+
 ``scripts/metal_rules.py`` on the ECO GDS::
 
    metal_rules: /work/release/build/flow/results/asap7/l1d/eco/6_final.gds, die 146.880 x 220.320 um, read whole
@@ -89,9 +95,9 @@ V2 to V7 AUX.2. Its M1 and front-end sections were not run on the whole die.
 
 M1 was added to the own check after the run, and the check was run again on P24's ECO GDS
 (1 min) and on P23's GDS. The cells' M1 alone has no place. With the flow's V1 landing pads
-and rails added there are places under four of the six rules, where a pad (18 x 22 nm)
-juts a nanometre or two out of a cell's pin and leaves short edges next to the
-neighbouring pin::
+and rails added there are places under four of the six rules. At each of four places
+looked at, a V1 pad (18 x 22 nm) juts about a nanometre out of a cell's pin and leaves
+short edges next to the neighbouring pin::
 
    metal_rules: M1.S.1: no gap under its spacing
    metal_rules: M1.S.2: 4261 gaps under 25 nm, narrowest 18.0 nm, a rule that stock blocks break, not judged
@@ -106,9 +112,17 @@ and 17 places under the same four rules with the same narrowest gaps, none under
 or M1.S.3, and none in its cells alone. These four rules are among those that sign-off
 lists as broken by stock blocks, so the check counts them and does not judge them.
 
-Not measured over the whole die: the M4 to M7 S.3 rule (ends on adjacent tracks). On a
-synthetic layout the deck missed a diagonal case; the rule is among those that sign-off
-does not judge, and the own check has no measure of it.
+The check also measures the M4 to M7 ends on adjacent tracks (S.3, 40 nm along the
+track), which it added after the run. On P24's ECO GDS::
+
+   metal_rules: M4.S.3: 19 ends on adjacent tracks under 40 nm apart, closest 22.0 nm, a rule that stock blocks break, not judged
+   metal_rules: M5.S.3: no ends on adjacent tracks under 40 nm apart
+   metal_rules: M6.S.3: no ends on adjacent tracks under 40 nm apart
+   metal_rules: M7.S.3: no ends on adjacent tracks under 40 nm apart
+
+The deck's 32 M4.S.3 edge markers over the whole die fall on the same 19 places. On a
+synthetic layout the deck missed a diagonal case of this rule, so its count is not
+taken as the measure.
 
 ECO rounds and figures
 ======================

@@ -32,12 +32,17 @@ CORNER_NM = 20
 WIDEST_NEED_NM = 31
 SPACING_LAYERS = ["M1", "M2", "M3"]
 
-# The V1 landing pads jut out of the cells' M1 pins by a nanometre or two, which
+# The V1 landing pads can jut out of the cells' M1 pins by about a nanometre, which
 # leaves short edges next to the neighbouring pins. Every block built of the kit's
 # cells breaks these rules the same way, and sign-off does not judge them either,
 # so they are counted here and not judged.
 STOCK = {"M1.S.2", "M1.S.4", "M1.S.5", "M1.S.6"}
 SHOWN = 5
+
+# M4-M7 ends on adjacent tracks (S.3): direction of the wires and track pitch, nm.
+# Sign-off does not judge these rules, so they are counted and not judged.
+TIP_NM = 40
+TRACKS = {"M4": ("horizontal", 48), "M5": ("vertical", 48), "M6": ("horizontal", 64), "M7": ("vertical", 64)}
 
 
 def spacing_need(first, second):
@@ -145,6 +150,30 @@ def short_edge_gaps(regions, dbu):
     return found
 
 
+def adjacent_tips(regions, dbu):
+    """Wire ends on adjacent tracks closer than TIP_NM along the track, per layer."""
+    found = {}
+    nm = dbu * 1000
+    for name, (direction, pitch_nm) in TRACKS.items():
+        reach = round((TIP_NM ** 2 + pitch_nm ** 2) ** 0.5 / nm) + 1
+        seen, items = set(), []
+        for pair in regions[name].space_check(reach, False, db.Metrics.Euclidian).each():
+            first, second = pair.first, pair.second
+            # ends of horizontal wires are upright edges, and the other way round
+            upright = first.dx() == 0 and second.dx() == 0
+            flat = first.dy() == 0 and second.dy() == 0
+            if not (upright if direction == "horizontal" else flat):
+                continue
+            along = gap(first, second) * nm
+            across = -overlap(first, second) * nm
+            where = place(pair, dbu)
+            if 0 < across < pitch_nm and along < TIP_NM and where not in seen:
+                seen.add(where)
+                items.append((along, where))
+        found[f"{name}.S.3"] = (TIP_NM, sorted(items))
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("gds", help="the streamed layout, such as 6_final.gds")
@@ -184,6 +213,14 @@ def main():
             print(f"{NAME}: {key}: {len(items)} gaps under {need} nm, narrowest {items[0][0]:.1f} nm")
             shown = "; ".join(where for _, where in items[:SHOWN])
             misses.append(f"{key}: {len(items)} gaps under {need} nm, narrowest {items[0][0]:.1f} nm, at {shown}")
+
+    for rule, (need, items) in adjacent_tips(regions, dbu).items():
+        if not items:
+            print(f"{NAME}: {rule}: no ends on adjacent tracks under {need} nm apart")
+            continue
+        print(f"{NAME}: {rule}: {len(items)} ends on adjacent tracks under {need} nm apart, closest "
+              f"{items[0][0]:.1f} nm, a rule that stock blocks break, not judged")
+        lines += [f"{rule} {distance:.1f} {where}" for distance, where in items]
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)

@@ -108,6 +108,20 @@ def test_stock_m1_gap_alone_passes(tmp_path):
     assert "metal_rules: PASS" in result.stdout
 
 
+def test_adjacent_track_ends_counted(tmp_path):
+    shapes = [
+        # M4 ends 20 nm apart along the track, one track apart
+        ("M4", (40000, 0, 41000, 24)), ("M4", (41020, 48, 42000, 72)),
+        # M7 ends 40 nm apart, legal
+        ("M7", (45000, 0, 45032, 1000)), ("M7", (45064, 1040, 45096, 2000)),
+    ]
+    result = check(tmp_path, shapes)
+    assert result.returncode == 0, result.stdout
+    assert ("metal_rules: M4.S.3: 1 ends on adjacent tracks under 40 nm apart, closest 20.0 nm, "
+            "a rule that stock blocks break, not judged") in result.stdout
+    assert "metal_rules: M7.S.3: no ends on adjacent tracks under 40 nm apart" in result.stdout
+
+
 def test_missing_layer_fails(tmp_path):
     layout = db.Layout()
     layout.dbu = 0.001

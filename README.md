@@ -72,7 +72,7 @@ database, and the own checks of the same `make signoff`).
 | Power | none | 88.9 mW (88.86) on the workload at TT | `signoff` power |
 | RC correlation | 5% mean, 10% worst, 200 worst endpoints | 1.37% and +4.48% with the flow's estimate, 2.32% and +5.55% with a fresh fit | `scripts/rc_correlation.py` |
 | DRC, LVS, routing | clean | pass, pass, 0 router violations | `signoff` drc, lvs, routing |
-| Metal width and short-edge spacing, whole die | M4 to M7 W.2, M1 to M3 S.1 to S.6 (ASAP7 design rule manual) | 0 places judged (P23, release 1.3's flow: 1,900 M5.W.2, 1,900 M7.W.2, 398 M3.S.2); 14,414 M1 places in rules that stock blocks break, not judged | `scripts/metal_rules.py` |
+| Metal width and short-edge spacing, whole die | M4 to M7 W.2 and S.3, M1 to M3 S.1 to S.6 (ASAP7 design rule manual) | 0 places judged (P23, release 1.3's flow: 1,900 M5.W.2, 1,900 M7.W.2, 398 M3.S.2); 14,414 M1 and 19 M4.S.3 places in rules that stock blocks break, not judged | `scripts/metal_rules.py` |
 | Scan, four-state reset | 8 chains; no control output unknown | pass, pass (RTL and final netlist) | own scripts |
 | Views | read back by their tools, timing within 1 ps of sign-off | pass | `make views-check` |
 
@@ -88,18 +88,19 @@ is one level, so flat timing across a hierarchy does not apply.
   against +58.8 ps).
 - Sign-off's DRC reads 69 of the die's 345 windows of 10 um, and its deck drops the M1 to
   M3 spacing rules by edge length wherever a marker touches an edge of the length class
-  that the rule leaves out. `scripts/metal_rules.py` stands in for M4 to M7 W.2 and for M1
-  to M3 S.1 to S.6 over the whole die.
+  that the rule leaves out. `scripts/metal_rules.py` stands in for M4 to M7 W.2 and S.3 and
+  for M1 to M3 S.1 to S.6 over the whole die.
 - M1 has 14,414 places under the spacing of M1.S.2, S.4, S.5 and S.6 (narrowest 18 nm
   against 25), where the V1 landing pads jut out of the cells' pins. The cells alone have
   none, and ORFS's stock `gcd` shows the same rules at the same narrowest gaps. These are
   rules that sign-off lists as broken by stock blocks, so neither it nor the own check
   judges them. M1.S.1 and M1.S.3 have no place.
-- M4 to M7 S.3 (ends on adjacent tracks) is not measured over the whole die. The deck
-  missed a diagonal case of it on a small test layout, and the own check has no measure
-  of it. The flow's M2 to V9 deck sections, run whole on P24's GDS, gave markers only in
-  rules that sign-off lists as broken by stock blocks, among them M4.S.5 (1,694), M5.S.5
-  (302), M4.S.3 (32) and M4.S.4 (10), as in run P24's record.
+- M4 has 19 places where wire ends on adjacent tracks are under 40 nm apart along the
+  track (M4.S.3, closest 22 nm), and M5 to M7 none. The deck's markers over the whole die
+  fall on the same 19 places. Sign-off lists the rule as broken by stock blocks, so it is
+  counted and not judged. The flow's M2 to V9 deck sections, run whole on P24's GDS, gave
+  markers only in such rules, among them M4.S.5 (1,694), M5.S.5 (302) and M4.S.4 (10), as
+  in run P24's record.
 - The wait for a full array write buffer has no case among the walk cases (design review,
   W1); the mend covers every wait reason alike.
 - Macro timing and power rest on typical-only models, so every figure through the macros,
